@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each row is a fault shown by a
+concrete failing case, with the change made to the plan, or the reason for none, and the testbench run
+or flow run that covers it. Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The lookup took 3 + 6 + 3 = 12 cycles with no spare, so a request that reached its shard in a write
+       phase waited a cycle and was answered in cycle 13.
+     - high
+     - The top's ingress takes two cycles, with the shard hash and arbiter at the spine middle and an
+       empty queue bypassed. The worst phase gives 11 cycles.
+     - ``+test=latency``, with requests in both phases
+   * - DR-2
+     - At 2,000 operations per 1,000 cycles no pipeline slot is idle, so relocation never ran. At 900 live
+       contexts per shard about 3.6% of inserts found both buckets full and the stash settled at 20 to 30
+       entries against 16.
+     - high
+     - Stash entries keep their bucket numbers and merge into any operation's bucket write that has
+       room. Displacement runs only in read phases that no request wants. TABLE_FULL needs a full stash.
+     - ``+test=stash_full``, ``+test=workload``, the pipeline model in model/
+   * - DR-3
+     - A sweep read flagged an index, a frame event rearmed it in the next cycle, and the stale flag then
+       cleared the new armed bit and reported a live command. A completion left its index armed, and a
+       queued expiry outlived a completion and the index's reuse by another key.
+     - high
+     - A completion disarms, a flag is requalified when it is queued, a rearm wins, no index is
+       reallocated while its expiry is queued (extended by DR-14), and ``exp_data`` carries stamp bits.
+     - ``+test=expiry_race``, ``+test=same_key``, the message model in model/
+   * - DR-4
+     - A ring reset after the core's first synchronizer flop saw a request wrote 0 to address 0. A core
+       reset after the acknowledge replayed the write after the reset.
+     - high
+     - Each crossing is reset as a unit, its held data is never reset, a register is written only on a
+       new request edge, and core registers answer not_ready until both halves are idle.
+     - ``+test=reset_core``, ``+test=reset_ring``
+   * - DR-5
+     - Four 28 um register files in one column need 112 um, and 71 um are left below the 84 um SRAM row.
+     - medium
+     - A 2 x 2 block with its pin columns facing a sweeper channel.
+     - floorplan script, CI floorplan check
+   * - DR-6
+     - Cells were counted at synthesis. Scan, SRAM-input hold buffers and scan hold buffers raise
+       22,000 cells to 24,500 or more as placed, and 52% utilization becomes 54%.
+     - medium
+     - Estimates and ``STASH_DEPTH`` are set on the placed count, and the outline derives from about
+       3,900 um2 of cells.
+     - cell count at the first placement, utilization in the CI floorplan check
+   * - DR-7
+     - Parity over key and index passed an empty slot whose valid bit flipped, so a completion of key 0
+       hit a phantom entry and freed context 0.
+     - medium
+     - Three parities over all 37 other bits. The all-zero word of the clear passes.
+     - ``+test=check_bits``, with a flipped valid, key and reserved bit
+   * - DR-8
+     - With ``scan_en`` at 1 the clock gates pass no edge in the flow's timer, so shift paths through
+       them got no hold repair while sign-off times them.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, and only the sign-off modes hold it.
+     - ``signoff run`` hold in the ``shift`` mode at the fast corner, first full pass
+   * - DR-9
+     - With random keys a port whose head request waits for a busy shard stalls its other shards. A queue
+       model gave 1,690 to 1,895 operations per 1,000 cycles for 4 to 16 queue entries.
+     - medium
+     - The sustained workload rotates each port's keys through the shards. Random-key throughput is
+       printed as its own figure without a target.
+     - ``+test=workload`` (``FIGURE ops_per_kcycle`` at least 1,990), ``+test=random``
+   * - DR-10
+     - After the late change four keys that differ only in the fabric port share both buckets, and table
+       full can come at about half occupancy when every queue and command pair is used on all four ports.
+     - medium
+     - None in the ECO, because the 3% cell limit leaves no room to enlarge the stash. ``STASH_DEPTH`` is
+       set at freeze within 8 to 32, and the plan states the measured capacity.
+     - ``+test=stash_full`` after the ECO, with four keys per queue and command pair
+   * - DR-11
+     - A timeout of 2^15 ticks or more expired at the first sweep under the half-range compare, and a
+       tick divider of 0 had no meaning.
+     - low
+     - Timeout 1 to 32,767 with 0 for no deadline, divider 1 to 65,535 with a write of 0 rejected.
+     - ``+test=ranges``
+   * - DR-12
+     - The ring has no ready, so a frame sent in the first ring cycles after ``ring_rst_n`` rises lost
+       bytes, and a core read needs several ring cycles of handshake.
+     - low
+     - The specification states the first ring cycle that accepts a frame, and bytes 4 to 7 of a frame
+       leave time for a core read.
+     - ``+test=reset_ring``, ``+test=ring``
+   * - DR-13
+     - The MX and R180 copies put the partition's M6 straps at mirrored heights, and a clock pin at a
+       partition corner made the internal tree about 320 ps long to its far corner.
+     - low
+     - M6 straps symmetric about the partition's horizontal center line, clock pin at the middle of the
+       spine edge.
+     - the top's grid check and IR run, the flat insertion measurement
+
+DR-14 to DR-19 were found when the plan was worked through a second time. Changes to the architecture
+get the same review as the plan, and the ``exp_ack`` partition input added for DR-14 was reviewed in
+this way before it entered the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 31 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - done
+   * - DR-14
+     - With ``exp_ready`` low the top holds an expiry that the shard has already handed over. The key
+       completes and its index goes to a new key, and the held expiry then names the new key's context,
+       because the shard cannot see when the top delivers.
+     - high
+     - New partition input ``exp_ack``, pulsed once per expiry transferred at the top's port, in order per
+       shard. The shard keeps an in-flight list of at most four unacknowledged indices, and a completed
+       index whose expiry is queued or in flight is freed only by its ``exp_ack``.
+     - ``+test=expiry_race``, ``+test=long_stall``, the message model in model/
+     - fixed
+   * - DR-15
+     - An insert that finds no allocatable index, with every index live or held for an expiry, has no
+       legal answer and hangs the shard's pipeline.
+     - high
+     - TABLE_FULL at once, with nothing changed, whenever no index can be allocated, including when the
+       free indices are all held for expiries.
+     - ``+test=stash_full``, ``+test=long_stall``
+     - fixed
+   * - DR-16
+     - ``exp_ready`` is held low for 40,000 cycles at a tick divider of 1. The queue fills, the sweep
+       waits on a word, and stamps elsewhere age past 2^15 ticks, so the half-range compare takes them
+       for unexpired and their expiries are lost.
+     - high
+     - A detected expiry that finds the queue full is marked in the free and armed combination that is
+       otherwise unused and is queued on a later visit. The sweep moves on with the queue full and never
+       stops.
+     - ``+test=long_stall``
+     - fixed
+   * - DR-17
+     - Writing a stamp with a read-modify-write takes the register-file read port that the sweep uses in
+       every cycle, so inserts and rearms would slow the sweep.
+     - medium
+     - None needed. fakeregfile_64x64 has a bit write mask, so a stamp is written into its lane without a
+       read and the sweep keeps every read.
+     - ``+test=workload`` (expiry bound at full insert rate), ``+test=expiry_race``
+     - already handled
+   * - DR-18
+     - The top's IR check has no power figure for the four partitions, which draw 28 mW each in their
+       macros alone, so it would pass with most of the current missing.
+     - medium
+     - The top's IR run draws each partition's full power, macros and cells from the partition's own
+       analysis with the workload's activity, at that partition's M6 supply pins.
+     - the top's IR run (``signoff run`` on ``eurydome_icm``)
+     - planned
+   * - DR-19
+     - After a rearm the user cannot tell whether an expiry belongs to the old deadline or the new one.
+     - medium
+     - A rearm while the index's expiry is queued or unacknowledged is answered EXPIRED, with state and
+       events updated and the deadline left disarmed. A rearm answered OK has removed the old expiry, so
+       every later expiry belongs to the new deadline.
+     - ``+test=expiry_race``
+     - fixed

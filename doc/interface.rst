@@ -1,0 +1,482 @@
+Interface specification
+=======================
+
+Eurydome-ICM keeps the I/O contexts and command deadlines of the storage processor. A host inserts a
+command key and gets a context index back, reports frame events and the completion against the same
+key, and receives an expiry when a command outlives its deadline. This document specifies what is seen
+at the ports of the top level ``eurydome_icm`` and at its configuration registers, fully enough to
+verify the block from the outside. The plan (doc/plan.rst) describes how it is built.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - configuration ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``req_ins_valid``, ``req_ins_ready``, ``req_ins_data``
+     - in, out, in
+     - 1, 1, 64
+     - ``clk``
+     - insert requests
+   * - ``req_cmp_valid``, ``req_cmp_ready``, ``req_cmp_data``
+     - in, out, in
+     - 1, 1, 64
+     - ``clk``
+     - completion requests
+   * - ``req_evt_valid``, ``req_evt_ready``, ``req_evt_data``
+     - in, out, in
+     - 1, 1, 64
+     - ``clk``
+     - frame event requests
+   * - ``rsp_ins_valid``, ``rsp_ins_ready``, ``rsp_ins_data``
+     - out, in, out
+     - 1, 1, 64
+     - ``clk``
+     - insert responses
+   * - ``rsp_cmp_valid``, ``rsp_cmp_ready``, ``rsp_cmp_data``
+     - out, in, out
+     - 1, 1, 64
+     - ``clk``
+     - completion responses
+   * - ``rsp_evt_valid``, ``rsp_evt_ready``, ``rsp_evt_data``
+     - out, in, out
+     - 1, 1, 64
+     - ``clk``
+     - frame event responses
+   * - ``exp_valid``, ``exp_ready``, ``exp_data``
+     - out, in, out
+     - 1, 1, 16
+     - ``clk``
+     - expiries
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 8, 8
+     - ``ring_clk``
+     - configuration ring
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 29, 29
+     - both
+     - scan, held at 0 in functional use
+
+Every request, response and expiry port is a valid/ready stream. A transfer takes place at a rising
+edge of ``clk`` at which valid and ready are both high. A sender keeps valid high and its data stable
+until the transfer. Ready may rise and fall without a transfer in flight, and ``req_*_ready`` is low
+while the logic behind the port is in reset or clearing.
+
+Requests
+--------
+
+All three request ports use one format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 23:0
+     - key
+     - {queue[7:0], command[15:0]}
+   * - 25:24
+     - key_ext
+     - reserved key bits, must be zero
+   * - 31:26
+     -
+     - ignored
+   * - 46:32
+     - timeout
+     - ticks, insert and frame event only
+   * - 47
+     -
+     - ignored
+   * - 55:48
+     - state
+     - insert: initial state, frame event: new state
+   * - 63:56
+     -
+     - ignored
+
+A request whose key_ext is not zero is answered BAD_REQUEST and changes nothing.
+
+Insert
+  Allocates a context for a key that is not present. The context gets the request's state and an
+  event count of 0. A timeout of 1 to 32,767 arms a deadline of tick + timeout. A timeout of 0 inserts
+  the key without a deadline.
+
+Completion
+  Looks the key up, removes it and frees its context. The response carries the context's final state
+  and event count.
+
+Frame event
+  Looks the key up, sets the context's state to the request's state and adds 1 to its event count
+  (modulo 256). A timeout of 1 to 32,767 rearms the deadline to tick + timeout. A timeout of 0 keeps
+  the deadline as it is, armed or not.
+
+Responses
+---------
+
+Every request gets exactly one response, on the response port of the same kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 23:0
+     - key
+     - the request's key
+   * - 25:24
+     - key_ext
+     - the request's key_ext
+   * - 28:26
+     - status
+     - see below
+   * - 31:29
+     -
+     - 0
+   * - 41:32
+     - index
+     - context index within the shard
+   * - 43:42
+     - shard
+     - shard that answered, H0[9:8] of the key
+   * - 47:44
+     -
+     - 0
+   * - 55:48
+     - state
+     - context state
+   * - 63:56
+     - events
+     - context event count
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - status
+     - returned by
+     - index, state, events
+   * - 0
+     - OK
+     - all
+     - insert: new context, request state, 0. Completion: final values. Frame event: values after the update
+   * - 1
+     - NOT_FOUND
+     - completion, frame event
+     - 0
+   * - 2
+     - DUPLICATE
+     - insert of a key that is present
+     - the existing context, unchanged
+   * - 3
+     - TABLE_FULL
+     - insert
+     - 0
+   * - 4
+     - BAD_REQUEST
+     - all
+     - 0
+   * - 5
+     - EXPIRED
+     - frame event with a timeout
+     - values after the update, the deadline was not rearmed
+
+The pair {shard, index} names one of 4,096 contexts. It stays with the key until the key's completion.
+
+Keys, shards and hashes
+-----------------------
+
+Two fixed hashes of the 24-bit key decide where it is kept. Bit i of H0 (10 bits) and of H1 (8 bits) is
+the parity of the key bits selected by mask i.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hash
+     - masks, bit 0 first
+   * - H0
+     - 0xab52ac, 0xaa93b1, 0x9bd0ac, 0xe09177, 0x0ad5d3, 0xe8436d, 0x4f1a2d, 0x8849f7, 0x7f4a88, 0x766b82
+   * - H1
+     - 0xd9c0ae, 0xc4356e, 0x7cec11, 0x24e4dd, 0x1f44da, 0x49927d, 0x45f607, 0xec388e
+
+H0[9:8] selects the shard, H0[7:0] the key's bucket in way 0 and H1 its bucket in way 1. key_ext takes
+no part in either hash. Each shard holds up to 1,024 keys, in two ways of 256 buckets of three slots
+and a stash of 16 entries.
+
+An insert is answered TABLE_FULL in two cases. The first is that all 1,024 contexts of the shard are
+in use or held for expiries that have not been acknowledged (see Expiries). The second is that both of
+the key's buckets and the stash are full. The shard moves entries between their two buckets and the
+stash in idle cycles, so the second case needs many live keys whose buckets overlap. A set of keys that
+all share both buckets fills at 6 + 16 = 22 keys. With keys spread by the hashes the second case was not
+seen in the bench's stash run below 1,024 live contexts in a shard.
+
+Every slot carries three check bits. A slot that fails them is treated as empty and counted in the
+shard's check-error register. The key that it held is then not found, and its context is not freed until
+the next core reset.
+
+Deadlines and expiries
+----------------------
+
+The top keeps a 16-bit tick, which advances by one every ``tick_divider`` core cycles. An armed context
+has a deadline stamp, set to tick + timeout (modulo 2^16) by the insert or frame event that armed it.
+The tick used is the one at the shard when the operation executes, which lies between the tick at the
+request's acceptance and the tick at its response. A deadline has passed when (tick - stamp) modulo 2^16
+is below 2^15, so a timeout of 1 to 32,767 ticks is never taken as passed at arming.
+
+An expiry is sent once for each deadline that passes while its context is armed, and disarms the
+context. The key stays present until its completion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``exp_data``
+     - field
+   * - 9:0
+     - index
+   * - 11:10
+     - shard
+   * - 15:12
+     - stamp[3:0], the low bits of the deadline
+
+An expiry leaves within 128 core cycles of the tick that reaches its deadline, when no other expiry
+and no stall of ``exp_ready`` delays it. Expiries of one shard leave in the order in which the shard
+found them. A deadline that passes while ``exp_ready`` is held low is still delivered after the stall,
+however long the stall is.
+
+A context's expiry is queued once the shard has found it and taken it into its expiry queue, and it is
+acknowledged at the transfer on the expiry port. In between it is undelivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - frame event with a timeout, expiry not yet queued
+     - the rearm wins, the old deadline sends no expiry, status OK
+   * - frame event with a timeout, expiry queued or undelivered
+     - status EXPIRED, state and events updated, the context stays disarmed, the expiry is delivered
+   * - frame event without a timeout, expiry queued or undelivered
+     - status OK, the expiry is delivered
+   * - completion, expiry not yet queued
+     - the expiry is dropped, status OK
+   * - completion, expiry queued or undelivered
+     - status OK, the key is removed at once, the expiry is still delivered, and the index is not given to
+       any insert until that expiry has been transferred on the expiry port
+   * - insert while every free index is held for an undelivered expiry
+     - TABLE_FULL
+
+An expiry therefore never names a context that has been given to another key.
+
+Ordering
+--------
+
+On one response port, responses to requests for one shard leave in request order. Responses for
+different shards, and responses on different ports, may leave in any order.
+
+Requests for one key from different ports are serialized at that shard. The outcome of every request
+is that of one serial order of all requests for the key that keeps each port's own order. Which order
+is taken for requests that arrive close together is free. Requests for one key on one port take effect
+in request order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet on one key
+     - outcome
+   * - two inserts, same or different ports
+     - the first in the serial order gets OK, the second DUPLICATE with the same index
+   * - insert and completion
+     - OK and OK if the insert is first, NOT_FOUND for the completion and OK for the insert otherwise
+   * - insert and frame event
+     - as above for the frame event
+   * - completion and frame event
+     - whichever is first gets OK, the other NOT_FOUND if the completion was first
+   * - requests for keys that share a bucket or stash entry
+     - independent, every request sees the result of all that came before it in its shard
+
+Throughput and latency
+----------------------
+
+Each shard completes one operation every two cycles. With keys spread evenly over the shards the block
+completes two operations per cycle. A request is answered within 12 cycles of its acceptance when no
+other request competes for its port, queue and shard. The cycle of acceptance is the edge of the
+transfer on the request port, and the response's valid rises at most 12 edges later.
+
+Reset and initialization
+------------------------
+
+``rst_n`` resets the core logic. It may be asserted at any time, asynchronously, and is released
+synchronously inside. During a core reset and while the shards clear their tables afterwards the
+request ports show ready low, and responses and expiries in flight are lost. The request ports show
+ready from the 264th rising edge of ``clk`` after the one at which ``rst_n`` is first sampled high.
+The configuration registers held in the core domain return to their defaults. A ring frame that
+addresses a core register during the core reset or the clear is answered not_ready.
+
+``ring_rst_n`` resets the ring stations and loses any frame in flight. The core logic keeps running and
+the core registers keep their values. The first frame is accepted at ``ring_in`` when its header arrives
+at or after the 4th rising edge of ``ring_clk`` after the one at which ``ring_rst_n`` is first sampled
+high. Bytes that arrive earlier are ignored.
+
+Configuration ring
+------------------
+
+The ring carries one byte per ``ring_clk`` cycle from ``ring_in`` through five stations, the top's and
+then the four shards' in order, to ``ring_out``. Each station delays the stream by one cycle, so a byte
+leaves ``ring_out`` five cycles after it entered. An idle byte is 0x00. A frame is 11 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - sent
+     - returned
+   * - 0
+     - header {1, write, station[2:0], 000}
+     - station field less the number of stations passed
+   * - 1
+     - register address
+     - unchanged
+   * - 2, 3
+     - write data low, high
+     - unchanged
+   * - 4 to 7
+     - 0x00
+     - unchanged
+   * - 8, 9
+     - 0x00
+     - read data low, high
+   * - 10
+     - 0x00
+     - status {00000, error, not_ready, ack}
+
+A station that is not inside a frame takes a byte with bit 7 set as a header. If the header's station
+field is 0 the frame is for that station. Otherwise the station passes it on with the field reduced by
+one. The top is station 0 and shard s is station s + 1. A frame for station 5 to 7 passes through
+unanswered. The addressed station fills bytes 8 and 9 on a read and byte 10 on every frame. A write to a
+core register has taken effect when byte 10 leaves the station. Frames may follow each other back to
+back.
+
+ack means that the access was done. not_ready means that the core logic was in reset or clearing, or
+that the station's crossing was busy, and nothing was done. error means an unknown address or a
+rejected value, and nothing was done.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - station
+     - address
+     - register
+     - access
+     - reset value
+     - meaning
+   * - all
+     - 0x00
+     - id
+     - RO, ring
+     - top 0x1C00, shard 0x1C01
+     -
+   * - all
+     - 0x01
+     - scratch
+     - RW, ring
+     - 0
+     - kept through core resets
+   * - top
+     - 0x10
+     - tick_divider
+     - RW, core
+     - 1
+     - 1 to 65,535. A write of 0 is rejected with error and keeps the value
+   * - top
+     - 0x11
+     - tick
+     - RO, core
+     - 0
+     - current tick
+   * - shard
+     - 0x10
+     - live
+     - RO, core
+     - 0
+     - contexts in use, 0 to 1,024
+   * - shard
+     - 0x11
+     - stash
+     - RO, core
+     - 0
+     - {largest occupancy since reset[15:8], occupancy[7:0]}
+   * - shard
+     - 0x12
+     - table_full
+     - RO, core
+     - 0
+     - inserts answered TABLE_FULL, saturating
+   * - shard
+     - 0x13
+     - check_error
+     - RO, core
+     - 0
+     - bucket reads in which a slot failed its check bits, saturating
+   * - shard
+     - 0x14
+     - expiries
+     - RO, core
+     - 0
+     - expiries handed to the top, wrapping
+   * - shard
+     - 0x15
+     - inject
+     - RW, core
+     - 0
+     - {armed[8], slot[7:6], bit[5:0]}, see below
+
+Writes to read-only registers are rejected with error. The inject register tests the check bits. While
+armed, the next bucket word that the shard writes to either table way has bit ``bit`` of slot ``slot``
+inverted, and armed then clears. Slot 0 is bits 39:0 of the word, with the layout {valid, key[23:0],
+index[9:0], check[2:0], reserved[1:0]} from bit 39 down. A new key goes to slot 0 of its way-0 bucket
+when both its buckets are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting on the ring
+     - outcome
+   * - ring reset during a frame
+     - the frame is lost, no register is written, core registers keep their values
+   * - core reset during a frame that addresses a core register
+     - not_ready, nothing written, the register is at its default afterwards
+   * - two frames to one register
+     - applied in ring order
+   * - write of tick_divider
+     - the new divider applies from the next tick

@@ -1,0 +1,726 @@
+Eurydome-ICM plan
+=================
+
+Eurydome-ICM is the I/O context manager and timeout array of an NVMe-over-fabrics storage processor.
+It keeps up to 4,096 contexts, each found by a 24-bit key made of an 8-bit queue number and a 16-bit
+command ID, and it reports every context whose deadline passes. The block is implemented in ASAP7 with
+a 900 MHz core clock. The top level ``eurydome_icm`` contains the crossbar and pipeline spine and four
+instances (``u_shard0`` to ``u_shard3``) of one hardened partition, ``icm_shard``. The formats, status
+codes, ordering rules and registers seen at the ports are given in the interface specification
+(doc/interface.rst).
+
+Function
+--------
+
+Three 64-bit valid/ready request ports carry inserts, completions and frame events. Each has its own
+response port, and every response echoes the key, so responses need no tag. Expiries leave on one
+16-bit valid/ready stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - operation
+     - result
+   * - insert
+     - allocate a context for a new key and set its deadline
+     - context index, DUPLICATE with the existing context, or TABLE_FULL
+   * - completion
+     - look the key up and free its context
+     - index with the final state and event count, or NOT_FOUND
+   * - frame event
+     - look the key up, store the new state, count the event and optionally rearm the deadline
+     - index with the new state, NOT_FOUND, or EXPIRED when the rearm is refused
+
+Two fixed hashes of the 24-bit key are used. H0 gives 10 bits, of which bits 9:8 select the shard and
+bits 7:0 the way-0 bucket. H1 gives the 8-bit way-1 bucket. The two request bits above the key
+(key_ext) enter neither hash and are reserved until the fabric port change described under Late
+change. Requests for one shard pass one arbiter in the top, and that is where requests from different
+ports that meet on one key are serialized.
+
+Configuration and status travel on an 8-bit ring clocked by ``ring_clk`` at 250 MHz, through the top's
+station (station 0) and one station in each partition (``u_shard`` s is station s + 1).
+
+Units
+-----
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - port registers
+     - one register per request, response and expiry port at the south end of the spine
+   * - request distribution
+     - shard hash H0[9:8], and per shard a 3:1 arbiter and a request queue at the spine middle, bypassed when empty
+   * - spine
+     - pipeline registers between the south end, the spine middle and the partition pins
+   * - response merge
+     - one 4:1 arbiter per response port, which fills the response's shard field
+   * - expiry merge
+     - 4:1 merge that adds the shard field and pulses ``exp_ack`` to the shard whose expiry was transferred
+   * - tick generator
+     - 16-bit tick, advanced every ``tick_divider`` core cycles and sent to every shard
+   * - reset synchronizers
+     - one ``icm_reset_sync`` for ``rst_n`` and one for ``ring_rst_n``
+   * - ring station and registers
+     - station 0 and ``icm_top_regs`` (``tick_divider``, ``tick``)
+
+.. list-table:: Partition (icm_shard)
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ingress
+     - input register, opcode and key_ext check, H0 and H1
+   * - table
+     - two 256x128 SRAMs (way 0, way 1) of 256 buckets with three slots, one pending-write register per way, six slot compares
+   * - stash
+     - ``STASH_DEPTH`` entries of one slot and its two bucket numbers, searched in parallel with the buckets
+   * - hit resolve
+     - one cycle from the bucket data and the stash match to a single hit and its context index
+   * - relocation
+     - merges stash entries into other operations' bucket writes, and displaces slots in read phases that no request uses
+   * - context store
+     - two 256x128 SRAMs with two 64-bit contexts per word, read-modify-write of the whole word
+   * - context state and timer (``icm_timer``)
+     - free and armed bitmaps, allocator with a prefetched free index, four 64x64 stamp banks, sweeper, expiry queue, in-flight list
+   * - egress
+     - response register and expiry output toward the spine
+   * - ring station and registers
+     - ``icm_ring_station`` and ``icm_shard_regs`` with the crossings into the core clock
+
+``STASH_DEPTH`` is 16 and may be set from 8 to 32 at RTL freeze from the partition's cell count. The
+top does not override it.
+
+Memories
+--------
+
+Every SRAM, register file, clock gate and synchronizer sits behind its wrapper (``icm_sram_256x128``,
+``icm_regfile_64x64``, ``icm_clock_gate``, ``icm_sync2``, ``icm_reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per shard
+     - size (um)
+     - organization
+   * - table ways
+     - fakeram_256x128
+     - 2
+     - 16.72 x 84.0
+     - 256 buckets of three 40-bit slots, bits 127:120 unused
+   * - context store
+     - fakeram_256x128
+     - 2
+     - 16.72 x 84.0
+     - 512 words of two 64-bit contexts
+   * - deadline store
+     - fakeregfile_64x64
+     - 4
+     - 8.36 x 28.0
+     - 64 words of four 16-bit stamps, one read and one write port, bit write mask
+   * - free and armed bitmaps
+     - flops
+     - 2,048
+     -
+     - one free and one armed bit per index
+
+The 256x128 SRAMs are single-port with a registered read (data after the next rising edge) and no
+write mask, so a write replaces the whole word. A slot is {valid, key[23:0], index[9:0], check[2:0],
+reserved[1:0]}. The three check bits are even parities over three interleaved groups of the other 37
+bits, valid and reserved bits included, so the all-zero word written by the clear passes and any single
+flipped bit fails. A slot that fails its check bits is counted and treated as empty.
+
+A stamp index is {word[5:0], bank[1:0], lane[1:0]}, and lane l holds bits 16 l + 15 to 16 l of the word.
+Stamps are written through the bank's bit write mask, so a stamp write needs no read and the sweeper
+owns the read port in every cycle. The design never depends on reading a word in the cycle in which it
+is written.
+
+Pipeline
+--------
+
+The table SRAMs are single-port, so a shard alternates a read phase (bucket read of both ways) with a
+write phase (the bucket writes of the operation read before), and starts one operation every two
+cycles. The previous operation's bucket write is still pending when the next read returns, so each way
+forwards its pending write into the compare when the bucket addresses match. The stash changes in the
+cycle in which that pending write becomes visible to the compare, so an entry that moves is always
+found in exactly one place. The context store keeps the same cadence and forwards by word address.
+
+An insert goes to the less loaded of its two buckets and to the stash only when both are full. A stash
+entry leaves the stash when any operation reads one of its buckets and finds a free slot, in that
+operation's own write phase. Displacement, in which a stash entry takes a slot and its occupant moves to
+the stash, runs only in read phases that no request wants, so relocation never delays a request.
+
+Latency is counted in ``clk`` edges from the acceptance edge E0 at the south port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - where
+     - stage
+   * - E0
+     - top, south end
+     - port register takes the request
+   * - E1
+     - top, spine middle
+     - shard hash, arbiter, queue bypass, spine register driving the partition pin
+   * - E2
+     - partition
+     - spine wire, partition input register
+   * - E3
+     - partition
+     - wait for the read phase (only when E2 falls in a write phase)
+   * - E4
+     - partition
+     - bucket read of both ways
+   * - E5
+     - partition
+     - six slot compares, stash match, forwarding and hit resolve
+   * - E6
+     - partition
+     - context read
+   * - E7
+     - partition
+     - context update
+   * - E8
+     - partition
+     - response register at the pin
+   * - E9
+     - top, spine middle
+     - spine response register
+   * - E10
+     - top, spine middle
+     - response arbiter
+   * - E11
+     - top, south end
+     - output register, response valid at the pins
+
+A response is valid at the pins after E10 in the better phase and after E11 in the worse, against a
+bound of 12 cycles, which leaves one cycle of margin. The testbench asserts the bound on every
+uncontended request, with requests arriving in both phases.
+
+Throughput
+----------
+
+A shard completes one operation every two cycles (500 per 1,000 cycles), so the four shards complete two
+per cycle when keys are spread evenly over them. The sustained workload rotates each port's successive
+keys through the four shards, and the testbench prints the steady-state rate as ``FIGURE
+ops_per_kcycle``, with a goal of at least 1,990. With random keys a port whose head request waits for a
+busy shard also stalls its requests to the other shards, so that rate is lower and is printed as a
+separate figure without a target.
+
+Capacity
+--------
+
+An insert is answered TABLE_FULL at once, with nothing changed, in two cases. The first is that no
+index can be allocated, which happens when the shard's 1,024 contexts, less those held for undelivered
+expiries, are all in use. The second is that both of the key's buckets and the stash are full.
+
+The first limit is exact. The second depends on the keys. The table has 1,536 slots for at most 1,024
+live keys, so it is never more than two thirds full, and a key finds both of its three-slot buckets full
+only when six other keys occupy them. Such keys wait in the stash, which drains into any bucket write
+that finds room and, between requests, through displacement. Keys that all share both buckets fill them
+and the stash at 6 + ``STASH_DEPTH`` keys, while keys spread by the hashes leave the stash with only the
+few keys that arrived while both their buckets were full. The occupancy at which the second case first
+appears under full-rate traffic is measured by the testbench's stash run (``+test=stash_full``), which
+reports the stash occupancy and the live count at the first TABLE_FULL.
+
+Deadlines and expiries
+----------------------
+
+The tick is a 16-bit count kept in the top, advanced every ``tick_divider`` core cycles and registered
+at every partition's input. An insert with a timeout of 1 to 32,767 ticks arms its context with
+stamp = tick + timeout, taking the tick that the shard sees when the insert executes. A timeout of 0
+inserts the key without a deadline, and on a frame event it keeps the deadline as it is. A stamp has
+expired when (tick - stamp) mod 2^16 is below 2^15. ``tick_divider`` takes 1 to 65,535, and a write of 0
+is rejected with error and keeps the value. Timeouts therefore span 1 tick at a divider of 1 (1.111 ns)
+to 32,767 x 65,535 cycles (about 2.39 s).
+
+Each index has a free bit and an armed bit, held by ``icm_timer``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - free, armed
+     - meaning
+   * - 1, 0
+     - free and allocatable
+   * - 0, 0
+     - allocated without a deadline, or allocated with its expiry queued or in flight
+   * - 0, 1
+     - allocated and armed
+   * - 1, 1
+     - allocated, expiry found but not yet queued
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - from
+     - to
+   * - insert with a timeout, or without
+     - 1, 0
+     - 0, 1 or 0, 0
+   * - rearm by a frame event
+     - 0, 0 or 0, 1 or 1, 1
+     - 0, 1 with the new stamp (a rearm wins over an expiry that is not yet queued)
+   * - rearm while the index's expiry is queued or unacknowledged
+     - 0, 0
+     - unchanged, answered EXPIRED with state and events updated
+   * - completion
+     - 0, 0 or 0, 1 or 1, 1
+     - 1, 0
+   * - completion while the index's expiry is queued or unacknowledged
+     - 0, 0
+     - 0, 0 until that expiry's ``exp_ack``, then 1, 0
+   * - sweep finds an armed stamp expired
+     - 0, 1
+     - 0, 0 and queued, or 1, 1 when the queue is full
+   * - later sweep visit with room in the queue
+     - 1, 1
+     - 0, 0 and queued
+
+The sweeper reads word w of all four banks in every cycle, which holds the 16 stamps of indices 16 w to
+16 w + 15, and covers all 1,024 stamps in 64 cycles. A candidate is requalified when it is queued and is
+dropped if its index's state or stamp was written after the read. The sweeper may stay on a word while
+that word still has candidates and the queue has room, and every cycle it stays queues an expiry. With
+the queue full it marks the candidates 1, 1 and moves on, so it never stops. A sweep therefore takes at
+most 64 + 1,024 cycles, and every armed stamp is compared long before it can age by 2^15 ticks. Without
+contention the stamp is read within 64 cycles of its deadline tick, and the queue and the register
+stages to the pins keep the expiry within the 128-cycle bound that the testbench asserts.
+
+An expiry leaves the partition as {stamp[3:0], index[9:0]}, and the top adds the shard number. The shard
+keeps every index handed to the top (``exp_valid`` and ``exp_ready`` both high at its pins) in an
+in-flight list until ``exp_ack`` returns for it. The top pulses ``exp_ack`` once for each of that
+shard's expiries transferred at the top's expiry port, in the order in which the shard handed them over.
+At most four expiries are in flight per shard, and a shard offers no further expiry while four are
+unacknowledged, so the top's expiry path holds at most four per shard. Because a completed index stays
+allocated until its expiry is acknowledged, an expiry never names a context given to another key. After
+a rearm answered OK every later expiry of that index belongs to the new deadline.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - use
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 30 ps
+     - core logic and memories
+   * - ``ring_clk``
+     - 4.0 ns (250 MHz)
+     - 100 ps
+     - ring stations and the ring halves of the register crossings
+   * - both, ``shift`` mode
+     - 10 ns (100 MHz)
+     -
+     - scan shift with ``scan_en`` at 1
+
+The two clocks are asynchronous. Hold uncertainty is 10 ps. Setup is closed at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, and hold at the slow and fast corners. Every crossing between the clocks is
+in the ring station and register units, as a request and an acknowledge through ``icm_sync2`` with the
+data held stable while it crosses. ``tick_divider`` produces a count enable in the ``clk`` domain and
+divides no clock, so every port is on ``clk`` or ``ring_clk``.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low. Each passes through an ``icm_reset_sync`` in the top
+(asynchronous assertion, release after two flops of its clock) and reaches the partitions from there.
+Each partition synchronizes both again into the other clock domain for its crossings. Inside both
+domains the reset is synchronous, and only control state is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - reset
+     - kept running
+   * - ``rst_n``
+     - queues and pipelines of the top and the shards with every request, response and expiry in them,
+       the context states (all free, none armed), expiry queues and in-flight lists, the tick (to 0), the
+       core registers (``tick_divider`` to 1, counts to 0, inject disarmed), and both halves of every
+       crossing
+     - ring stations, which keep forwarding frames and answer ID and scratch. A frame that addresses a
+       core register is answered not_ready
+   * - ``ring_rst_n``
+     - ring stations and every frame in flight (``ring_out`` idles at 0x00), scratch registers (to 0),
+       and both halves of every crossing
+     - the core logic, its registers and the request, response and expiry ports
+
+After ``rst_n`` rises every shard clears both table SRAMs, one word of each way per cycle for 256
+cycles. The context and stamp memories are not cleared, because the free and armed bits decide what
+they hold. No port accepts a transfer while the logic behind it is in reset or clearing. The request
+ports keep ready low until all four shards report their clear done, the response and expiry ports have
+nothing to offer, and the ring answers not_ready for every core register. A request transferred at the
+edge at which the core reset takes effect is lost with everything else in flight.
+
+The first accepting edge after each reset follows from the register stages of the design. The
+interface specification states the resulting edge counts. Every figure below is confirmed by
+simulation in the named testbench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset released
+     - port
+     - first accepting edge after the release
+     - run
+   * - ``rst_n``
+     - ``req_ins_``, ``req_cmp_``, ``req_evt_``
+     - ``clk`` edge 2 + 256 + N, for two synchronizer flops, 256 clear cycles and N register stages from the
+       synchronizer to the start of the clear and from its end to the ready pins (the shard's ready
+       register, the top's combined ready register and the south port register give N of at least 3)
+     - ``+test=reset_core``
+   * - ``rst_n``
+     - ``rsp_``, ``exp_``
+     - the first response is valid 10 or 11 edges after the first accepted request (latency table). The
+       first expiry needs an armed insert and its deadline tick
+     - ``+test=reset_core``
+   * - ``rst_n``
+     - ring, top core registers
+     - the first frame whose access reaches the crossing after two ``clk`` synchronizer flops and two
+       ``ring_clk`` flops that release the crossing's ring half
+     - ``+test=reset_core``
+   * - ``rst_n``
+     - ring, shard core registers
+     - as for the top, after a further 256 clear cycles and the N stages above, about 75 ring cycles at
+       N = 3
+     - ``+test=reset_core``
+   * - ``ring_rst_n``
+     - ``ring_in``
+     - ``ring_clk`` edge 2 + 1 + K, for two synchronizer flops, the station input register and K stages on
+       the reset path to the station. Each following station sees the header one ring cycle later
+     - ``+test=reset_ring``
+   * - ``ring_rst_n``
+     - request, response, expiry
+     - not interrupted, because the ring reset reaches only the ring stations and the crossings
+     - ``+test=reset_ring``
+
+The core half of a crossing leaves the ring reset two ``clk`` cycles after the synchronized ring reset,
+long before the first frame's write data has arrived at a station, so the first frame after a ring reset
+is answered normally.
+
+Pins
+----
+
+Every partition pin sits on the spine edge. Every partition input is registered right after its pin,
+and every output comes from a register.
+
+.. list-table:: icm_shard
+   :header-rows: 1
+
+   * - group
+     - pins
+     - count
+   * - clocks
+     - ``clk``, ``ring_clk``
+     - 2
+   * - resets
+     - ``rst_n``, ``ring_rst_n`` (from the top's synchronizers)
+     - 2
+   * - scan
+     - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 13
+   * - request
+     - ``req_valid``, ``req_src[1:0]``, ``req_data[63:0]`` in, ``req_ready`` out
+     - 68
+   * - response
+     - ``rsp_valid``, ``rsp_dst[1:0]``, ``rsp_data[63:0]`` out, ``rsp_ready`` in
+     - 68
+   * - expiry
+     - ``exp_valid``, ``exp_data[13:0]`` out, ``exp_ready``, ``exp_ack`` in
+     - 17
+   * - tick
+     - ``tick[15:0]`` in
+     - 16
+   * - ring
+     - ``ring_in[7:0]`` in, ``ring_out[7:0]`` out
+     - 16
+   * - total
+     - 105 inputs and 97 outputs
+     - 202
+
+``req_src`` and ``rsp_dst`` are 0 for insert, 1 for completion and 2 for frame event. The partition
+receives all 64 request bits, so key_ext already reaches its pins, and ``rsp_data`` leaves the shard
+field at 0 for the top to fill.
+
+.. list-table:: eurydome_icm
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - south
+     - ``req_ins_``, ``req_cmp_``, ``req_evt_`` (``_valid``, ``_data[63:0]`` in, ``_ready`` out)
+     - 198
+   * - south
+     - ``rsp_ins_``, ``rsp_cmp_``, ``rsp_evt_`` (``_valid``, ``_data[63:0]`` out, ``_ready`` in)
+     - 198
+   * - south
+     - ``exp_valid``, ``exp_data[15:0]`` out, ``exp_ready`` in
+     - 18
+   * - north
+     - ``ring_in[7:0]``, ``ring_out[7:0]``
+     - 16
+   * - north
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - 4
+   * - north
+     - ``scan_en``, ``scan_in[28:0]``, ``scan_out[28:0]``
+     - 59
+   * - total
+     - 414 south, 79 north
+     - 493
+
+Port timing
+-----------
+
+Inside the hierarchy a partition keeps 35% of the period between a pin and its first or last register,
+and the top gets the other 65% for the spine wire and its own register. For ``clk`` that is 389 ps
+inside the partition and 722 ps for the spine. For ``ring_clk`` it is 1,400 ps and 2,600 ps. The
+partition's constraints set every pin's input and output delay to the spine's share, and flat timing
+across both levels with extracted parasitics closes the real paths.
+
+The top's port budgets are taken from the mean clock arrival at its port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - left inside before uncertainty
+   * - ``req_ins_valid``, ``req_ins_data``
+     - 400 ps
+     -
+     - 711 ps
+   * - ``req_cmp_``, ``req_evt_`` valid and data
+     - 555 ps
+     -
+     - 556 ps
+   * - ``rsp_`` valid and data
+     -
+     - 500 ps
+     - 611 ps
+   * - ``exp_valid``, ``exp_data``
+     -
+     - 450 ps
+     - 661 ps
+   * - ready inputs and outputs
+     - 555 ps
+     - 500 ps
+     - 556 ps, 611 ps
+   * - ``ring_in``, ``ring_out``
+     - 1.6 ns (``ring_clk``)
+     - 1.6 ns (``ring_clk``)
+     - 2.4 ns
+
+Inputs are driven by a BUFx2_ASAP7_75t_R and outputs carry 10 fF. In the ``shift`` mode every top-level
+port takes 40% of the 10 ns period on the outside.
+
+Clock tree
+----------
+
+Clock insertion is at most 595 ps from ``clk`` to every flop and SRAM clock pin at the slow corner, with
+at most 100 ps of skew, measured flat across both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - insertion
+   * - top, ``clk`` pin to a partition's clock pin
+     - 230 ps
+   * - partition, clock pin to every flop and macro
+     - 320 ps
+   * - margin
+     - 45 ps
+   * - total
+     - 595 ps
+
+The top's own flops are delayed to match the partitions' sinks. The clock enters on the north edge,
+runs down the spine to a root at the die's middle, and reaches the four partition clock pins through a
+balanced trunk on the upper routing layers. Each partition's clock pin is at the middle of its spine
+edge, which keeps its internal tree within 320 ps to the macros at both ends of the partition.
+
+Floorplan
+---------
+
+The partition is a rectangle about 1.2 times taller than wide, drawn here in its R0 frame with the spine
+edge to the east. The four SRAMs are placed unrotated, because their pins are on one long edge on M4,
+and stand in one row along the north edge in two facing pairs with a logic channel in each pair. The
+table pair is nearest the spine edge and the context pair lies beyond it. The hit-resolve logic sits in
+the table pair's channel, and the ingress and egress registers along the spine edge. The four register
+files form a 2 x 2 block in the south-west corner below the row, an MY column and an R0 column whose
+pins face a sweeper channel between them. The data pins are placed toward the north end of the spine
+edge and the clock pin at its middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position in the top
+     - instance
+     - orientation
+   * - south-west
+     - ``u_shard0``
+     - R0
+   * - north-west
+     - ``u_shard1``
+     - MX
+   * - south-east
+     - ``u_shard2``
+     - MY
+   * - north-east
+     - ``u_shard3``
+     - R180
+
+These orientations turn every partition's spine edge toward the spine and bring all four partitions'
+data pins together near the die's horizontal middle. The channel between the two partitions of a pair
+is at most 10 um. The spine between the pairs holds the crossbar at its middle and the port registers
+at its south end, above a strip along the south edge for the request, response and expiry pins. The
+ring's ends, the clocks, the resets and the scan ports are on the north edge.
+
+Partitions route signals on M1 to M6 and have their supply pins on M6. The top routes signals up to M7,
+and M8 and M9 carry its power mesh. M6 and M8 both run horizontally, so the top joins them through M7
+straps. The partition's M6 straps are placed symmetrically about its horizontal center line, so the MX
+and R180 copies line up with the same M7 straps as the R0 and MY copies. Power enters at bump sites on
+a 50 um pitch for each rail, each fed as points on the straps under its pad.
+
+Area
+----
+
+Cell counts are taken as placed, as the standard cells of the placed design without fill, tap and decap
+cells, so scan flops and repair buffers are included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - SRAMs
+     - 5,618 um2
+     - 4 x (16.72 x 84.0)
+   * - register files
+     - 936 um2
+     - 4 x (8.36 x 28.0)
+   * - macros
+     - 6,554 um2
+     - sum of the two
+   * - standard cells
+     - about 3,900 um2
+     - about 22,000 cells with about 4,100 flops (2,048 of them the bitmaps), after scan, SRAM-input
+       hold buffers and the clock tree
+   * - partition core
+     - about 20,100 um2
+     - (6,554 + 3,900) / 0.52
+   * - partition outline
+     - about 129 x 155 um
+     - width = sqrt(20,100 / 1.2)
+   * - top cells
+     - about 13,000
+     - crossbar, spine, queues, tick and top station
+   * - block cells
+     - about 101,000
+     - 4 x 22,000 + 13,000
+
+The SRAM row is 84.0 um tall and leaves about 71 um below it, where the register-file block needs
+2 x 28.0 um plus halos. Four SRAMs take 66.9 um of the 129 um width and leave the rest for the two
+channels and halos. The outline is fixed at RTL freeze from the first full pass's cell area, and the
+52% utilization leaves room for the late change.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - partition
+     - top
+     - total
+   * - static IR drop per rail
+     - 1.0%
+     - 2.0%
+     - 3%
+   * - clock insertion
+     - 320 ps
+     - 230 ps
+     - 595 ps with 45 ps margin
+   * - port path at a partition pin (``clk``)
+     - 389 ps
+     - 722 ps
+     - 1,111 ps
+   * - cells as placed
+     - 22,000
+     - 13,000
+     - 101,000
+   * - SLVT cells
+     - at most 28%
+     - at most 28%
+     -
+
+The IR drops of the two levels add, so the 3% per rail is split between them. IR drop is computed with
+5 mW on each 256x128 SRAM and 2 mW on each 64x64 register file, which is 28 mW per partition in its
+macros alone. The top's analysis must carry each partition's full power, macros and cells from the
+partition's own power analysis with the sustained workload's activity, drawn at that partition's M6
+supply pins. The SRAM views are typical-only, so their timing carries a 10% derate and every figure
+that rests on them is an estimate.
+
+Scan
+----
+
+Every flop is scanned except the first stage of each synchronizer and the reset synchronizers. Chains
+never mix clocks and each holds fewer than 1,200 flops. Shift runs at 100 MHz in the ``shift`` mode with
+``scan_en`` at 1. Clock gates take ``scan_en`` as their test enable. The RTL ties ``scan_out`` to 0, and
+the chains are stitched in layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - chains
+   * - ``icm_shard``
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 0 to 4 on ``clk`` (about 820 flops each), 5 on ``ring_clk``
+   * - ``eurydome_icm``
+     - ``scan_in[28:0]``, ``scan_out[28:0]``
+     - bit 6 s + c is chain c of ``u_shard`` s, bits 27:24 are the top's ``clk`` chains, bit 28 its
+       ``ring_clk`` chain
+
+The flow's constraints leave ``scan_en`` free, so shift paths through the clock gates get hold repair.
+Only the sign-off modes hold it by case analysis.
+
+Model checking
+--------------
+
+The Murphi models are in model/ and their findings follow.
+
+Late change
+-----------
+
+After sign-off the key gains a 2-bit fabric port in key_ext (request bits 25:24), stored in the slot's
+reserved bits, with both hashes unchanged. A nonzero key_ext then no longer gives BAD_REQUEST, and the
+slot compares and the stash match cover 26 bits. The change is taken as an ECO on the signed-off
+partition in all four instances, with the outline, pins and macros kept, the same limits, and at most 3%
+of the partition's cells (about 660) added, removed or moved. The frozen design keeps key_ext on the
+partition pins, in the slot format, in the stash entries and under the check bits, so the ECO changes
+the ingress check, the slot write and the compares, and adds no storage. The frozen RTL and scripts stay
+as they are. The ECO is a script on the signed-off database, its RTL and test changes are a patch in
+eco/ that make applies to a copy, and it has its own sign-off configuration with a ``[frozen]`` table.
+
+With unchanged hashes, keys that differ only in the fabric port share both buckets, so the ECO lowers
+the occupancy at which an insert can get TABLE_FULL. The 3% limit leaves no room to enlarge the stash.
+The stash run, repeated after the ECO with four keys for every queue and command pair, measures that
+occupancy.
