@@ -342,8 +342,9 @@ addresses a core register during the core reset or the clear is answered not_rea
 
 ``ring_rst_n`` resets the ring stations and loses any frame in flight. The core logic keeps running and
 the core registers keep their values. The first frame is accepted at ``ring_in`` when its header arrives
-at or after the 4th rising edge of ``ring_clk`` after the one at which ``ring_rst_n`` is first sampled
-high. Bytes that arrive earlier are ignored.
+at or after the 3rd rising edge of ``ring_clk`` after the one at which ``ring_rst_n`` is first sampled
+high. The ring must stay idle until then, because the stations leave reset at different edges and a
+station can take a byte of an earlier frame as a header.
 
 Configuration ring
 ------------------
@@ -384,7 +385,9 @@ unanswered. The addressed station fills bytes 8 and 9 on a read and byte 10 on e
 core register has taken effect when byte 10 leaves the station. Frames may follow each other back to
 back.
 
-ack means that the access was done. not_ready means that the core logic was in reset or clearing, or
+The status byte is 0x01 for ack, 0x02 for not_ready and 0x04 for error. On not_ready or error a read
+returns 0 in bytes 8 and 9. A write leaves bytes 8 and 9 as they came. ack means that the access was
+done. not_ready means that the core logic was in reset or clearing, or
 that the station's crossing was busy, and nothing was done. error means an unknown address or a
 rejected value, and nothing was done.
 
@@ -461,7 +464,8 @@ Registers
      - 0
      - {armed[8], slot[7:6], bit[5:0]}, see below
 
-Writes to read-only registers are rejected with error. The inject register tests the check bits. While
+Writes to read-only registers are rejected with error, and so is a write of slot 3 to inject, whose bits
+15:9 are ignored. The inject register tests the check bits. While
 armed, the next bucket word that the shard writes to either table way has bit ``bit`` of slot ``slot``
 inverted, and armed then clears. Slot 0 is bits 39:0 of the word, with the layout {valid, key[23:0],
 index[9:0], check[2:0], reserved[1:0]} from bit 39 down. A new key goes to slot 0 of its way-0 bucket
@@ -473,9 +477,12 @@ when both its buckets are empty.
    * - meeting on the ring
      - outcome
    * - ring reset during a frame
-     - the frame is lost, no register is written, core registers keep their values
+     - the frame is lost and core registers keep their values. A write whose data bytes had passed the
+       station before the reset may still take effect, exactly once
    * - core reset during a frame that addresses a core register
-     - not_ready, nothing written, the register is at its default afterwards
+     - not_ready and nothing written, and the register is at its default afterwards. A reset in the last two
+       ring cycles before byte 10 leaves the station can still be answered ack, and the register is then
+       at its default
    * - two frames to one register
      - applied in ring order
    * - write of tick_divider
