@@ -705,7 +705,72 @@ Only the sign-off modes hold it by case analysis.
 Model checking
 --------------
 
-The Murphi models are in model/ and their findings follow.
+The ordering rules of the context table were model-checked in Murphi before the table RTL was written.
+Both models are in model/ and run with ``make model`` (about 100 s, outside CI). model/README.rst
+gives their sizes and what they leave out.
+
+The message model follows two keys that compete for two contexts across the three ports, the
+sweeper, the expiry queue, the hand-off to the top and the acknowledgement on ``exp_ack``. It checks
+that a context has at most one owner, that no expiry reaches the user for a context given to another
+key or after a rearm answered OK, that every response agrees with one serial order, and that expiries
+always drain. Three looser readings of the rules failed and are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rejected rule
+     - failing case
+     - rule kept
+   * - requalify a flag only when it enters the queue
+     - with the queue full, a stale flag marks a rearmed context as expired
+     - requalify before queueing and before marking
+   * - keep an index from reuse only while its expiry is queued in the shard
+     - the index is reallocated while its expiry waits in the top
+     - in-flight list and release on ``exp_ack``
+   * - refuse a rearm only while the expiry is queued in the shard
+     - an old expiry arrives after a rearm answered OK
+     - EXPIRED while the expiry is queued or unacknowledged
+
+The pipeline model runs the two single-port ways cycle by cycle with two buckets of two slots per
+way, a stash of two and eight keys, under general traffic and under a request in every read phase.
+It checks that a present key is found exactly once and an absent key never, that no key is stored
+twice or lost, and that the stash drains at full load without idle read phases. Five looser readings
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rejected rule
+     - failing case
+     - rule kept
+   * - the stash changes when the array takes the pending word
+     - an insert right after a stash insert of the same key stores a second copy
+     - the stash and the pending registers load at the same edge, the end of the compare cycle
+   * - each way picks its merge on its own
+     - one stash entry is merged into both ways
+     - way 1 excludes the entry that way 0 took
+   * - merge candidates come from the stash as read
+     - a completed stash entry is merged back into the table
+     - candidates are the entries still valid after the operation's own change
+   * - a merge takes a slot that was free in the word as read
+     - an insert and a merge write the same slot and one key is lost
+     - merge slots are chosen after the operation's own change
+   * - forwarding feeds the compare only
+     - a write built from the array data drops the previous operation's entry
+     - the forwarded word is the base of the write
+
+The rules that the RTL follows as a result are these. An operation reads both ways in its read phase.
+In the next cycle the pending word of each way replaces the array data when the buckets match, the
+hit is resolved over six slots and the stash, the operation makes its own change, and then at most one
+stash entry merges into each way, way 0 first, lowest stash entry into the lowest free slot. Every
+operation merges, lookups included. The pending registers and the stash load at the end of that
+cycle, and the array takes the pending word in the next write phase. Displacement runs only in a read
+phase that no request takes, with a rotating stash entry, victim way and slot. A completion in the
+cycle of its expiry's acknowledgement still frees the context.
+
+The fewest live keys in one shard that can make an insert fail through the stash is 2 x 3 + 16 + 1 =
+23, all with equal H0 and H1. The kernel of the 18 x 24 hash matrix has dimension 6, so 64 keys share a
+shard and both buckets. Every counterexample is a directed case of the bench.
 
 Late change
 -----------
