@@ -1,0 +1,145 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+PYTHON = python3
+OPENROAD = openroad -threads 4
+SIGNOFF = signoff
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# build/ is a link into the cache on the team's machines and a plain folder on a fresh clone
+$(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; else mkdir -p build; fi)
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include tb/bench.mk
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
+SHARD_FILES := $(call design_files,icm_shard)
+TOP_FILES := $(call design_files,eurydome_icm)
+SYNTH_VT = RVT LVT
+SHARD_NETLIST = build/synth/icm_shard/icm_shard.v
+TOP_NETLIST = build/synth/eurydome_icm/eurydome_icm.v
+PLACED = $(RESULTS_DIR)/6_place
+
+.PHONY: all FORCE
+all: synth eqcheck-synth pnr-place eqcheck
+
+# Content stamps. A stamp holds the sums of a stage's inputs and the words that steer it, and is
+# rewritten only when they change, so stages follow content and not file dates.
+# $(1) stamp, $(2) files, $(3) words
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.$$$$$$$$; \
+	  if cmp -s $$@.$$$$$$$$ $$@; then rm -f $$@.$$$$$$$$; else mv -f $$@.$$$$$$$$ $$@; fi
+endef
+stamp = build/stamps/$(1).sha256
+
+# synthesis
+# The top is synthesized with the partition as a black box, so it never waits for the partition's layout.
+shard_synth_words = -vt "$(SYNTH_VT)"
+top_synth_words = -vt "$(SYNTH_VT)" -blackbox icm_shard
+$(eval $(call content_stamp,$(call stamp,synth_icm_shard),$(SHARD_FILES) constraints/icm_shard.sdc tools/synth.tcl,$(shard_synth_words) $(synth_version)))
+$(eval $(call content_stamp,$(call stamp,synth_eurydome_icm),$(TOP_FILES) constraints/eurydome_icm.sdc tools/synth.tcl,$(top_synth_words) $(synth_version)))
+
+$(SHARD_NETLIST): $(call stamp,synth_icm_shard)
+	$(call synthesize,icm_shard,$(SHARD_FILES),$(shard_synth_words))
+
+$(TOP_NETLIST): $(call stamp,synth_eurydome_icm)
+	$(call synthesize,eurydome_icm,$(TOP_FILES),$(top_synth_words))
+
+.PHONY: synth synth-shard synth-top
+synth: synth-shard synth-top
+synth-shard: $(SHARD_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# equivalence
+# Each level's synthesized netlist against its RTL, and the partition's placed netlist (scan swapped
+# and stitched, scan_en held at 0) against the RTL.
+eq_clocks = clk ring_clk
+$(eval $(call content_stamp,$(call stamp,eq_synth_icm_shard),$(SHARD_FILES) $(SHARD_NETLIST) tools/eqcheck/job.py,))
+$(eval $(call content_stamp,$(call stamp,eq_synth_eurydome_icm),$(TOP_FILES) $(TOP_NETLIST) tools/eqcheck/job.py,))
+$(eval $(call content_stamp,$(call stamp,eq_place_icm_shard),$(SHARD_FILES) $(SHARD_NETLIST) $(PLACED).odb tools/eqcheck/job.py tools/eqcheck/netlist.tcl,))
+
+build/eqcheck/synth_icm_shard/pass: $(call stamp,eq_synth_icm_shard)
+	$(call equivalence,icm_shard,$(SHARD_FILES),$(SHARD_NETLIST),$(@D),$(eq_clocks),--hints build/synth/icm_shard/stages,$(SYNTH_VT))
+	touch $@
+
+build/eqcheck/synth_eurydome_icm/pass: $(call stamp,eq_synth_eurydome_icm)
+	$(call equivalence,eurydome_icm,$(TOP_FILES),$(TOP_NETLIST),$(@D),$(eq_clocks),--hints build/synth/eurydome_icm/stages,$(SYNTH_VT),icm_shard)
+	touch $@
+
+build/eqcheck/place_icm_shard/pass: $(call stamp,eq_place_icm_shard)
+	$(call layout_netlist,$(PLACED).odb,build/eqcheck/place_icm_shard.v)
+	$(call equivalence,icm_shard,$(SHARD_FILES),build/eqcheck/place_icm_shard.v,$(@D),$(eq_clocks),--scan --hints build/synth/icm_shard/stages,$(ASAP7_USE_VT))
+	touch $@
+
+.PHONY: eqcheck eqcheck-synth
+eqcheck-synth: build/eqcheck/synth_icm_shard/pass build/eqcheck/synth_eurydome_icm/pass
+eqcheck: build/eqcheck/place_icm_shard/pass
+
+# sign-off
+# Full runs write build/signoff/NAME; the quick runs of CI keep their own folders.
+.PHONY: signoff-ci signoff-ci-shard signoff-ci-top early early-shard early-top lock
+lock:
+	$(SIGNOFF) lock
+
+signoff-ci: signoff-ci-shard signoff-ci-top
+signoff-ci-shard:
+	$(SIGNOFF) run signoff/icm_shard.toml -j 4 --only lock,design,bench --out build/signoff-ci/icm_shard
+signoff-ci-top:
+	$(SIGNOFF) run signoff/eurydome_icm.toml -j 4 --only lock,design,bench --out build/signoff-ci/eurydome_icm
+
+# constraints and taps: the partition on its placed DEF, the top on its synthesized netlist
+early: early-shard early-top
+early-shard: $(PLACED).odb
+	$(SIGNOFF) run signoff/icm_shard.toml -j 4 --early $(PLACED).def --out build/signoff-ci/icm_shard.early
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/eurydome_icm.toml -j 4 --early $(TOP_NETLIST) --out build/signoff-ci/eurydome_icm.early
+
+# continuous integration
+# Every step runs, two at a time, each with its log in build/ci; the run fails if any step fails.
+ci_steps = ci-lock ci-bench-shard ci-bench-top ci-synth ci-place ci-eqcheck ci-early-shard ci-early-top ci-floorplan
+.PHONY: ci $(ci_steps)
+ci:
+	rm -rf build/ci
+	mkdir -p build/ci
+	$(MAKE) --no-print-directory -k -j 2 $(ci_steps) || true
+	passed=$$(ls build/ci/*.pass 2>/dev/null | wc -l); \
+	failed=$$(( $(words $(ci_steps)) - passed )); \
+	for step in $(ci_steps); do [ -e build/ci/$$step.pass ] || echo "failed: $$step (build/ci/$$step.log)"; done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# $(1) step, $(2) make targets, $(3) steps that must have passed first
+ci_step = if [ -n "$(strip $(3))" ] && ! ls $(foreach step,$(3),build/ci/$(step).pass) > /dev/null 2>&1; then \
+    echo "not run, since $(strip $(3)) failed" > build/ci/$(1).log; echo "failed: $(1) (not run)"; \
+  elif $(MAKE) --no-print-directory $(2) > build/ci/$(1).log 2>&1; then \
+    touch build/ci/$(1).pass; echo "passed: $(1)"; \
+  else \
+    echo "failed: $(1)"; tail -15 build/ci/$(1).log; \
+  fi
+
+ci-lock:
+	@$(call ci_step,$@,lock)
+ci-bench-shard:
+	@$(call ci_step,$@,signoff-ci-shard)
+ci-bench-top: ci-bench-shard
+	@$(call ci_step,$@,signoff-ci-top)
+ci-synth:
+	@$(call ci_step,$@,synth)
+ci-place: ci-synth
+	@$(call ci_step,$@,pnr-place,ci-synth)
+ci-eqcheck: ci-place
+	@$(call ci_step,$@,eqcheck,ci-place)
+ci-early-shard: ci-place
+	@$(call ci_step,$@,early-shard,ci-place)
+ci-early-top: ci-synth
+	@$(call ci_step,$@,early-top,ci-synth)
+ci-floorplan: ci-place
+	@$(call ci_step,$@,check-floorplan,ci-place)

@@ -1,0 +1,76 @@
+include = "signoff/icm_shard.limits.toml"
+design = "designs/icm_shard.json"
+
+[files]
+synth = "build/synth/icm_shard/icm_shard.v"
+def = "build/pnr/icm_shard/final.def"
+gds = "build/pnr/icm_shard/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/icm_shard.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icm_shard.sdc"]
+
+# Pin budgets: the partition keeps 35% of each period between a pin and its first or last
+# register, and the top's spine the other 65%, so each port delay is 0.65 of its clock's period.
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.6]          # 0.65 * 4.0 ns, against ring_clk
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.722]        # 0.65 * 1.111 ns
+output_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both reset pins are asserted asynchronously and released through icm_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_n_out*", "u_ring_reset.rst_n_out*", "*u_crossing.u_core_reset_ring.rst_n_out*"]
+reason = "each half of the register crossing is also reset by the other domain's reset, through its own synchronizer"
+
+# register crossing between the ring station and the core registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_crossing.request*", "*u_crossing.acknowledge*"]
+gated_by = ["u_core_reset.rst_n_out*", "u_ring_reset.rst_n_out*", "*u_crossing.u_*_reset_*.rst_n_out*"]
+reason = "request and acknowledge toggles, each through icm_sync2 and reset with its half of the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_crossing.hold_*", "*u_crossing.cfg_rdata*", "*u_crossing.cfg_error*", "*u_crossing.cfg_not_ready*"]
+reason = "held stable from the request toggle until the acknowledge returns, and read only when the synchronized toggle differs"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains"
