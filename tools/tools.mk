@@ -36,7 +36,7 @@ define equivalence
 	  $(if $(findstring --scan,$(6)),--remove-port scan_out) $(addprefix --blackbox ,$(8)) \
 	  -o $(4)/in/ref.v --findings $(4)/in/ref.findings $(2) > $(4)/ref.log 2>&1 \
 	  || { tail -20 $(4)/ref.log; exit 1; }
-	$(PYTHON) tools/eqcheck/job.py --folder $(4) --top $(1) --reference $(4)/in/ref.v --netlist $(3) \
+	$(PYTHON) tools/equivalence/job.py --folder $(4) --top $(1) --reference $(4)/in/ref.v --netlist $(3) \
 	  --libs $(call asap7_cells,$(7)) $(macro_libs) --clocks $(5) $(6)
 	cd $$(realpath $(4)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -30 eqcheck.out; exit 1; }
@@ -46,7 +46,7 @@ endef
 # the netlist of a placed database, for the equivalence check: $(1) database, $(2) netlist
 define layout_netlist
 	mkdir -p $(dir $(2))
-	env ODB=$(1) NETLIST=$(2) $(PNR) -log $(2).log tools/eqcheck/netlist.tcl > /dev/null
+	env ODB=$(1) NETLIST=$(2) $(PNR) -log $(2).log tools/equivalence/netlist.tcl > /dev/null
 endef
 
 .PHONY: tool-versions
