@@ -27,7 +27,7 @@ TOP_NETLIST = build/synth/eurydome_icm/eurydome_icm.v
 PLACED = $(RESULTS_DIR)/6_place
 
 .PHONY: all FORCE
-all: synth eqcheck-synth pnr-place eqcheck
+all: synth equiv-synth pnr-place equiv
 
 # Content stamps. A stamp holds the sums of a stage's inputs and the words that steer it, and is
 # rewritten only when they change, so stages follow content and not file dates.
@@ -62,26 +62,26 @@ synth-top: $(TOP_NETLIST)
 # Each level's synthesized netlist against its RTL, and the partition's placed netlist (scan swapped
 # and stitched, scan_en held at 0) against the RTL.
 eq_clocks = clk ring_clk
-$(eval $(call content_stamp,$(call stamp,eq_synth_icm_shard),$(SHARD_FILES) $(SHARD_NETLIST) tools/eqcheck/job.py,))
-$(eval $(call content_stamp,$(call stamp,eq_synth_eurydome_icm),$(TOP_FILES) $(TOP_NETLIST) tools/eqcheck/job.py,))
-$(eval $(call content_stamp,$(call stamp,eq_place_icm_shard),$(SHARD_FILES) $(SHARD_NETLIST) $(PLACED).odb tools/eqcheck/job.py tools/eqcheck/netlist.tcl,))
+$(eval $(call content_stamp,$(call stamp,eq_synth_icm_shard),$(SHARD_FILES) $(SHARD_NETLIST) tools/equivalence/job.py,))
+$(eval $(call content_stamp,$(call stamp,eq_synth_eurydome_icm),$(TOP_FILES) $(TOP_NETLIST) tools/equivalence/job.py,))
+$(eval $(call content_stamp,$(call stamp,eq_place_icm_shard),$(SHARD_FILES) $(SHARD_NETLIST) $(PLACED).odb tools/equivalence/job.py tools/equivalence/netlist.tcl,))
 
-build/eqcheck/synth_icm_shard/pass: $(call stamp,eq_synth_icm_shard)
+build/equiv/synth_icm_shard/pass: $(call stamp,eq_synth_icm_shard)
 	$(call equivalence,icm_shard,$(SHARD_FILES),$(SHARD_NETLIST),$(@D),$(eq_clocks),--hints build/synth/icm_shard/stages,$(SYNTH_VT))
 	touch $@
 
-build/eqcheck/synth_eurydome_icm/pass: $(call stamp,eq_synth_eurydome_icm)
+build/equiv/synth_eurydome_icm/pass: $(call stamp,eq_synth_eurydome_icm)
 	$(call equivalence,eurydome_icm,$(TOP_FILES),$(TOP_NETLIST),$(@D),$(eq_clocks),--hints build/synth/eurydome_icm/stages,$(SYNTH_VT),icm_shard)
 	touch $@
 
-build/eqcheck/place_icm_shard/pass: $(call stamp,eq_place_icm_shard)
-	$(call layout_netlist,$(PLACED).odb,build/eqcheck/place_icm_shard.v)
-	$(call equivalence,icm_shard,$(SHARD_FILES),build/eqcheck/place_icm_shard.v,$(@D),$(eq_clocks),--scan --hints build/synth/icm_shard/stages,$(ASAP7_USE_VT))
+build/equiv/place_icm_shard/pass: $(call stamp,eq_place_icm_shard)
+	$(call layout_netlist,$(PLACED).odb,build/equiv/place_icm_shard.v)
+	$(call equivalence,icm_shard,$(SHARD_FILES),build/equiv/place_icm_shard.v,$(@D),$(eq_clocks),--scan --hints build/synth/icm_shard/stages,$(ASAP7_USE_VT))
 	touch $@
 
-.PHONY: eqcheck eqcheck-synth
-eqcheck-synth: build/eqcheck/synth_icm_shard/pass build/eqcheck/synth_eurydome_icm/pass
-eqcheck: build/eqcheck/place_icm_shard/pass
+.PHONY: equiv equiv-synth
+equiv-synth: build/equiv/synth_icm_shard/pass build/equiv/synth_eurydome_icm/pass
+equiv: build/equiv/place_icm_shard/pass
 
 # sign-off
 # Full runs write build/signoff/NAME; the quick runs of CI keep their own folders.
@@ -104,7 +104,7 @@ early-top: $(TOP_NETLIST)
 
 # continuous integration
 # Every step runs, two at a time, each with its log in build/ci; the run fails if any step fails.
-ci_steps = ci-lock ci-bench-shard ci-bench-top ci-synth ci-place ci-eqcheck ci-early-shard ci-early-top ci-floorplan
+ci_steps = ci-lock ci-bench-shard ci-bench-top ci-synth ci-place ci-equiv ci-early-shard ci-early-top ci-floorplan
 .PHONY: ci $(ci_steps)
 ci:
 	rm -rf build/ci
@@ -135,8 +135,8 @@ ci-synth:
 	@$(call ci_step,$@,synth)
 ci-place: ci-synth
 	@$(call ci_step,$@,pnr-place,ci-synth)
-ci-eqcheck: ci-place
-	@$(call ci_step,$@,eqcheck,ci-place)
+ci-equiv: ci-place
+	@$(call ci_step,$@,equiv,ci-place)
 ci-early-shard: ci-place
 	@$(call ci_step,$@,early-shard,ci-place)
 ci-early-top: ci-synth
