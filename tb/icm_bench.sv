@@ -1,0 +1,1522 @@
+`timescale 1ns/1ps
+
+package icm_bench;
+
+  import icm_pkg::*;
+  import icm_ref_model::*;
+  import icm_traffic::*;
+
+  // ring timing
+  localparam int RING_LATENCY = 5;
+  localparam int RING_GAP = 12;
+  localparam int RING_FIRST_FRAME = 3;
+  localparam real RING_PERIOD = 4.0;
+
+  // register map
+  localparam int REG_ID = 'h00;
+  localparam int REG_SCRATCH = 'h01;
+  localparam int REG_DIVIDER = 'h10;
+  localparam int REG_TICK = 'h11;
+  localparam int REG_LIVE = 'h10;
+  localparam int REG_STASH = 'h11;
+  localparam int REG_TABLE_FULL = 'h12;
+  localparam int REG_CHECK_ERRORS = 'h13;
+  localparam int REG_EXPIRIES = 'h14;
+  localparam int REG_INJECT = 'h15;
+  localparam int ID_TOP = 'h1c00;
+  localparam int ID_SHARD = 'h1c01;
+
+  // frame outcomes
+  localparam int RING_ACK = 0;
+  localparam int RING_NOT_READY = 1;
+  localparam int RING_ERROR = 2;
+  localparam int RING_KILLED = 3;
+  localparam int RING_OTHER = 4;
+  localparam int RING_PASSED = 5;
+
+  // slot bit positions used for injection
+  localparam int SLOT_BIT_VALID = 39;
+  localparam int SLOT_BIT_KEY3 = 18;
+  localparam int SLOT_BIT_KEY9 = 24;
+  localparam int SLOT_BIT_RESERVED0 = 0;
+
+  typedef struct {
+    longint at;
+    int port;
+    int key;
+    int timeout;
+    int state;
+  } timed_t;
+
+  class icm_env;
+
+    virtual icm_bench_if vif;
+    real period_ns;
+
+    // bench state
+
+    icm_model model;
+    icm_traffic traffic;
+    string test_name;
+    int seed;
+    longint max_cycles;
+
+    bit have_req [PORTS];
+    logic [63:0] request_data [PORTS];
+    int request_batch [PORTS];
+    bit hold_requests;
+    bit rsp_pending [PORTS];
+    longint rsp_first [PORTS];
+    logic [63:0] rsp_last [PORTS];
+    int rsp_ready_percent [PORTS];
+    bit exp_pending;
+    logic [15:0] exp_last;
+    int exp_ready_mode;
+    int exp_ready_percent = 50;
+    int next_batch = 1;
+
+    bit core_down = 1;
+    bit core_hold = 1;
+    bit ring_hold = 1;
+    longint core_fall = 0;
+    longint core_rise = 0;
+    bit ports_up;
+    longint ports_up_cycle;
+    realtime down_start [$];
+    realtime down_rise [$];
+    realtime down_end [$];
+    int core_resets;
+
+    int divider_now = 1;
+    int divider_alt = 1;
+
+    // core side, once per cycle at the falling edge: the values seen now hold through the
+    // next rising edge, so every transfer decided here happens at edge cycle + 1
+
+    function void core_step();
+      longint t;
+      bit judged;
+      bit in_reset;
+      bit exp_go;
+      bit rsp_go [PORTS];
+      if (core_hold && !core_down) begin_core_reset();
+      else if (!core_hold && core_down) end_core_reset();
+      vif.rst_n = !core_hold;
+      t = vif.cycle + 1;
+      in_reset = core_down && vif.cycle >= core_fall + 3;
+      judged = !core_down || in_reset;
+
+      // expiry port
+      exp_go = exp_ready_mode == 0 || (exp_ready_mode == 2 && $urandom_range(99) < exp_ready_percent);
+      if (judged) begin
+        if (in_reset) begin
+          if (vif.exp_valid) model.fail("exp_valid during core reset");
+        end else begin
+          if (exp_pending && !(vif.exp_valid && vif.exp_data == exp_last))
+            model.fail($sformatf("expiry %04h withdrawn or changed before it was taken", exp_last));
+          exp_pending = 0;
+          if (vif.exp_valid) begin
+            if (exp_go) model.expiry(vif.exp_data, t);
+            else begin
+              exp_pending = 1;
+              exp_last = vif.exp_data;
+            end
+          end
+        end
+      end
+      vif.exp_ready = exp_go;
+
+      // response ports
+      for (int p = 0; p < PORTS; p++) begin
+        rsp_go[p] = rsp_ready_percent[p] >= 100 || $urandom_range(99) < rsp_ready_percent[p];
+        if (judged) begin
+          if (in_reset) begin
+            if (vif.rsp_valid[p]) model.fail($sformatf("%s response valid during core reset", port_name(p)));
+          end else begin
+            if (rsp_pending[p] && !(vif.rsp_valid[p] && vif.rsp_data[p] == rsp_last[p]))
+              model.fail($sformatf("%s response %016h withdrawn or changed before it was taken",
+                                   port_name(p), rsp_last[p]));
+            if (vif.rsp_valid[p] && !rsp_pending[p]) rsp_first[p] = vif.cycle;
+            rsp_pending[p] = 0;
+            if (vif.rsp_valid[p]) begin
+              if (rsp_go[p]) begin
+                model.response(p, vif.rsp_data[p], rsp_first[p], t);
+                traffic.answered(p, vif.rsp_data[p]);
+              end else begin
+                rsp_pending[p] = 1;
+                rsp_last[p] = vif.rsp_data[p];
+              end
+            end
+          end
+        end
+        vif.rsp_ready[p] = rsp_go[p];
+      end
+
+      // request ports
+      // ready is first high at the 264th edge after the one that sampled rst_n high
+      if (!core_down && !ports_up && vif.cycle == core_rise + READY_EDGE && vif.req_ready != 3'b111)
+        model.fail($sformatf("request ports show ready %b at edge %0d after the one that sampled rst_n high",
+                             vif.req_ready, READY_EDGE));
+      for (int p = 0; p < PORTS; p++) begin
+        bit presented;
+        if (!have_req[p] && !hold_requests) have_req[p] = traffic.next(p, request_data[p], request_batch[p]);
+        presented = have_req[p];
+        if (judged && vif.req_ready[p]) begin
+          if (in_reset) model.fail($sformatf("%s request port ready during core reset", port_name(p)));
+          else begin
+            if (!ports_up && vif.cycle < core_rise + READY_EDGE)
+              model.fail($sformatf("%s request port ready at edge %0d after the one that sampled rst_n high, before edge %0d",
+                                   port_name(p), vif.cycle - core_rise, READY_EDGE));
+            if (!ports_up) begin
+              ports_up = 1;
+              ports_up_cycle = vif.cycle;
+              if (down_end.size() != 0) down_end[down_end.size() - 1] = $realtime;
+            end
+            if (presented) begin
+              icm_op op;
+              op = model.accept(p, request_data[p], t, request_batch[p]);
+              traffic.accepted(request_data[p], p);
+              have_req[p] = 0;
+            end
+          end
+        end
+        vif.req_valid[p] = presented;
+        vif.req_data[p] = presented ? request_data[p] : {$urandom(), $urandom()};
+      end
+
+      model.record_cycle(t, exp_go, rsp_go, core_down || !ports_up);
+      if (!core_down && t % 64 == 0) model.scan_late(t, 0);
+      if (model.errors >= model.max_errors) finish_run();
+      if (vif.cycle >= max_cycles) begin
+        model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+        finish_run();
+      end
+    endfunction
+
+    function void finish_run();
+      model.final_check(vif.cycle);
+      $display("FIGURE cycles %0d", vif.cycle);
+      $display("requests answered %0d (insert %0d, completion %0d, event %0d), expiries %0d, on-time checked %0d, EXPIRED answers %0d",
+               model.ops_done, model.ops_done_port[0], model.ops_done_port[1], model.ops_done_port[2],
+               model.expiries_seen, model.expiries_checked_on_time, model.expired_answers);
+      $display("uncontended requests by acceptance parity %0d/%0d, worst uncontended latency %0d",
+               model.uncontended_by_parity[0], model.uncontended_by_parity[1], model.worst_uncontended_latency);
+      $display("ring frames: %0d ack, %0d not_ready, %0d error, %0d lost to ring reset",
+               ring_outcomes[RING_ACK], ring_outcomes[RING_NOT_READY], ring_outcomes[RING_ERROR],
+               ring_outcomes[RING_KILLED]);
+      if (model.errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors, first: %s", model.errors, model.first_error);
+      $finish;
+    endfunction
+
+    // ring side, once per ring cycle at the falling edge
+
+    logic [7:0] ring_sched [int];
+    bit frame_hist [256];
+    logic [7:0] rx_hist [256];
+    int ring_next_free;
+    bit ring_down = 1;
+    int ring_fall = 0;
+    int ring_rise = 0;
+    int ring_reset_from [$];
+    int ring_reset_to [$];
+    int last_frame_start;
+    int frames_scheduled;
+    int ring_outcomes [8];
+    int frame_gap = RING_GAP;
+
+    function void ring_step();
+      int c;
+      int src;
+      logic [7:0] b;
+      bit from_frame;
+      c = vif.ring_cycle;
+      if (ring_hold && !ring_down) begin
+        ring_down = 1;
+        ring_fall = c;
+        ring_reset_from.push_back(c);
+      end else if (!ring_hold && ring_down) begin
+        ring_down = 0;
+        ring_rise = c;
+        ring_reset_to.push_back(c);
+        if (ring_next_free < c + RING_FIRST_FRAME) ring_next_free = c + RING_FIRST_FRAME;
+      end
+      vif.ring_rst_n = !ring_hold;
+      b = '0;
+      from_frame = 0;
+      if (ring_sched.exists(c)) begin
+        b = ring_sched[c];
+        from_frame = 1;
+        ring_sched.delete(c);
+      end
+      if (ring_down) begin
+        b = '0;
+        from_frame = 0;
+      end
+      vif.ring_in = b;
+      frame_hist[c & 255] = from_frame;
+      rx_hist[c & 255] = vif.ring_out;
+
+      // outside frames the ring carries idle bytes, and a ring reset flushes it
+      src = c - RING_LATENCY;
+      if (ring_down && c < ring_fall + 3) return;
+      if (!ring_down && src >= ring_rise && frame_hist[src & 255]) return;
+      if (vif.ring_out != 8'h00)
+        model.fail($sformatf("ring_out %02h in ring cycle %0d where an idle byte was due", vif.ring_out, c));
+    endfunction
+
+    task ring_frame(input int station, input bit write, input int addr, input int wdata,
+                    output int rdata, output int status, output int outcome,
+                    output longint cycle_start, output longint cycle_end,
+                    output realtime span_from, output realtime span_to);
+      logic [7:0] sent [11];
+      logic [7:0] seen [11];
+      logic [7:0] header;
+      int start;
+      bit killed;
+      realtime time_start;
+      sent[0] = {1'b1, write, station[2:0], 3'b000};
+      sent[1] = addr[7:0];
+      sent[2] = wdata[7:0];
+      sent[3] = wdata[15:8];
+      for (int i = 4; i < 11; i++) sent[i] = '0;
+      while (ring_down) @(negedge vif.ring_clk);
+      start = vif.ring_cycle + 1;
+      if (start < ring_next_free) start = ring_next_free;
+      for (int i = 0; i < 11; i++) ring_sched[start + i] = sent[i];
+      ring_next_free = start + 11 + frame_gap;
+      last_frame_start = start;
+      frames_scheduled++;
+      time_start = $realtime + (start - vif.ring_cycle) * RING_PERIOD;
+      cycle_start = vif.cycle + longint'((start - vif.ring_cycle) * RING_PERIOD / period_ns) - 2;
+
+      // the header reaches the station at its edge and byte 10 leaves it ten cycles later
+      span_from = time_start + RING_PERIOD / 2.0 + station * RING_PERIOD;
+      span_to = span_from + 10 * RING_PERIOD;
+      while (vif.ring_cycle <= start + 10 + RING_LATENCY) @(negedge vif.ring_clk);
+      cycle_end = vif.cycle;
+      killed = 0;
+      for (int i = 0; i < ring_reset_from.size(); i++) begin
+        int to;
+        to = i < ring_reset_to.size() ? ring_reset_to[i] : vif.ring_cycle;
+        if (ring_reset_from[i] <= start + 10 + RING_LATENCY && to + 1 >= start) killed = 1;
+      end
+      if (ring_down) killed = 1;
+      for (int i = 0; i < 11; i++) seen[i] = rx_hist[(start + i + RING_LATENCY) & 255];
+      rdata = {seen[9], seen[8]};
+      status = seen[10];
+      if (killed) begin
+        outcome = RING_KILLED;
+        ring_outcomes[outcome]++;
+        return;
+      end
+
+      // every station passed takes one off the station field
+      header = sent[0];
+      header[5:3] = 3'(station - 5);
+      if (seen[0] != header)
+        model.fail($sformatf("ring frame to station %0d: header %02h came back as %02h, expected %02h",
+                             station, sent[0], seen[0], header));
+      for (int i = 1; i < 8; i++) begin
+        if (seen[i] != sent[i])
+          model.fail($sformatf("ring frame to station %0d address %02h: byte %0d sent %02h came back %02h",
+                               station, addr, i, sent[i], seen[i]));
+      end
+      if (station > SHARDS) begin
+        if (seen[8] != 0 || seen[9] != 0 || seen[10] != 0)
+          model.fail($sformatf("ring frame to absent station %0d was answered: %02h %02h %02h",
+                               station, seen[8], seen[9], seen[10]));
+        outcome = RING_PASSED;
+        ring_outcomes[outcome]++;
+        return;
+      end
+      case (status)
+        8'h01: outcome = RING_ACK;
+        8'h02: outcome = RING_NOT_READY;
+        8'h04: outcome = RING_ERROR;
+        default: outcome = RING_OTHER;
+      endcase
+      if (outcome == RING_OTHER)
+        model.fail($sformatf("ring frame to station %0d address %02h: status byte %02h", station, addr, status));
+      if (write && rdata != 0)
+        model.fail($sformatf("ring write of station %0d address %02h came back with %04h in bytes 8 and 9",
+                             station, addr, rdata));
+      if (!write && outcome != RING_ACK && rdata != 0)
+        model.fail($sformatf("ring read of station %0d address %02h answered %02h with data %04h",
+                             station, addr, status, rdata));
+      ring_outcomes[outcome]++;
+    endtask
+
+    function bit core_register(int station, int addr);
+      if (station == 0) return addr == REG_DIVIDER || addr == REG_TICK;
+      return addr >= REG_LIVE && addr <= REG_INJECT;
+    endfunction
+
+    // How a frame's time at its station meets the core resets. 2: it overlaps a reset or
+    // the clear after it, so the answer is not_ready. 1: the reset came within the last two
+    // ring cycles before byte 10 left, or the clear ended while the frame was at the
+    // station, so either answer is right. 0: clear of both.
+    function int core_window(realtime from, realtime to);
+      int kind;
+      kind = 0;
+      for (int i = 0; i < down_start.size(); i++) begin
+        if (to < down_start[i]) continue;
+        if (from > down_end[i] + 2 * RING_PERIOD) continue;
+        if (down_start[i] > to - 2 * RING_PERIOD - 1.0) kind = 1;
+        else if (to > down_end[i] - 2 * RING_PERIOD) kind = 1;
+        else return 2;
+      end
+      return kind;
+    endfunction
+
+    function string outcome_name(int outcome);
+      case (outcome)
+        RING_ACK: return "ack";
+        RING_NOT_READY: return "not_ready";
+        RING_ERROR: return "error";
+        RING_KILLED: return "lost to ring reset";
+        RING_PASSED: return "passed unanswered";
+        default: return "malformed status";
+      endcase
+    endfunction
+
+    task reg_access(input int station, input bit write, input int addr, input int wdata,
+                    input bit want_error, output int rdata, output int outcome,
+                    output longint cycle_start, output longint cycle_end);
+      int status;
+      int window;
+      bit fine;
+      realtime span_from;
+      realtime span_to;
+      ring_frame(station, write, addr, wdata, rdata, status, outcome, cycle_start, cycle_end, span_from, span_to);
+      if (outcome == RING_KILLED || outcome == RING_PASSED) return;
+      window = core_register(station, addr) ? core_window(span_from, span_to) : 0;
+      if (window == 2) fine = outcome == RING_NOT_READY;
+      else if (want_error) fine = outcome == RING_ERROR || (window == 1 && outcome == RING_NOT_READY);
+      else if (window == 1) fine = outcome == RING_ACK || outcome == RING_NOT_READY;
+      else fine = outcome == RING_ACK;
+      if (!fine) begin
+        string why;
+        string kind;
+        why = "";
+        if (window == 2) why = " while the core was in reset or clearing";
+        else if (want_error) why = ", expected error";
+        kind = write ? "write" : "read";
+        model.fail($sformatf("ring %s of station %0d address %02h (data %04h) answered %s (status %02h)%s",
+                             kind, station, addr, wdata, outcome_name(outcome), status, why));
+      end
+    endtask
+
+    task reg_read(input int station, input int addr, output int value);
+      int outcome;
+      longint cycle_start;
+      longint cycle_end;
+      reg_access(station, 0, addr, 0, 0, value, outcome, cycle_start, cycle_end);
+      if (outcome != RING_ACK) value = -1;
+    endtask
+
+    task reg_write(input int station, input int addr, input int value);
+      int rdata;
+      int outcome;
+      longint cycle_start;
+      longint cycle_end;
+      reg_access(station, 1, addr, value, 0, rdata, outcome, cycle_start, cycle_end);
+    endtask
+
+    task reg_expect(input int station, input int addr, input int want, input string what);
+      int value;
+      reg_read(station, addr, value);
+      if (value >= 0 && value != want)
+        model.fail($sformatf("%s (station %0d address %02h) reads %04h, expected %04h", what, station, addr, value, want));
+    endtask
+
+    // tick register: successive reads in one epoch advance by what the divider allows
+    bit tick_seen;
+    int tick_value;
+    int tick_epoch;
+    longint tick_cycle_start;
+    longint tick_cycle_end;
+    int reset_epoch;
+
+    task read_tick();
+      int value;
+      int outcome;
+      longint cycle_start;
+      longint cycle_end;
+      reg_access(0, 0, REG_TICK, 0, 0, value, outcome, cycle_start, cycle_end);
+      if (outcome != RING_ACK) return;
+
+      // the tick starts from 0 at a core reset
+      if (!tick_seen && model.tick.epoch == reset_epoch && value > model.tick.max_ticks(core_rise, cycle_end))
+        model.fail($sformatf("tick register reads %04h %0d cycles after a core reset", value, cycle_end - core_rise));
+      if (tick_seen && tick_epoch == model.tick.epoch && tick_cycle_start >= model.tick.start) begin
+        longint low;
+        longint high;
+        int delta;
+        delta = (value - tick_value) & 'hffff;
+        low = model.tick.min_ticks(tick_cycle_end, cycle_start);
+        high = model.tick.max_ticks(tick_cycle_start, cycle_end);
+        if (delta < low || delta > high)
+          model.fail($sformatf("tick register went from %04h to %04h between cycles %0d and %0d, divider %0d..%0d allows %0d to %0d",
+                               tick_value, value, tick_cycle_end, cycle_start, model.tick.divider_low,
+                               model.tick.divider_high, low, high));
+      end
+      tick_seen = 1;
+      tick_value = value;
+      tick_epoch = model.tick.epoch;
+      tick_cycle_start = cycle_start;
+      tick_cycle_end = cycle_end;
+    endtask
+
+    task read_divider();
+      int value;
+      reg_read(0, REG_DIVIDER, value);
+      if (value >= 0 && value != divider_now && value != divider_alt)
+        model.fail($sformatf("tick_divider reads %0d, expected %0d", value, divider_now));
+    endtask
+
+    // a divider change starts a new tick epoch once the old period has surely ended
+    task set_divider(input int value);
+      int low;
+      int high;
+      low = value < divider_now ? value : divider_now;
+      high = value > divider_now ? value : divider_now;
+      model.tick.begin_epoch(vif.cycle, low, high);
+      divider_alt = divider_now;
+      reg_write(0, REG_DIVIDER, value);
+      divider_now = value;
+      divider_alt = value;
+      wait_cycles(high + 2 * value + 8);
+      model.tick.begin_epoch(vif.cycle, value, value);
+    endtask
+
+    task check_shard_registers(input int s, input bit quiet);
+      int value;
+      reg_read(s + 1, REG_STASH, value);
+      if (value >= 0) begin
+        if (value[7:0] > value[15:8] || value[15:8] > STASH_DEPTH)
+          model.fail($sformatf("shard %0d stash register %04h: current above maximum or maximum above %0d",
+                               s, value, STASH_DEPTH));
+        if (quiet && model.live_count[s] == 0 && model.leaked_count[s] == 0 && value[7:0] != 0)
+          model.fail($sformatf("shard %0d is empty but its stash register reads %04h", s, value));
+      end
+      if (!quiet) return;
+      reg_read(s + 1, REG_LIVE, value);
+      if (value >= 0 && (value < model.live_registered(s) || value > model.live_registered(s) + model.held_count(s)))
+        model.fail($sformatf("shard %0d live register reads %0d, model has %0d live, %0d lost, %0d held for expiries",
+                             s, value, model.live_count[s], model.leaked_count[s], model.held_count(s)));
+      reg_expect(s + 1, REG_TABLE_FULL, model.table_full_count[s] > 'hffff ? 'hffff : model.table_full_count[s],
+                 $sformatf("shard %0d table-full count", s));
+      if (model.undelivered(s) == 0)
+        reg_expect(s + 1, REG_EXPIRIES, model.expiry_count[s] & 'hffff, $sformatf("shard %0d expiry count", s));
+    endtask
+
+    // resets
+
+    function void begin_core_reset();
+      core_down = 1;
+      core_fall = vif.cycle;
+      ports_up = 0;
+      core_resets++;
+      down_start.push_back($realtime);
+      down_rise.push_back(1.0e18);
+      down_end.push_back(1.0e18);
+      model.reset_state();
+      traffic.reset();
+      for (int p = 0; p < PORTS; p++) begin
+        rsp_pending[p] = 0;
+        if (have_req[p]) traffic.reserve(int'(request_data[p][23:0]));
+      end
+      exp_pending = 0;
+      divider_now = 1;
+      divider_alt = 1;
+    endfunction
+
+    function void end_core_reset();
+      core_rise = vif.cycle;
+      core_down = 0;
+      down_rise[down_rise.size() - 1] = $realtime;
+      model.core_reset(vif.cycle + 1);
+      reset_epoch = model.tick.epoch;
+      tick_seen = 0;
+    endfunction
+
+    task core_reset(input int low_cycles);
+      core_hold = 1;
+      while (!core_down) @(negedge vif.clk);
+      repeat (low_cycles) @(negedge vif.clk);
+      core_hold = 0;
+      while (core_down) @(negedge vif.clk);
+      for (int i = 0; i < 4000 && !ports_up; i++) @(negedge vif.clk);
+      if (!ports_up) model.fail("request ports never became ready after core reset");
+      $display("core reset %0d: rst_n sampled high at edge %0d, ports ready at edge %0d",
+               core_resets, core_rise + 1, ports_up_cycle + 1);
+    endtask
+
+    task ring_reset(input int low_cycles);
+      ring_hold = 1;
+      while (!ring_down) @(negedge vif.ring_clk);
+      repeat (low_cycles) @(negedge vif.ring_clk);
+      ring_hold = 0;
+      while (ring_down) @(negedge vif.ring_clk);
+    endtask
+
+    // helpers for tests
+
+    task wait_cycles(input longint n);
+      repeat (n) @(negedge vif.clk);
+    endtask
+
+    function bit quiet();
+      if (traffic.queued() != 0 || model.outstanding() != 0) return 0;
+      for (int p = 0; p < PORTS; p++) if (have_req[p]) return 0;
+      return 1;
+    endfunction
+
+    task wait_quiet();
+      for (int p = 0; p < PORTS; p++) if (traffic.mode[p] != MODE_DIRECT) traffic.mode[p] = MODE_IDLE;
+      for (int i = 0; i < 20000 && !quiet(); i++) @(negedge vif.clk);
+      if (!quiet()) model.fail($sformatf("%0d requests still unanswered", model.outstanding()));
+      @(negedge vif.clk);
+    endtask
+
+    function int new_batch();
+      return next_batch++;
+    endfunction
+
+    task issue(input int port, input int key, input int ext, input int timeout, input int state);
+      traffic.push(port, key, ext, timeout, state, 0);
+    endtask
+
+    task run_schedule(ref timed_t plan[$]);
+      plan.sort() with (item.at);
+      for (int i = 0; i < plan.size(); i++) begin
+        while (vif.cycle + 1 < plan[i].at) @(negedge vif.clk);
+        issue(plan[i].port, plan[i].key, 0, plan[i].timeout, plan[i].state);
+      end
+    endtask
+
+    function int record_of(int key);
+      if (!model.keys.exists(key)) return 0;
+      return model.keys[key].record_id;
+    endfunction
+
+    function void all_modes(mode_e m);
+      for (int p = 0; p < PORTS; p++) traffic.mode[p] = m;
+    endfunction
+
+    function int min_live();
+      int n;
+      n = 1 << 30;
+      for (int s = 0; s < SHARDS; s++) if (model.live_count[s] < n) n = model.live_count[s];
+      return n;
+    endfunction
+
+    task prefill(input int target, input mode_e m);
+      traffic.mode[0] = m;
+      traffic.mode[1] = MODE_IDLE;
+      traffic.mode[2] = MODE_IDLE;
+      for (int i = 0; i < 20000 && min_live() < target; i++) @(negedge vif.clk);
+    endtask
+
+    // read every register of every station once
+    task ring_survey();
+      reg_expect(0, REG_ID, ID_TOP, "top ID");
+      for (int s = 0; s < SHARDS; s++) reg_expect(s + 1, REG_ID, ID_SHARD, $sformatf("shard %0d ID", s));
+      read_divider();
+      read_tick();
+      for (int s = 0; s < SHARDS; s++) check_shard_registers(s, quiet());
+    endtask
+
+    task drain();
+      wait_quiet();
+      exp_ready_mode = 0;
+      for (int p = 0; p < PORTS; p++) rsp_ready_percent[p] = 100;
+      wait_cycles(3000);
+      ring_survey();
+    endtask
+
+    // tests
+
+    task test_workload();
+      int occupancy;
+      longint window;
+      longint warmup;
+      longint ops_start;
+      longint ops_end;
+      longint live_sum;
+      int samples;
+      int stash_max;
+      occupancy = 768;
+      window = 20000;
+      void'($value$plusargs("occupancy=%d", occupancy));
+      void'($value$plusargs("window=%d", window));
+      traffic.occupancy = occupancy;
+      traffic.timeout_percent = 75;
+      traffic.timeout_min = 1000;
+      traffic.timeout_max = 12000;
+      traffic.rearm_percent = 30;
+      prefill(occupancy, MODE_ROTATE);
+      $display("prefill reached %0d live contexts per shard at cycle %0d", min_live(), vif.cycle);
+      all_modes(MODE_ROTATE);
+      warmup = 2000;
+      wait_cycles(warmup);
+      ops_start = model.ops_done;
+      $display("FIGURE steady_start_ns %0d", longint'($realtime));
+      live_sum = 0;
+      samples = 0;
+      survey_on = 1;
+      fork
+        begin
+          survey_running = 1;
+          while (survey_on) begin
+            for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 0);
+            read_tick();
+          end
+          survey_running = 0;
+        end
+      join_none
+      for (int i = 0; i < window / 1000; i++) begin
+        wait_cycles(1000);
+        for (int s = 0; s < SHARDS; s++) live_sum += model.live_count[s];
+        samples += SHARDS;
+      end
+      survey_on = 0;
+      ops_end = model.ops_done;
+      $display("FIGURE steady_end_ns %0d", longint'($realtime));
+      $display("FIGURE ops_per_kcycle %0d", (ops_end - ops_start) * 1000 / window);
+      $display("FIGURE occupancy %0d", samples == 0 ? 0 : live_sum / samples);
+      while (survey_running) @(negedge vif.clk);
+      stash_max = 0;
+      for (int s = 0; s < SHARDS; s++) begin
+        int value;
+        reg_read(s + 1, REG_STASH, value);
+        if (value >= 0 && value[15:8] > stash_max) stash_max = value[15:8];
+      end
+      $display("FIGURE stash_max %0d", stash_max);
+      drain();
+    endtask
+
+    task test_random();
+      longint window;
+      longint ops_start;
+      window = 10000;
+      void'($value$plusargs("window=%d", window));
+      traffic.occupancy = 512;
+      traffic.timeout_percent = 60;
+      traffic.timeout_min = 400;
+      traffic.timeout_max = 6000;
+      traffic.rearm_percent = 30;
+      prefill(512, MODE_RANDOM);
+      all_modes(MODE_RANDOM);
+      wait_cycles(1000);
+      ops_start = model.ops_done;
+      wait_cycles(window);
+      $display("FIGURE random_ops_per_kcycle %0d", (model.ops_done - ops_start) * 1000 / window);
+
+      // backpressure, bubbles and malformed requests
+      traffic.bubble_percent = 10;
+      traffic.bad_percent = 3;
+      traffic.duplicate_percent = 8;
+      traffic.missing_percent = 8;
+      for (int p = 0; p < PORTS; p++) rsp_ready_percent[p] = 60 + 10 * p;
+      exp_ready_mode = 2;
+      fork
+        wait_cycles(8000);
+        begin
+          for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 0);
+          read_tick();
+        end
+      join
+      drain();
+    endtask
+
+    // frames to every station and register, expecting answers and errors where due
+    task ring_tour(input bit check_values);
+      int value;
+      int outcome;
+      longint cycle_start;
+      longint cycle_end;
+      for (int station = 0; station <= SHARDS; station++) begin
+        int pattern;
+        int id;
+        pattern = 'h5a00 + 17 * station + (vif.ring_cycle & 'hff);
+        id = station == 0 ? ID_TOP : ID_SHARD;
+        reg_expect(station, REG_ID, id, $sformatf("station %0d ID", station));
+        reg_write(station, REG_SCRATCH, pattern);
+        reg_expect(station, REG_SCRATCH, pattern, $sformatf("station %0d scratch", station));
+        reg_write(station, REG_SCRATCH, ~pattern & 'hffff);
+        reg_expect(station, REG_SCRATCH, ~pattern & 'hffff, $sformatf("station %0d scratch", station));
+        reg_access(station, 1, REG_ID, 'h1234, 1, value, outcome, cycle_start, cycle_end);
+        reg_expect(station, REG_ID, id, $sformatf("station %0d ID after a write", station));
+        reg_access(station, 0, 'h7e, 0, 1, value, outcome, cycle_start, cycle_end);
+        reg_access(station, 1, 'h3c, 'h00ff, 1, value, outcome, cycle_start, cycle_end);
+        reg_access(station, 1, station == 0 ? REG_TICK : REG_LIVE, 'h0005, 1, value, outcome, cycle_start, cycle_end);
+      end
+
+      // stations beyond the last shard do not answer
+      for (int station = SHARDS + 1; station < 8; station++)
+        reg_access(station, 0, REG_ID, 0, 0, value, outcome, cycle_start, cycle_end);
+
+      // frames back to back
+      frame_gap = 0;
+      for (int station = 0; station <= SHARDS; station++) reg_write(station, REG_SCRATCH, 'h0f00 + station);
+      for (int station = 0; station <= SHARDS; station++)
+        reg_expect(station, REG_SCRATCH, 'h0f00 + station, $sformatf("station %0d scratch back to back", station));
+      frame_gap = RING_GAP;
+
+      read_divider();
+      read_tick();
+      for (int s = 0; s < SHARDS; s++) begin
+        check_shard_registers(s, check_values && quiet());
+        reg_expect(s + 1, REG_CHECK_ERRORS, 0, $sformatf("shard %0d check-bit error count", s));
+        reg_expect(s + 1, REG_INJECT, 0, $sformatf("shard %0d inject", s));
+        reg_access(s + 1, 1, REG_INJECT, (3 << 6) | 5, 1, value, outcome, cycle_start, cycle_end);
+        reg_write(s + 1, REG_INJECT, 'hfe00 | ((s % 3) << 6) | 7);
+        reg_expect(s + 1, REG_INJECT, ((s % 3) << 6) | 7, $sformatf("shard %0d inject with ignored bits", s));
+        reg_write(s + 1, REG_INJECT, 0);
+        reg_expect(s + 1, REG_INJECT, 0, $sformatf("shard %0d inject", s));
+      end
+    endtask
+
+    task test_directed();
+      int keys [$];
+      // isolated requests, alternating the parity of the acceptance cycle
+      for (int i = 0; i < 96; i++) begin
+        int s;
+        int key;
+        s = i % SHARDS;
+        if (i < 32 || traffic.pool[s].size() == 0) begin
+          key = traffic.fresh_key(s);
+          issue(0, key, 0, 0, i);
+          keys.push_back(key);
+        end else if (i % 3 == 0) begin
+          key = traffic.live_key(s);
+          issue(1, key, 0, 0, 0);
+        end else begin
+          key = traffic.live_key(s);
+          issue(2, key, 0, i % 5 == 0 ? 30000 : 0, i);
+        end
+        wait_cycles(40 + (i % 2));
+      end
+      wait_quiet();
+      if (model.uncontended_by_parity[0] < 16 || model.uncontended_by_parity[1] < 16)
+        model.fail($sformatf("too few uncontended requests in each read phase: %0d even, %0d odd",
+                             model.uncontended_by_parity[0], model.uncontended_by_parity[1]));
+
+      // one key from all three ports at once
+      for (int round = 0; round < 60; round++) begin
+        for (int j = 0; j < 4; j++) begin
+          int key;
+          int batch;
+          int count [PORTS];
+          int total;
+          int s;
+          s = (round + j) % SHARDS;
+          key = ($urandom_range(1) == 0 && traffic.pool[s].size() != 0) ? traffic.live_key(s) : traffic.fresh_key(s);
+          total = 0;
+          while (total < 2) begin
+            total = 0;
+            for (int p = 0; p < PORTS; p++) begin
+              count[p] = $urandom_range(2);
+              if (count[p] != 0) total++;
+            end
+          end
+          total = count[0] + count[1] + count[2];
+          batch = new_batch();
+          model.begin_batch(batch, total);
+          for (int p = 0; p < PORTS; p++) begin
+            for (int n = 0; n < count[p]; n++)
+              traffic.push(p, key, 0, (p != 1 && $urandom_range(3) == 0) ? 30000 : 0, $urandom_range(255), batch);
+          end
+        end
+        wait_quiet();
+      end
+
+      // one port, one key, back to back
+      for (int s = 0; s < SHARDS; s++) begin
+        int key;
+        key = traffic.fresh_key(s);
+        issue(0, key, 0, 0, 1);
+        issue(0, key, 0, 0, 2);
+        issue(0, key, 2, 0, 3);
+        issue(2, key + 0, 0, 0, 4);
+        wait_quiet();
+        issue(2, key, 0, 0, 5);
+        issue(2, key, 0, 0, 6);
+        issue(2, key, 1, 0, 7);
+        issue(1, key, 3, 0, 0);
+        wait_quiet();
+        issue(1, key, 0, 0, 0);
+        issue(1, key, 0, 0, 0);
+        issue(2, traffic.fresh_key(s), 0, 0, 0);
+        wait_quiet();
+      end
+
+      // bad requests never change a context
+      for (int i = 0; i < 24; i++) begin
+        int s;
+        int key;
+        s = i % SHARDS;
+        key = traffic.pool[s].size() != 0 ? traffic.live_key(s) : traffic.fresh_key(s);
+        issue(i % PORTS, key, 1 + i % 3, 100, 'hee);
+      end
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) begin
+        int live [$];
+        live = traffic.pool[s];
+        foreach (live[i]) issue(2, live[i], 0, 0, i);
+      end
+      wait_quiet();
+
+      ring_tour(1);
+    endtask
+
+    task test_fill();
+      int group [$];
+      int first_full;
+      int value;
+      int balanced [$];
+      int refused [SHARDS];
+      int occupancy [SHARDS];
+
+      // keys sharing both buckets: six fill the buckets, the stash takes the rest
+      for (int v = 0; v < 40; v++) group.push_back(traffic.solve_key(0, 17, 201, v));
+      if (traffic.kernel.size() < 6) model.fail($sformatf("hash kernel has only %0d vectors", traffic.kernel.size()));
+      foreach (group[i]) issue(0, group[i], 0, 0, i);
+      wait_quiet();
+      first_full = -1;
+      foreach (group[i]) begin
+        if (!model.is_live(group[i]) && first_full < 0) first_full = i;
+        if (model.is_live(group[i]) && first_full >= 0)
+          model.fail($sformatf("key %0d of a shared-bucket group went in after key %0d was refused", i, first_full));
+      end
+      $display("shared-bucket group: %0d keys went in", first_full);
+      if (first_full != 2 * SLOTS + STASH_DEPTH)
+        model.fail($sformatf("%0d keys sharing both buckets went in, expected %0d", first_full, 2 * SLOTS + STASH_DEPTH));
+      reg_expect(1, REG_STASH, (STASH_DEPTH << 8) | STASH_DEPTH, "shard 0 stash after the shared-bucket group");
+      reg_expect(1, REG_TABLE_FULL, 40 - (2 * SLOTS + STASH_DEPTH), "shard 0 table-full count after the shared-bucket group");
+      foreach (group[i]) issue(2, group[i], 0, 0, i);
+      wait_quiet();
+      foreach (group[i]) issue(1, group[i], 0, 0, 0);
+      wait_quiet();
+      reg_expect(1, REG_STASH, STASH_DEPTH << 8, "shard 0 stash after the group left");
+      check_shard_registers(0, 1);
+
+      // every context of every shard, with keys spread evenly over the buckets
+      for (int i = 0; i < 1024; i++) begin
+        for (int s = 0; s < SHARDS; s++) begin
+          int b0;
+          int key;
+          b0 = i % 256;
+          key = traffic.solve_key(s, b0, (b0 + 37 * (i / 256) + 11) % 256, 0);
+          balanced.push_back(key);
+          issue(0, key, 0, 0, i & 255);
+        end
+      end
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) begin
+        $display("shard %0d holds %0d contexts after the even fill", s, model.live_count[s]);
+        if (model.live_count[s] == 1024) reg_expect(s + 1, REG_LIVE, 1024, $sformatf("shard %0d live contexts", s));
+      end
+      for (int s = 0; s < SHARDS; s++) for (int n = 0; n < 3; n++) issue(0, traffic.fresh_key(s), 0, 0, n);
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
+      for (int i = 0; i < 2048; i++) begin
+        issue(2, balanced[i], 0, 0, i & 255);
+        issue(1, balanced[i + 2048], 0, 0, 0);
+      end
+      wait_quiet();
+      for (int i = 0; i < 2048; i++) issue(1, balanced[i], 0, 0, 0);
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
+
+      // random keys at full rate until every shard is refused or full
+      traffic.occupancy = 1100;
+      traffic.timeout_percent = 0;
+      traffic.rearm_percent = 0;
+      for (int s = 0; s < SHARDS; s++) begin
+        refused[s] = model.table_full_count[s];
+        model.first_table_full_live[s] = -1;
+      end
+      traffic.mode[0] = MODE_ROTATE;
+      traffic.mode[1] = MODE_IDLE;
+      traffic.mode[2] = MODE_ROTATE;
+      for (int i = 0; i < 16000; i++) begin
+        bit done;
+        done = 1;
+        for (int s = 0; s < SHARDS; s++)
+          if (model.table_full_count[s] == refused[s] && model.live_count[s] < 1024) done = 0;
+        if (done) break;
+        @(negedge vif.clk);
+        if (i % 2000 == 1999) $display("cycle %0d: live %0d %0d %0d %0d", vif.cycle, model.live_count[0],
+                                       model.live_count[1], model.live_count[2], model.live_count[3]);
+      end
+      wait_quiet();
+      begin
+        int lowest;
+        lowest = 1024;
+        for (int s = 0; s < SHARDS; s++) begin
+          occupancy[s] = model.first_table_full_live[s] < 0 ? 1024 : model.first_table_full_live[s];
+          if (occupancy[s] < lowest) lowest = occupancy[s];
+          reg_read(s + 1, REG_STASH, value);
+          $display("shard %0d: first table full at %0d live contexts, stash register %04h", s, occupancy[s], value);
+        end
+        $display("FIGURE first_table_full_occupancy %0d", lowest);
+      end
+      for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
+      traffic.mode[0] = MODE_IDLE;
+      traffic.mode[2] = MODE_IDLE;
+      for (int s = 0; s < SHARDS; s++) begin
+        int live [$];
+        live = traffic.pool[s];
+        foreach (live[i]) issue(1, live[i], 0, 0, 0);
+      end
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
+    endtask
+
+    // Faults go in through the inject register. A key inserted into an empty bucket pair
+    // takes slot 0 of its way-0 bucket, and that bucket write is the one that gets the flip.
+    task test_inject();
+      int value;
+      int keys [$];
+
+      // valid bit of an empty slot beside a new key: the key works and the slot counts as free
+      reg_expect(2, REG_CHECK_ERRORS, 0, "shard 1 check-bit errors before injection");
+      keys.delete();
+      for (int v = 0; v < 2 * SLOTS; v++) keys.push_back(traffic.solve_key(1, 41, 91, v));
+      reg_write(2, REG_INJECT, 'h100 | (1 << 6) | SLOT_BIT_VALID);
+      reg_expect(2, REG_INJECT, 'h100 | (1 << 6) | SLOT_BIT_VALID, "shard 1 inject armed");
+      issue(0, keys[0], 0, 0, 1);
+      wait_quiet();
+      reg_expect(2, REG_INJECT, (1 << 6) | SLOT_BIT_VALID, "shard 1 inject after the write");
+      issue(2, keys[0], 0, 0, 2);
+      wait_quiet();
+      reg_expect(2, REG_CHECK_ERRORS, 1, "shard 1 check-bit errors after one read of the faulty bucket");
+      for (int v = 1; v < keys.size(); v++) issue(0, keys[v], 0, 0, v);
+      wait_quiet();
+      reg_expect(2, REG_STASH, 0, "shard 1 stash with six keys in two buckets, one slot faulty");
+      foreach (keys[i]) issue(2, keys[i], 0, 0, i);
+      wait_quiet();
+      foreach (keys[i]) issue(1, keys[i], 0, 0, 0);
+      wait_quiet();
+      check_shard_registers(1, 1);
+
+      // a key bit, and a reserved bit, of the slot the new key goes to: the key is lost
+      // and its context stays in use
+      for (int s = 2; s < SHARDS; s++) begin
+        int key;
+        int flip;
+        flip = s == 2 ? SLOT_BIT_KEY3 : SLOT_BIT_RESERVED0;
+        key = traffic.solve_key(s, 50 + s, 150 + s, 0);
+        reg_write(s + 1, REG_INJECT, 'h100 | flip);
+        issue(0, key, 0, 0, 7);
+        wait_quiet();
+        model.lose_now(key);
+        issue(2, key, 0, 0, 8);
+        issue(1, key, 0, 0, 0);
+        wait_quiet();
+        reg_expect(s + 1, REG_CHECK_ERRORS, 2, $sformatf("shard %0d check-bit errors after two reads of the faulty bucket", s));
+        reg_expect(s + 1, REG_LIVE, 1, $sformatf("shard %0d live contexts with one lost key", s));
+        issue(0, key, 0, 0, 9);
+        wait_quiet();
+        issue(2, key, 0, 0, 10);
+        wait_quiet();
+        issue(1, key, 0, 0, 0);
+        wait_quiet();
+        check_shard_registers(s, 1);
+      end
+
+      // a key bit of an empty slot, flipped by the write of a completion
+      keys.delete();
+      for (int v = 0; v < 2 * SLOTS; v++) keys.push_back(traffic.solve_key(0, 33, 77, v));
+      issue(0, keys[0], 0, 0, 1);
+      wait_quiet();
+      reg_write(1, REG_INJECT, 'h100 | (2 << 6) | SLOT_BIT_KEY9);
+      issue(1, keys[0], 0, 0, 0);
+      wait_quiet();
+      reg_expect(1, REG_INJECT, (2 << 6) | SLOT_BIT_KEY9, "shard 0 inject after the write");
+      foreach (keys[i]) issue(0, keys[i], 0, 0, i);
+      wait_quiet();
+      reg_expect(1, REG_STASH, 0, "shard 0 stash with six keys in two buckets, one slot faulty");
+      reg_read(1, REG_CHECK_ERRORS, value);
+      if (value == 0) model.fail("shard 0 counted no check-bit error after a flipped key bit");
+      foreach (keys[i]) issue(2, keys[i], 0, 0, i);
+      wait_quiet();
+      foreach (keys[i]) issue(1, keys[i], 0, 0, 0);
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
+    endtask
+
+    task test_expiry();
+      timed_t plan [$];
+      int keys [$];
+      int base;
+      // isolated deadlines on a tick of eight cycles, where the window of ticks an insert
+      // may have used spans one or two values, so wrong stamp bits show
+      set_divider(8);
+      for (int i = 0; i < 64; i++) begin
+        issue(0, traffic.fresh_key(i % SHARDS), 0, 1 + $urandom_range(39), i);
+        wait_cycles(31);
+      end
+      wait_quiet();
+      wait_cycles(600);
+      set_divider(1);
+
+      // isolated deadlines
+      for (int i = 0; i < 48; i++) begin
+        issue(0, traffic.fresh_key(i % SHARDS), 0, 20 + $urandom_range(380), i);
+        wait_cycles(37);
+      end
+      wait_quiet();
+      wait_cycles(600);
+      if (model.expiries_checked_on_time < 72)
+        model.fail($sformatf("only %0d expiries were checked against the bound", model.expiries_checked_on_time));
+
+      // rearm in each cycle around the expiry
+      keys.delete();
+      plan.delete();
+      for (int i = 0; i < 180; i++) begin
+        int key;
+        key = traffic.fresh_key(i % SHARDS);
+        keys.push_back(key);
+        plan.push_back('{at: vif.cycle + 20 + 12 * i, port: 0, key: key, timeout: 400, state: i & 255});
+      end
+      run_schedule(plan);
+      wait_quiet();
+      plan.delete();
+      foreach (keys[i]) begin
+        int id;
+        id = record_of(keys[i]);
+        if (id != 0)
+          plan.push_back('{at: model.records[id].t_late - 16 + i, port: 2, key: keys[i], timeout: 300, state: i & 255});
+      end
+      run_schedule(plan);
+      wait_quiet();
+      wait_cycles(800);
+
+      // completion in each cycle around the expiry, then an insert that may reuse the index
+      keys.delete();
+      plan.delete();
+      for (int i = 0; i < 180; i++) begin
+        int key;
+        key = traffic.fresh_key(i % SHARDS);
+        keys.push_back(key);
+        plan.push_back('{at: vif.cycle + 20 + 12 * i, port: 0, key: key, timeout: 400, state: i & 255});
+      end
+      run_schedule(plan);
+      wait_quiet();
+      plan.delete();
+      foreach (keys[i]) begin
+        int id;
+        id = record_of(keys[i]);
+        if (id != 0) begin
+          plan.push_back('{at: model.records[id].t_late - 16 + i, port: 1, key: keys[i], timeout: 0, state: 0});
+          plan.push_back('{at: model.records[id].t_late - 15 + i, port: 0, key: traffic.fresh_key(i % SHARDS),
+                           timeout: 0, state: 0});
+        end
+      end
+      run_schedule(plan);
+      wait_quiet();
+      wait_cycles(800);
+
+      // exp_ready held low: a lone queued expiry refuses a rearm and keeps its index
+      exp_ready_mode = 1;
+      keys.delete();
+      for (int s = 0; s < SHARDS; s++) begin
+        int key;
+        key = traffic.fresh_key(s);
+        keys.push_back(key);
+        issue(0, key, 0, 50, s);
+      end
+      wait_quiet();
+      wait_cycles(500);
+      base = model.expired_answers;
+      foreach (keys[i]) issue(2, keys[i], 0, 100, 'h40 + i);
+      wait_quiet();
+      if (model.expired_answers != base + SHARDS)
+        model.fail($sformatf("%0d of %0d rearms of queued expiries answered EXPIRED", model.expired_answers - base, SHARDS));
+      foreach (keys[i]) issue(1, keys[i], 0, 0, 0);
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) for (int n = 0; n < 8; n++) issue(0, traffic.fresh_key(s), 0, 0, n);
+      wait_quiet();
+
+      // more expiries behind it, completed, rearmed and reused while exp_ready stays low
+      keys.delete();
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int n = 0; n < 12; n++) begin
+          int key;
+          key = traffic.fresh_key(s);
+          keys.push_back(key);
+          issue(0, key, 0, 60 + n, n);
+        end
+      end
+      wait_quiet();
+      wait_cycles(500);
+      foreach (keys[i]) begin
+        if (i % 2 == 0) issue(1, keys[i], 0, 0, 0);
+        else issue(2, keys[i], 0, 200, i);
+      end
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) for (int n = 0; n < 16; n++) issue(0, traffic.fresh_key(s), 0, 0, n);
+      wait_quiet();
+      wait_cycles(300);
+      exp_ready_mode = 0;
+      wait_cycles(1500);
+
+      // a burst in one shard with a stuttering exp_ready
+      exp_ready_mode = 2;
+      for (int n = 0; n < 64; n++) issue(0, traffic.fresh_key(0), 0, 300, n);
+      wait_quiet();
+      wait_cycles(1500);
+      exp_ready_mode = 0;
+      drain();
+    endtask
+
+    task test_stall();
+      int early [$];
+      int value;
+      longint start;
+      exp_ready_mode = 1;
+      start = vif.cycle;
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int n = 0; n < 40; n++) begin
+          int key;
+          key = traffic.fresh_key(s);
+          early.push_back(key);
+          issue(0, key, 0, 10 + $urandom_range(290), n);
+        end
+        for (int n = 0; n < 4; n++) issue(0, traffic.fresh_key(s), 0, 15000 + $urandom_range(10000), n);
+        for (int n = 0; n < 16; n++) issue(0, traffic.fresh_key(s), 0, 0, n);
+      end
+      wait_quiet();
+      wait_cycles(2000);
+      foreach (early[i]) begin
+        case (i % 4)
+          0: issue(1, early[i], 0, 0, 0);
+          1: issue(2, early[i], 0, 500, i);
+          2: issue(2, early[i], 0, 0, i);
+          default: ;
+        endcase
+      end
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int n = 0; n < 10; n++) issue(0, traffic.fresh_key(s), 0, n % 2 == 0 ? 0 : 20000, n);
+      end
+      wait_quiet();
+      while (vif.cycle < start + 20000) begin
+        wait_cycles(4000);
+        read_tick();
+      end
+      foreach (early[i]) if (i % 4 == 3) issue(1, early[i], 0, 0, 0);
+      wait_quiet();
+      while (vif.cycle < start + 40000) @(negedge vif.clk);
+      if (!vif.exp_valid) model.fail("no expiry waiting after 40,000 cycles of exp_ready low");
+      reg_read(1, REG_EXPIRIES, value);
+      $display("exp_ready released at cycle %0d after %0d cycles", vif.cycle, vif.cycle - start);
+      exp_ready_mode = 0;
+      wait_cycles(3000);
+      drain();
+    endtask
+
+    task test_timeout();
+      int keys [$];
+      int value;
+      int outcome;
+      longint cycle_start;
+      longint cycle_end;
+      longint start;
+      // shortest deadlines
+      for (int i = 0; i < 12; i++) begin
+        issue(0, traffic.fresh_key(i % SHARDS), 0, 1 + i % 2, i);
+        wait_cycles(150);
+      end
+      wait_quiet();
+
+      // longest deadlines, with a rearm to the longest as well
+      keys.delete();
+      for (int s = 0; s < SHARDS; s++) begin
+        int key;
+        key = traffic.fresh_key(s);
+        keys.push_back(key);
+        issue(0, key, 0, 32767, s);
+        wait_cycles(50);
+      end
+      begin
+        int key;
+        key = traffic.fresh_key(1);
+        issue(0, key, 0, 100, 9);
+        wait_quiet();
+        issue(2, key, 0, 32767, 10);
+        keys.push_back(key);
+      end
+      wait_quiet();
+      start = vif.cycle;
+      reg_access(0, 1, REG_DIVIDER, 0, 1, value, outcome, cycle_start, cycle_end);
+      read_divider();
+      while (vif.cycle < start + 20000) begin
+        wait_cycles(5000);
+        read_tick();
+      end
+      issue(2, keys[0], 0, 0, 'h77);
+      wait_quiet();
+      while (vif.cycle < start + 33200) @(negedge vif.clk);
+      wait_cycles(200);
+
+      // a slow tick
+      set_divider(2000);
+      read_divider();
+      for (int i = 0; i < 6; i++) begin
+        issue(0, traffic.fresh_key(i % SHARDS), 0, 1 + i % 3, i);
+        wait_cycles(300);
+      end
+      wait_quiet();
+      read_tick();
+      wait_cycles(8500);
+      read_tick();
+
+      // the largest divider
+      divider_alt = divider_now;
+      model.tick.begin_epoch(vif.cycle, 2000, 65535);
+      reg_write(0, REG_DIVIDER, 'hffff);
+      divider_now = 'hffff;
+      read_divider();
+      read_tick();
+      wait_cycles(1500);
+      read_tick();
+      drain();
+    endtask
+
+    // keep the ring busy with frames whose answers are known
+    bit ring_chatter_on;
+    bit chatter_running;
+    bit survey_on;
+    bit survey_running;
+    bit victim_done;
+    int scratch [SHARDS + 1];
+
+    task ring_chatter();
+      int round;
+      chatter_running = 1;
+      round = 0;
+      while (ring_chatter_on) begin
+        int station;
+        station = round % (SHARDS + 1);
+        scratch[station] = (round * 97 + 3) & 'hffff;
+        reg_write(station, REG_SCRATCH, scratch[station]);
+        reg_expect(station, REG_SCRATCH, scratch[station], $sformatf("station %0d scratch", station));
+        if (station == 0) read_divider();
+        else check_shard_registers(station - 1, 0);
+        round++;
+      end
+      chatter_running = 0;
+    endtask
+
+    task test_core_reset();
+      int value;
+      int victim;
+      traffic.occupancy = 256;
+      traffic.timeout_min = 200;
+      traffic.timeout_max = 3000;
+      prefill(128, MODE_ROTATE);
+      all_modes(MODE_ROTATE);
+      set_divider(2);
+      ring_chatter_on = 1;
+      fork
+        ring_chatter();
+      join_none
+      wait_cycles(2000);
+
+      // in the middle of a write of a core register
+      ring_chatter_on = 0;
+      while (chatter_running) @(negedge vif.clk);
+      victim = frames_scheduled;
+      victim_done = 0;
+      fork
+        begin
+          reg_write(0, REG_DIVIDER, 3);
+          victim_done = 1;
+        end
+      join_none
+      while (frames_scheduled == victim || vif.ring_cycle < last_frame_start + 3) @(negedge vif.ring_clk);
+      core_reset(40);
+      read_divider();
+      for (int s = 0; s < SHARDS; s++) begin
+        reg_expect(s + 1, REG_TABLE_FULL, 0, $sformatf("shard %0d table-full count after core reset", s));
+        reg_expect(s + 1, REG_CHECK_ERRORS, 0, $sformatf("shard %0d check-bit errors after core reset", s));
+        reg_expect(s + 1, REG_INJECT, 0, $sformatf("shard %0d inject after core reset", s));
+      end
+      for (int station = 0; station <= SHARDS; station++)
+        reg_expect(station, REG_SCRATCH, scratch[station], $sformatf("station %0d scratch across core reset", station));
+      while (!victim_done) @(negedge vif.clk);
+      all_modes(MODE_ROTATE);
+      wait_cycles(2000);
+
+      // short, in the middle of a shard register read
+      victim = frames_scheduled;
+      victim_done = 0;
+      fork
+        begin
+          reg_read(3, REG_LIVE, value);
+          victim_done = 1;
+        end
+      join_none
+      while (frames_scheduled == victim || vif.ring_cycle < last_frame_start + 6) @(negedge vif.ring_clk);
+      core_reset(4);
+      read_divider();
+      while (!victim_done) @(negedge vif.clk);
+      all_modes(MODE_ROTATE);
+      wait_cycles(1500);
+
+      // long, with frames landing on core registers throughout
+      fork
+        core_reset(600);
+        begin
+          wait_cycles(30);
+          for (int i = 0; i < 3; i++) begin
+            read_divider();
+            reg_expect(2, REG_SCRATCH, scratch[2], "station 2 scratch during core reset");
+            reg_read(4, REG_TABLE_FULL, value);
+          end
+        end
+      join
+      all_modes(MODE_ROTATE);
+      wait_cycles(1500);
+      drain();
+    endtask
+
+    task test_ring_reset();
+      int inject_value [SHARDS];
+      int value;
+      int victim;
+      traffic.occupancy = 256;
+      traffic.timeout_min = 100;
+      traffic.timeout_max = 1500;
+      prefill(128, MODE_ROTATE);
+      all_modes(MODE_ROTATE);
+      set_divider(2);
+      for (int s = 0; s < SHARDS; s++) begin
+        inject_value[s] = 'h080 | s;
+        reg_write(s + 1, REG_INJECT, inject_value[s]);
+      end
+      for (int k = 0; k < 11; k++) begin
+        int s;
+        int fresh;
+        s = k % SHARDS;
+        fresh = ('h041 + 5 * k) & 'h0ff;
+        for (int station = 0; station <= SHARDS; station++) reg_write(station, REG_SCRATCH, 'h3300 + k);
+        victim = frames_scheduled;
+        victim_done = 0;
+        fork
+          begin
+            case (k % 4)
+              0: reg_write(0, REG_DIVIDER, 2);
+              1: reg_write(s + 1, REG_INJECT, fresh);
+              2: reg_write(s + 1, REG_SCRATCH, 'h7700 + k);
+              default: reg_read(s + 1, REG_LIVE, value);
+            endcase
+            victim_done = 1;
+          end
+        join_none
+        while (frames_scheduled == victim || vif.ring_cycle < last_frame_start + k) @(negedge vif.ring_clk);
+        ring_reset(3 + k % 3);
+        while (!victim_done) @(negedge vif.clk);
+
+        // the first frame the ring accepts after the reset
+        read_divider();
+        reg_read(s + 1, REG_INJECT, value);
+        if (value >= 0) begin
+          if (value != inject_value[s] && !(k % 4 == 1 && value == fresh))
+            model.fail($sformatf("shard %0d inject reads %04h after a ring reset, expected %04h%s", s, value,
+                                 inject_value[s], k % 4 == 1 ? $sformatf(" or %04h", fresh) : ""));
+          inject_value[s] = value;
+        end
+        for (int station = 0; station <= SHARDS; station++)
+          reg_expect(station, REG_SCRATCH, 0, $sformatf("station %0d scratch after ring reset", station));
+        for (int t = 0; t < SHARDS; t++) check_shard_registers(t, 0);
+        wait_cycles(400);
+      end
+      for (int s = 0; s < SHARDS; s++) reg_write(s + 1, REG_INJECT, 0);
+      drain();
+    endtask
+
+    function new(virtual icm_bench_if bench_if);
+      vif = bench_if;
+    endfunction
+
+    task run();
+      vif.req_valid = '0;
+      vif.req_data = '0;
+      vif.rsp_ready = '0;
+      vif.exp_ready = 0;
+      vif.ring_in = '0;
+      for (int p = 0; p < PORTS; p++) rsp_ready_percent[p] = 100;
+      period_ns = 1.111;
+      void'($value$plusargs("period_ns=%f", period_ns));
+      if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+      max_cycles = 150000;
+      void'($value$plusargs("max_cycles=%d", max_cycles));
+      model = new();
+      void'($value$plusargs("max_errors=%d", model.max_errors));
+      traffic = new(model);
+      if (traffic.rank() != 18) $display("note: the two hashes have rank %0d", traffic.rank());
+      $display("test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
+
+      // both resets start asserted, and a request waits on every port so that the first
+      // ready cycle carries an access
+      exp_ready_mode = 0;
+      hold_requests = 1;
+      repeat (8) @(negedge vif.clk);
+      ring_reset_from.push_back(0);
+      fork
+        begin
+          repeat (10) @(negedge vif.ring_clk);
+          ring_hold = 0;
+        end
+      join_none
+      core_fall = 0;
+      down_start.push_back(0.0);
+      down_rise.push_back(1.0e18);
+      down_end.push_back(1.0e18);
+      model.reset_state();
+      issue(0, traffic.fresh_key(0), 0, 0, 1);
+      issue(1, traffic.fresh_key(1), 0, 0, 2);
+      issue(2, traffic.fresh_key(2), 0, 0, 3);
+      hold_requests = 0;
+      repeat (16) @(negedge vif.clk);
+      core_hold = 0;
+      for (int i = 0; i < 4000 && !ports_up; i++) @(negedge vif.clk);
+      if (!ports_up) model.fail("request ports never became ready after reset");
+      $display("rst_n sampled high at edge %0d, ports ready at edge %0d", core_rise + 1, ports_up_cycle + 1);
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) begin
+        int live [$];
+        live = traffic.pool[s];
+        foreach (live[i]) issue(1, live[i], 0, 0, 0);
+      end
+      wait_quiet();
+
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "directed": test_directed();
+        "fill": test_fill();
+        "inject": test_inject();
+        "expiry": test_expiry();
+        "stall": test_stall();
+        "timeout": test_timeout();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        default: model.fail($sformatf("unknown test %s", test_name));
+      endcase
+      wait_quiet();
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
