@@ -66,18 +66,22 @@ module icm_shard_regs (
   );
 
   // counters
+  logic [5:0]  stash_now;
   logic [5:0]  stash_max;
   logic [15:0] table_full_count;
   logic [15:0] check_error_count;
   logic [15:0] expiry_count;
 
+  // the read takes current and largest from the same edge, so current never exceeds largest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stash_now <= '0;
       stash_max <= '0;
       table_full_count <= '0;
       check_error_count <= '0;
       expiry_count <= '0;
     end else begin
+      stash_now <= stat_stash;
       if (stat_stash > stash_max) begin
         stash_max <= stat_stash;
       end
@@ -99,7 +103,7 @@ module icm_shard_regs (
     reg_error = reg_write;
     case (reg_addr)
       ADDR_LIVE: reg_rdata = {5'd0, stat_live};
-      ADDR_STASH: reg_rdata = {2'd0, stash_max, 2'd0, stat_stash};
+      ADDR_STASH: reg_rdata = {2'd0, stash_max, 2'd0, stash_now};
       ADDR_TABLE_FULL: reg_rdata = table_full_count;
       ADDR_CHECK_ERROR: reg_rdata = check_error_count;
       ADDR_EXPIRY: reg_rdata = expiry_count;
