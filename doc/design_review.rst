@@ -20,7 +20,7 @@ or flow run that covers it. Testbench runs are named by their plusargs.
      - high
      - The top's ingress takes two cycles, with the shard hash and arbiter at the spine middle and an
        empty queue bypassed. The worst phase gives 11 cycles.
-     - ``+test=latency``, with requests in both phases
+     - ``+test=directed``, with requests in both phases
    * - DR-2
      - At 2,000 operations per 1,000 cycles no pipeline slot is idle, so relocation never ran. At 900 live
        contexts per shard about 3.6% of inserts found both buckets full and the stash settled at 20 to 30
@@ -28,7 +28,7 @@ or flow run that covers it. Testbench runs are named by their plusargs.
      - high
      - Stash entries keep their bucket numbers and merge into any operation's bucket write that has
        room. Displacement runs only in read phases that no request wants. TABLE_FULL needs a full stash.
-     - ``+test=stash_full``, ``+test=workload``, the pipeline model in model/
+     - ``+test=fill``, ``+test=workload``, the pipeline model in model/
    * - DR-3
      - A sweep read flagged an index, a frame event rearmed it in the next cycle, and the stale flag then
        cleared the new armed bit and reported a live command. A completion left its index armed, and a
@@ -36,14 +36,14 @@ or flow run that covers it. Testbench runs are named by their plusargs.
      - high
      - A completion disarms, a flag is requalified when it is queued, a rearm wins, no index is
        reallocated while its expiry is queued (extended by DR-14), and ``exp_data`` carries stamp bits.
-     - ``+test=expiry_race``, ``+test=same_key``, the message model in model/
+     - ``+test=expiry``, ``+test=directed``, the message model in model/
    * - DR-4
      - A ring reset after the core's first synchronizer flop saw a request wrote 0 to address 0. A core
        reset after the acknowledge replayed the write after the reset.
      - high
      - Each crossing is reset as a unit, its held data is never reset, a register is written only on a
        new request edge, and core registers answer not_ready until both halves are idle.
-     - ``+test=reset_core``, ``+test=reset_ring``
+     - ``+test=core_reset``, ``+test=ring_reset``
    * - DR-5
      - Four 28 um register files in one column need 112 um, and 71 um are left below the 84 um SRAM row.
      - medium
@@ -61,7 +61,7 @@ or flow run that covers it. Testbench runs are named by their plusargs.
        hit a phantom entry and freed context 0.
      - medium
      - Three parities over all 37 other bits. The all-zero word of the clear passes.
-     - ``+test=check_bits``, with a flipped valid, key and reserved bit
+     - ``+test=inject``, with a flipped valid, key and reserved bit
    * - DR-8
      - With ``scan_en`` at 1 the clock gates pass no edge in the flow's timer, so shift paths through
        them got no hold repair while sign-off times them.
@@ -81,20 +81,20 @@ or flow run that covers it. Testbench runs are named by their plusargs.
      - medium
      - None in the ECO, because the 3% cell limit leaves no room to enlarge the stash. ``STASH_DEPTH`` is
        set at freeze within 8 to 32, and the plan states the measured capacity.
-     - ``+test=stash_full`` after the ECO, with four keys per queue and command pair
+     - ``+test=fill`` after the ECO, with four keys per queue and command pair
    * - DR-11
      - A timeout of 2^15 ticks or more expired at the first sweep under the half-range compare, and a
        tick divider of 0 had no meaning.
      - low
      - Timeout 1 to 32,767 with 0 for no deadline, divider 1 to 65,535 with a write of 0 rejected.
-     - ``+test=ranges``
+     - ``+test=timeout``
    * - DR-12
      - The ring has no ready, so a frame sent in the first ring cycles after ``ring_rst_n`` rises lost
        bytes, and a core read needs several ring cycles of handshake.
      - low
      - The specification states the first ring cycle that accepts a frame, and bytes 4 to 7 of a frame
        leave time for a core read.
-     - ``+test=reset_ring``, ``+test=ring``
+     - ``+test=ring_reset``, ``+test=directed``
    * - DR-13
      - The MX and R180 copies put the partition's M6 straps at mirrored heights, and a clock pin at a
        partition corner made the internal tree about 320 ps long to its far corner.
@@ -125,7 +125,7 @@ this way before it entered the plan.
      - New partition input ``exp_ack``, pulsed once per expiry transferred at the top's port, in order per
        shard. The shard keeps an in-flight list of at most four unacknowledged indices, and a completed
        index whose expiry is queued or in flight is freed only by its ``exp_ack``.
-     - ``+test=expiry_race``, ``+test=long_stall``, the message model in model/
+     - ``+test=expiry``, ``+test=stall``, the message model in model/
      - fixed
    * - DR-15
      - An insert that finds no allocatable index, with every index live or held for an expiry, has no
@@ -133,7 +133,7 @@ this way before it entered the plan.
      - high
      - TABLE_FULL at once, with nothing changed, whenever no index can be allocated, including when the
        free indices are all held for expiries.
-     - ``+test=stash_full``, ``+test=long_stall``
+     - ``+test=fill``, ``+test=stall``
      - fixed
    * - DR-16
      - ``exp_ready`` is held low for 40,000 cycles at a tick divider of 1. The queue fills, the sweep
@@ -143,7 +143,7 @@ this way before it entered the plan.
      - A detected expiry that finds the queue full is marked in the free and armed combination that is
        otherwise unused and is queued on a later visit. The sweep moves on with the queue full and never
        stops.
-     - ``+test=long_stall``
+     - ``+test=stall``
      - fixed
    * - DR-17
      - Writing a stamp with a read-modify-write takes the register-file read port that the sweep uses in
@@ -151,7 +151,7 @@ this way before it entered the plan.
      - medium
      - None needed. fakeregfile_64x64 has a bit write mask, so a stamp is written into its lane without a
        read and the sweep keeps every read.
-     - ``+test=workload`` (expiry bound at full insert rate), ``+test=expiry_race``
+     - ``+test=workload`` (expiry bound at full insert rate), ``+test=expiry``
      - already handled
    * - DR-18
      - The top's IR check has no power figure for the four partitions, which draw 28 mW each in their
@@ -167,5 +167,5 @@ this way before it entered the plan.
      - A rearm while the index's expiry is queued or unacknowledged is answered EXPIRED, with state and
        events updated and the deadline left disarmed. A rearm answered OK has removed the old expiry, so
        every later expiry belongs to the new deadline.
-     - ``+test=expiry_race``
+     - ``+test=expiry``
      - fixed

@@ -232,11 +232,14 @@ no part in either hash. Each shard holds up to 1,024 keys, in two ways of 256 bu
 and a stash of 16 entries.
 
 An insert is answered TABLE_FULL in two cases. The first is that all 1,024 contexts of the shard are
-in use or held for expiries that have not been acknowledged (see Expiries). The second is that both of
+in use or held for expiries that have not been acknowledged (see Expiries). A context freed by a
+completion, or released by an acknowledgement, can be given to an insert that executes 8 or more
+cycles later, so up to three inserts right behind the freeing operation can still be refused. The second is that both of
 the key's buckets and the stash are full. The shard moves entries between their two buckets and the
 stash in idle cycles, so the second case needs many live keys whose buckets overlap. A set of keys that
 all share both buckets fills at 6 + 16 = 22 keys. With keys spread by the hashes the second case was not
-seen in the bench's stash run below 1,024 live contexts in a shard.
+seen in the bench's fill run (``+test=fill``), whose first TABLE_FULL came at 1,024 live contexts in a
+shard, by exhaustion.
 
 Every slot carries three check bits. A slot that fails them is treated as empty and counted in the
 shard's check-error register. The key that it held is then not found, and its context is not freed until

@@ -226,8 +226,10 @@ only when six other keys occupy them. Such keys wait in the stash, which drains 
 that finds room and, between requests, through displacement. Keys that all share both buckets fill them
 and the stash at 6 + ``STASH_DEPTH`` keys, while keys spread by the hashes leave the stash with only the
 few keys that arrived while both their buckets were full. The occupancy at which the second case first
-appears under full-rate traffic is measured by the testbench's stash run (``+test=stash_full``), which
-reports the stash occupancy and the live count at the first TABLE_FULL.
+appears under full-rate traffic is measured by the testbench's fill run (``+test=fill``). In that run
+keys spread by the hashes first got TABLE_FULL at 1,024 live contexts in a shard, by exhaustion, and 40
+keys that share both buckets filled at exactly 22. The sustained workload holds 768 live contexts per
+shard (75%).
 
 Deadlines and expiries
 ----------------------
@@ -377,34 +379,35 @@ simulation in the named testbench run.
      - run
    * - ``rst_n``
      - ``req_ins_``, ``req_cmp_``, ``req_evt_``
-     - ``clk`` edge 2 + 256 + N, for two synchronizer flops, 256 clear cycles and N register stages from the
-       synchronizer to the start of the clear and from its end to the ready pins (the shard's ready
-       register, the top's combined ready register and the south port register give N of at least 3)
-     - ``+test=reset_core``
+     - ``clk`` edge 264, counting from 0 at the first edge that samples ``rst_n`` high: the top's
+       reset synchronizer releases at edge 1 and the shard's own at edge 3, the clear takes 256 cycles, the
+       shard raises ``req_ready`` at edge 261, and three top registers carry it to the port's ready
+     - ``+test=core_reset``
    * - ``rst_n``
      - ``rsp_``, ``exp_``
      - the first response is valid 10 or 11 edges after the first accepted request (latency table). The
        first expiry needs an armed insert and its deadline tick
-     - ``+test=reset_core``
+     - ``+test=core_reset``
    * - ``rst_n``
      - ring, top core registers
      - the first frame whose access reaches the crossing after two ``clk`` synchronizer flops and two
        ``ring_clk`` flops that release the crossing's ring half
-     - ``+test=reset_core``
+     - ``+test=core_reset``
    * - ``rst_n``
      - ring, shard core registers
      - as for the top, after a further 256 clear cycles and the N stages above, about 75 ring cycles at
        N = 3
-     - ``+test=reset_core``
+     - ``+test=core_reset``
    * - ``ring_rst_n``
      - ``ring_in``
-     - ``ring_clk`` edge 2 + 1 + K, for two synchronizer flops, the station input register and K stages on
-       the reset path to the station. Each following station sees the header one ring cycle later
-     - ``+test=reset_ring``
+     - ``ring_clk`` edge 3, counting from 0 at the first edge that samples ``ring_rst_n`` high: the top's
+       station leaves reset at edge 2 and the shards' stations, behind two more synchronizer flops, at edge
+       4, which a header sent at edge 3 reaches one station later
+     - ``+test=ring_reset``
    * - ``ring_rst_n``
      - request, response, expiry
      - not interrupted, because the ring reset reaches only the ring stations and the crossings
-     - ``+test=reset_ring``
+     - ``+test=ring_reset``
 
 The core half of a crossing leaves the ring reset two ``clk`` cycles after the synchronized ring reset,
 long before the first frame's write data has arrived at a station, so the first frame after a ring reset
