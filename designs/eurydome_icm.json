@@ -79,7 +79,9 @@
       "+test=stall",
       "+test=timeout",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=model_table",
+      "+test=model_expiry"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,6 +40,25 @@ package icm_bench;
   localparam int SLOT_BIT_KEY9 = 24;
   localparam int SLOT_BIT_RESERVED0 = 0;
 
+  // shard-0 key groups: all share H0 bucket 250, X sits on H1 bucket 108 and Y on 187
+  localparam int BUCKET_SHARED = 250;
+  localparam int BUCKET_X = 108;
+  localparam int BUCKET_Y = 187;
+  localparam int GROUP_SIZE = 8;
+
+  // model cases
+  localparam int KEY_SPAN = 'h100_0000;
+  localparam int SWEEP_CYCLES = 64;
+  localparam int M1_FILLERS = 48;
+  localparam int M1_TIMEOUT = 200;
+  localparam int M1_REARM = 2000;
+  localparam int M1_SPACING = 16;
+  localparam int M3_FILLERS = 4;
+  localparam int M5_TIMEOUT = 80;
+  localparam int FAR_TIMEOUT = 30000;
+
+  typedef int key_list [$];
+
   typedef struct {
     longint at;
     int port;
@@ -90,6 +109,20 @@ package icm_bench;
     int divider_now = 1;
     int divider_alt = 1;
 
+    // answers, acceptances and expiries kept for the model cases
+    bit record_ports;
+    logic [63:0] answer [int];
+    longint answer_at [int];
+    longint accept_at [int];
+    logic [15:0] exp_taken [$];
+    longint exp_taken_at [$];
+    logic [15:0] exp_offered [$];
+    longint exp_offered_at [$];
+    bit exp_was_valid;
+    bit exp_was_taken;
+    bit lose_on_insert [int];
+    int issue_lag;
+
     // core side, once per cycle at the falling edge: the values seen now hold through the
     // next rising edge, so every transfer decided here happens at edge cycle + 1
 
@@ -115,9 +148,20 @@ package icm_bench;
           if (exp_pending && !(vif.exp_valid && vif.exp_data == exp_last))
             model.fail($sformatf("expiry %04h withdrawn or changed before it was taken", exp_last));
           exp_pending = 0;
+          if (record_ports && vif.exp_valid && !(exp_was_valid && !exp_was_taken)) begin
+            exp_offered.push_back(vif.exp_data);
+            exp_offered_at.push_back(t);
+          end
+          exp_was_valid = vif.exp_valid;
+          exp_was_taken = vif.exp_valid && exp_go;
           if (vif.exp_valid) begin
-            if (exp_go) model.expiry(vif.exp_data, t);
-            else begin
+            if (exp_go) begin
+              model.expiry(vif.exp_data, t);
+              if (record_ports) begin
+                exp_taken.push_back(vif.exp_data);
+                exp_taken_at.push_back(t);
+              end
+            end else begin
               exp_pending = 1;
               exp_last = vif.exp_data;
             end
@@ -140,7 +184,19 @@ package icm_bench;
             rsp_pending[p] = 0;
             if (vif.rsp_valid[p]) begin
               if (rsp_go[p]) begin
+                int key;
+                key = int'(vif.rsp_data[p][23:0]);
                 model.response(p, vif.rsp_data[p], rsp_first[p], t);
+                if (record_ports) begin
+                  answer[port_key(p, key)] = vif.rsp_data[p];
+                  answer_at[port_key(p, key)] = t;
+                end
+
+                // a key written into a faulty slot is lost from its first answer on
+                if (p == 0 && lose_on_insert.exists(key) && vif.rsp_data[p][28:26] == ST_OK) begin
+                  lose_on_insert.delete(key);
+                  model.lose_now(key);
+                end
                 traffic.answered(p, vif.rsp_data[p]);
               end else begin
                 rsp_pending[p] = 1;
@@ -175,6 +231,7 @@ package icm_bench;
             if (presented) begin
               icm_op op;
               op = model.accept(p, request_data[p], t, request_batch[p]);
+              if (record_ports) accept_at[port_key(p, int'(request_data[p][23:0]))] = t;
               traffic.accepted(request_data[p], p);
               have_req[p] = 0;
             end
@@ -1441,6 +1498,995 @@ package icm_bench;
       drain();
     endtask
 
+    // helpers for the model cases
+
+    function int port_key(int port, int key);
+      return port * KEY_SPAN + key;
+    endfunction
+
+    function int status_of(int port, int key);
+      if (!answer.exists(port_key(port, key))) return -1;
+      return int'(answer[port_key(port, key)][28:26]);
+    endfunction
+
+    function int index_of(int port, int key);
+      if (!answer.exists(port_key(port, key))) return -1;
+      return int'(answer[port_key(port, key)][41:32]);
+    endfunction
+
+    function longint accepted(int port, int key);
+      if (!accept_at.exists(port_key(port, key))) return -1;
+      return accept_at[port_key(port, key)];
+    endfunction
+
+    function longint answered_at(int port, int key);
+      if (!answer_at.exists(port_key(port, key))) return -1;
+      return answer_at[port_key(port, key)];
+    endfunction
+
+    function string answer_text(int port, int key);
+      logic [63:0] rsp;
+      if (!answer.exists(port_key(port, key))) return "no answer";
+      rsp = answer[port_key(port, key)];
+      return $sformatf("%s index %0d state %02h events %0d", status_name(int'(rsp[28:26])), int'(rsp[41:32]),
+                       int'(rsp[55:48]), int'(rsp[63:56]));
+    endfunction
+
+    function void expect_status(string what, int port, int key, int status);
+      if (status_of(port, key) != status)
+        model.fail($sformatf("%s: %s of key %06h accepted at %0d answered %s, expected %s", what, port_name(port), key,
+                             accepted(port, key), answer_text(port, key), status_name(status)));
+    endfunction
+
+    function int index_now(int key);
+      if (!model.is_live(key)) return -1;
+      return model.keys[key].index;
+    endfunction
+
+    function key_list take(key_list keys, int from, int count);
+      key_list part;
+      for (int i = from; i < from + count; i++) part.push_back(keys[i]);
+      return part;
+    endfunction
+
+    function key_list join_keys(key_list first, key_list second);
+      key_list both;
+      both = first;
+      foreach (second[i]) both.push_back(second[i]);
+      return both;
+    endfunction
+
+    task wait_until(input longint at);
+      while (vif.cycle < at) @(negedge vif.clk);
+    endtask
+
+    task send(input int port, input int key, input int timeout, input int state);
+      answer.delete(port_key(port, key));
+      answer_at.delete(port_key(port, key));
+      accept_at.delete(port_key(port, key));
+      issue(port, key, 0, timeout, state);
+    endtask
+
+    // accepted at edge at, on an idle port
+    task send_at(input int port, input int key, input int timeout, input int state, input longint at);
+      wait_until(at - 1 - issue_lag);
+      send(port, key, timeout, state);
+    endtask
+
+    task exp_ready_at(input bit high, input longint at);
+      wait_until(at - 1 - issue_lag);
+      exp_ready_mode = high ? 0 : 1;
+    endtask
+
+    task wait_answer(input int port, input int key);
+      for (int i = 0; i < 2000 && status_of(port, key) < 0; i++) @(negedge vif.clk);
+    endtask
+
+    // the bench and the design step at the same falling edge, so a request handed over at
+    // one may wait for the next; the lag found here keeps timed requests on their edge
+    task measure_issue_lag();
+      int key;
+      longint from;
+      key = traffic.fresh_key(1);
+      @(negedge vif.clk);
+      from = vif.cycle;
+      send(2, key, 0, 0);
+      wait_quiet();
+      issue_lag = int'(accepted(2, key) - from - 1);
+      if (issue_lag < 0 || issue_lag > 1) model.fail($sformatf("a request handed over at edge %0d was accepted at %0d", from, accepted(2, key)));
+    endtask
+
+    function int expiries_between(int shard, int index, longint from, longint to);
+      int n;
+      n = 0;
+      for (int i = exp_taken.size() - 1; i >= 0 && exp_taken_at[i] >= from; i--) begin
+        if (exp_taken_at[i] <= to && int'(exp_taken[i][11:10]) == shard && int'(exp_taken[i][9:0]) == index) n++;
+      end
+      return n;
+    endfunction
+
+    task wait_offer(input int shard, input int index, input int limit, input longint from, output longint at);
+      int seen;
+      at = -1;
+      seen = 0;
+      while (seen < exp_offered.size() && exp_offered_at[seen] < from) seen++;
+      for (int i = 0; i <= limit; i++) begin
+        for (; seen < exp_offered.size(); seen++) begin
+          if (int'(exp_offered[seen][11:10]) == shard && int'(exp_offered[seen][9:0]) == index) begin
+            at = exp_offered_at[seen];
+            return;
+          end
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    task wait_taken(input int shard, input int index, input int limit, input longint from, output longint at);
+      int seen;
+      at = -1;
+      seen = 0;
+      while (seen < exp_taken.size() && exp_taken_at[seen] < from) seen++;
+      for (int i = 0; i <= limit; i++) begin
+        for (; seen < exp_taken.size(); seen++) begin
+          if (int'(exp_taken[seen][11:10]) == shard && int'(exp_taken[seen][9:0]) == index) begin
+            at = exp_taken_at[seen];
+            return;
+          end
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    task stash_expect(input int shard, input int want, input string what);
+      int value;
+      reg_read(shard + 1, REG_STASH, value);
+      if (value >= 0 && (value[7:0] != want || value[15:8] < want))
+        model.fail($sformatf("%s: shard %0d stash register reads %04h, expected occupancy %0d", what, shard, value, want));
+    endtask
+
+    task insert_keys(input key_list keys, input string what);
+      foreach (keys[i]) send(0, keys[i], 0, i + 1);
+      wait_quiet();
+      foreach (keys[i]) expect_status(what, 0, keys[i], ST_OK);
+    endtask
+
+    // every key: a lookup, its completion and a lookup that must miss, then an empty shard 0
+    task close_keys(input key_list keys, input string what);
+      foreach (keys[i]) send(2, keys[i], 0, 'h20 + i);
+      wait_quiet();
+      foreach (keys[i]) send(1, keys[i], 0, 0);
+      wait_quiet();
+      foreach (keys[i]) send(2, keys[i], 0, 'h40 + i);
+      wait_quiet();
+      foreach (keys[i]) expect_status(what, 2, keys[i], ST_NOT_FOUND);
+      stash_expect(0, 0, what);
+      reg_expect(1, REG_LIVE, 0, $sformatf("%s: shard 0 live contexts", what));
+    endtask
+
+    // two requests on one key from two ports, gap cycles apart, in either serial order
+    task send_pair(input int first_port, input int second_port, input int key, input int gap, input int state);
+      int batch;
+      batch = new_batch();
+      model.begin_batch(batch, 2);
+      answer.delete(port_key(first_port, key));
+      answer.delete(port_key(second_port, key));
+      traffic.push(first_port, key, 0, 0, state, batch);
+      wait_cycles(gap);
+      traffic.push(second_port, key, 0, 0, state + 1, batch);
+      wait_quiet();
+    endtask
+
+    key_list group_x;
+    key_list group_y;
+
+    function void build_groups();
+      group_x.delete();
+      group_y.delete();
+      for (int v = 0; v < GROUP_SIZE; v++) begin
+        group_x.push_back(traffic.solve_key(0, BUCKET_SHARED, BUCKET_X, v));
+        group_y.push_back(traffic.solve_key(0, BUCKET_SHARED, BUCKET_Y, v));
+      end
+      for (int i = 0; i < GROUP_SIZE; i++) begin
+        if (key_shard(group_x[i]) != 0 || key_bucket0(group_x[i]) != BUCKET_SHARED || key_bucket1(group_x[i]) != BUCKET_X ||
+            key_shard(group_y[i]) != 0 || key_bucket0(group_y[i]) != BUCKET_SHARED || key_bucket1(group_y[i]) != BUCKET_Y)
+          model.fail($sformatf("key solver gave %06h and %06h outside their groups", group_x[i], group_y[i]));
+      end
+      $display("X keys %p", group_x);
+      $display("Y keys %p", group_y);
+    endfunction
+
+    // frame events back to back on two contexts whose indices differ in one bit, for each
+    // bit that could split a context word into its halves
+    task context_pairs(input key_list keys, input string what);
+      int by_index [int];
+      int bits [4];
+      bits = '{0, 1, 8, 9};
+      foreach (keys[i]) if (model.is_live(keys[i])) by_index[index_now(keys[i])] = keys[i];
+      foreach (bits[b]) begin
+        int first;
+        int second;
+        first = -1;
+        second = -1;
+        foreach (by_index[i]) begin
+          if (first < 0 && by_index.exists(i ^ (1 << bits[b]))) begin
+            first = by_index[i];
+            second = by_index[i ^ (1 << bits[b])];
+          end
+        end
+        if (first < 0) begin
+          $display("%s: no two live keys whose indices differ in bit %0d", what, bits[b]);
+          continue;
+        end
+        $display("%s: context pair %0d and %0d", what, index_now(first), index_now(second));
+        for (int gap = 0; gap < 4; gap++) begin
+          send(2, first, 0, 'h90 + 2 * gap);
+          wait_cycles(gap);
+          send(2, second, 0, 'h91 + 2 * gap);
+          wait_quiet();
+        end
+        for (int n = 0; n < 6; n++) send(2, n % 2 == 0 ? first : second, 0, 'ha0 + n);
+        wait_quiet();
+
+        // an insert of a present key returns the context as stored
+        send(0, first, 0, 0);
+        send(0, second, 0, 0);
+        wait_quiet();
+        expect_status(what, 0, first, ST_DUPLICATE);
+        expect_status(what, 0, second, ST_DUPLICATE);
+      end
+    endtask
+
+    // B-P1: the stash changes at the edge that loads the pending registers
+    task table_p1();
+      key_list x;
+      x = group_x;
+
+      // the stash key inserted again right behind
+      insert_keys(take(x, 0, 6), "B-P1a");
+      send(0, x[6], 0, 7);
+      send(0, x[6], 0, 8);
+      wait_quiet();
+      expect_status("B-P1a second insert of X7", 0, x[6], ST_DUPLICATE);
+      stash_expect(0, 1, "B-P1a X7 in the stash");
+      close_keys(take(x, 0, 7), "B-P1a");
+
+      // the event port one or two cycles behind the stash insert
+      for (int gap = 1; gap <= 2; gap++) begin
+        insert_keys(take(x, 0, 6), "B-P1b");
+        send_pair(0, 2, x[6], gap, 'h10);
+        $display("B-P1b gap %0d: insert X7 %s, event X7 %s", gap, answer_text(0, x[6]), answer_text(2, x[6]));
+        close_keys(take(x, 0, 7), "B-P1b");
+      end
+
+      // a second stash insert right behind the first
+      insert_keys(take(x, 0, 6), "B-P1b");
+      send(0, x[6], 0, 7);
+      send(0, x[7], 0, 8);
+      wait_quiet();
+      expect_status("B-P1b X7", 0, x[6], ST_OK);
+      expect_status("B-P1b X8 right behind X7", 0, x[7], ST_OK);
+      stash_expect(0, 2, "B-P1b X7 and X8 in the stash");
+      close_keys(x, "B-P1b");
+
+      // X7 merges into the bucket that the completion of X1 empties
+      insert_keys(take(x, 0, 7), "B-P1c");
+      stash_expect(0, 1, "B-P1c X7 in the stash");
+      send(1, x[0], 0, 0);
+      wait_cycles(1);
+      send(2, x[6], 0, 'h77);
+      wait_quiet();
+      expect_status("B-P1c completion X1", 1, x[0], ST_OK);
+      expect_status("B-P1c event X7 right behind the completion of X1", 2, x[6], ST_OK);
+      // the completion leaves room in X7's way-0 bucket, so X7 has left the stash before the read
+      stash_expect(0, 0, "B-P1c after the completion of X1");
+      close_keys(take(x, 0, 7), "B-P1c");
+
+      // the completion of X7 right behind the one of X1, on the same port
+      insert_keys(take(x, 0, 7), "B-P1c");
+      send(1, x[0], 0, 0);
+      send(1, x[6], 0, 0);
+      wait_quiet();
+      expect_status("B-P1c completion X1", 1, x[0], ST_OK);
+      expect_status("B-P1c completion X7 right behind X1", 1, x[6], ST_OK);
+      send(2, x[6], 0, 'h78);
+      wait_quiet();
+      expect_status("B-P1c event X7 after its completion", 2, x[6], ST_NOT_FOUND);
+      close_keys(take(x, 0, 7), "B-P1c");
+    endtask
+
+    // B-P2: displacement victims that then have room in both buckets of a completion
+    task table_p2();
+      int gaps [8];
+      key_list keys;
+      gaps = '{2, 4, 6, 8, 12, 16, 24, 32};
+      keys.push_back(group_x[0]);
+      keys.push_back(group_x[1]);
+      keys.push_back(group_x[2]);
+      for (int i = 0; i < 4; i++) keys.push_back(group_y[i]);
+      foreach (gaps[n]) begin
+        longint at;
+        string name;
+        name = $sformatf("B-P2 g=%0d", gaps[n]);
+        insert_keys(keys, name);
+        send(0, group_y[4], 0, 5);
+        wait_answer(0, group_y[4]);
+        expect_status(name, 0, group_y[4], ST_OK);
+        at = accepted(0, group_y[4]);
+        send_at(1, group_x[2], 0, 0, at + gaps[n] + 1);
+        wait_quiet();
+        expect_status(name, 1, group_x[2], ST_OK);
+        close_keys(join_keys(keys, take(group_y, 4, 1)), name);
+      end
+    endtask
+
+    // B-P3: the completion of a key that displacement has just put into the stash
+    task table_p3();
+      int gaps [8];
+      key_list keys;
+      gaps = '{2, 4, 6, 8, 12, 16, 24, 32};
+      keys.push_back(group_y[0]);
+      for (int i = 0; i < 5; i++) keys.push_back(group_x[i]);
+      foreach (gaps[n]) begin
+        longint at;
+        string name;
+        name = $sformatf("B-P3 g=%0d", gaps[n]);
+        insert_keys(keys, name);
+        send(0, group_x[5], 0, 6);
+        wait_answer(0, group_x[5]);
+        expect_status(name, 0, group_x[5], ST_OK);
+        at = accepted(0, group_x[5]);
+        send_at(1, group_y[0], 0, 0, at + gaps[n] + 1);
+        wait_quiet();
+        expect_status(name, 1, group_y[0], ST_OK);
+        send(2, group_y[0], 0, 'h31);
+        wait_quiet();
+        expect_status(name, 2, group_y[0], ST_NOT_FOUND);
+        // Y1 left from a, from c or from the stash: each way the stash is empty once the shard is idle
+        stash_expect(0, 0, $sformatf("%s after the completion of Y1", name));
+        close_keys(join_keys(keys, take(group_x, 5, 1)), name);
+      end
+    endtask
+
+    // B-P4: an insert and a merge into one bucket word
+    task table_p4();
+      key_list x;
+      x = group_x;
+
+      insert_keys(take(x, 0, 7), "B-P4");
+      stash_expect(0, 1, "B-P4 X7 in the stash");
+      send(1, x[1], 0, 0);
+      wait_quiet();
+      expect_status("B-P4 completion X2", 1, x[1], ST_OK);
+      stash_expect(0, 0, "B-P4 X7 merged into X2's bucket");
+      send(0, x[1], 0, 'h12);
+      wait_quiet();
+      expect_status("B-P4 X2 inserted again", 0, x[1], ST_OK);
+      stash_expect(0, 1, "B-P4 X2 in the stash");
+      close_keys(take(x, 0, 7), "B-P4");
+
+      // X2 inserted one cycle behind its completion: either order, and the stash follows it
+      insert_keys(take(x, 0, 7), "B-P4");
+      send_pair(1, 0, x[1], 1, 'h14);
+      $display("B-P4 immediate: completion X2 %s, insert X2 %s", answer_text(1, x[1]), answer_text(0, x[1]));
+      stash_expect(0, status_of(0, x[1]) == ST_OK ? 1 : 0, "B-P4 after X2 left and came back");
+      close_keys(take(x, 0, 7), "B-P4");
+
+      // another key of the pair one cycle behind the completion
+      insert_keys(take(x, 0, 7), "B-P4");
+      send(1, x[1], 0, 0);
+      wait_cycles(1);
+      send(0, x[7], 0, 'h16);
+      wait_quiet();
+      expect_status("B-P4 completion X2", 1, x[1], ST_OK);
+      expect_status("B-P4 X8 right behind the completion of X2", 0, x[7], ST_OK);
+      stash_expect(0, 1, "B-P4 X8 in the stash");
+      close_keys(x, "B-P4");
+
+      // X2 inserted 20 cycles after its completion
+      insert_keys(take(x, 0, 7), "B-P4");
+      send(1, x[1], 0, 0);
+      wait_cycles(20);
+      send(0, x[1], 0, 'h18);
+      wait_quiet();
+      expect_status("B-P4 X2 inserted 20 cycles after its completion", 0, x[1], ST_OK);
+      stash_expect(0, 1, "B-P4 X2 in the stash");
+      close_keys(take(x, 0, 7), "B-P4");
+    endtask
+
+    // B-P5: consecutive writes of one bucket, and hits that only forwarding can give
+    task table_p5();
+      key_list x;
+      x = group_x;
+      for (int gap = 0; gap < 2; gap++) begin
+        insert_keys(take(x, 0, 2), "B-P5 way 0");
+        send(0, x[2], 0, 'h23);
+        wait_cycles(gap);
+        send(1, x[0], 0, 0);
+        wait_quiet();
+        expect_status("B-P5 insert X3", 0, x[2], ST_OK);
+        expect_status("B-P5 completion X1 beside the insert of X3", 1, x[0], ST_OK);
+        close_keys(take(x, 0, 3), $sformatf("B-P5 way 0 gap %0d", gap));
+      end
+
+      insert_keys(take(x, 0, 2), "B-P5 forwarding");
+      send(0, x[2], 0, 'h23);
+      send(0, x[2], 0, 'h24);
+      wait_quiet();
+      expect_status("B-P5 X3 inserted again right behind", 0, x[2], ST_DUPLICATE);
+      close_keys(take(x, 0, 3), "B-P5 forwarding");
+
+      insert_keys(take(x, 0, 2), "B-P5 forwarding");
+      send_pair(0, 2, x[2], 1, 'h25);
+      $display("B-P5 forwarding: insert X3 %s, event X3 %s", answer_text(0, x[2]), answer_text(2, x[2]));
+      close_keys(take(x, 0, 3), "B-P5 forwarding");
+
+      for (int gap = 0; gap < 2; gap++) begin
+        insert_keys(take(x, 0, 3), "B-P5 way 1");
+        send(0, x[3], 0, 'h27);
+        wait_cycles(gap);
+        send(1, x[1], 0, 0);
+        wait_quiet();
+        expect_status("B-P5 insert X4", 0, x[3], ST_OK);
+        expect_status("B-P5 completion X2 beside the insert of X4", 1, x[1], ST_OK);
+        close_keys(take(x, 0, 4), $sformatf("B-P5 way 1 gap %0d", gap));
+      end
+    endtask
+
+    // B-P6: the stash drains through merges alone under a request in every read phase
+    task table_p6();
+      key_list kept;
+      key_list gone;
+      key_list others;
+      bit used [int];
+      int value;
+      int outcome;
+      longint cycle_start;
+      longint cycle_end;
+      bit loaded;
+
+      insert_keys(group_x, "B-P6");
+      insert_keys(take(group_y, 0, 4), "B-P6");
+      stash_expect(0, 3, "B-P6 X7, X8 and Y4 in the stash");
+      for (int i = 4; i < 8; i++) kept.push_back(group_x[i]);
+      kept.push_back(group_y[2]);
+      kept.push_back(group_y[3]);
+      for (int i = 0; i < 4; i++) gone.push_back(group_x[i]);
+      gone.push_back(group_y[0]);
+      gone.push_back(group_y[1]);
+      while (others.size() < 200) begin
+        int key;
+        key = traffic.fresh_key(0);
+        if (key < 0 || used.exists(key)) continue;
+        if (key_bucket0(key) == BUCKET_SHARED || key_bucket1(key) == BUCKET_X || key_bucket1(key) == BUCKET_Y) continue;
+        used[key] = 1;
+        others.push_back(key);
+      end
+
+      // inserts of other keys on one port and lookups of the groups on another
+      foreach (others[i]) send(0, others[i], 0, i & 255);
+      for (int i = 0; i < 240; i++) send(2, kept[i % kept.size()], 0, i & 255);
+      wait_cycles(16);
+      foreach (gone[i]) send(1, gone[i], 0, 0);
+      foreach (gone[i]) wait_answer(1, gone[i]);
+      foreach (gone[i]) expect_status("B-P6 completion under load", 1, gone[i], ST_OK);
+      foreach (gone[i]) send(2, gone[i], 0, 0);
+      wait_cycles(40);
+
+      // six keys are left on the three buckets, so no stash entry can lack room
+      reg_access(1, 0, REG_STASH, 0, 0, value, outcome, cycle_start, cycle_end);
+      loaded = traffic.directed[0].size() != 0 && traffic.directed[2].size() != 0;
+      $display("B-P6: stash register %04h read by cycle %0d, %0d inserts and %0d lookups still waiting",
+               value, cycle_end, traffic.directed[0].size(), traffic.directed[2].size());
+      if (!loaded) model.fail("B-P6: the load ended before the stash register was read");
+      else if (outcome == RING_ACK && value[7:0] != 0)
+        model.fail($sformatf("B-P6: stash register reads %04h under load, expected occupancy 0", value));
+      wait_quiet();
+      foreach (gone[i]) expect_status("B-P6 lookup after completion", 2, gone[i], ST_NOT_FOUND);
+      stash_expect(0, 0, "B-P6 after the load");
+
+      context_pairs(join_keys(others, kept), "context store");
+      close_keys(join_keys(join_keys(others, kept), gone), "B-P6");
+    endtask
+
+    // the inverted bucket word is what the operation right behind the write sees
+    task table_inject();
+      int key;
+      int first;
+      int second;
+
+      key = traffic.solve_key(3, 60, 160, 0);
+      reg_write(4, REG_INJECT, 'h100 | SLOT_BIT_KEY3);
+      lose_on_insert[key] = 1;
+      send(0, key, 0, 1);
+      send(0, key, 0, 2);
+      wait_quiet();
+      // the slot was written faulty, so the second insert cannot find the key
+      expect_status("inject: insert right behind the faulty write of its own key", 0, key, ST_OK);
+      reg_expect(4, REG_CHECK_ERRORS, 1, "shard 3 check-bit errors after one read of the faulty word");
+      reg_expect(4, REG_INJECT, SLOT_BIT_KEY3, "shard 3 inject after the write");
+      send(2, key, 0, 3);
+      wait_quiet();
+      send(1, key, 0, 0);
+      wait_quiet();
+      send(2, key, 0, 4);
+      wait_quiet();
+      expect_status("inject: event after the completion", 2, key, ST_NOT_FOUND);
+      reg_expect(4, REG_LIVE, 1, "shard 3 live contexts with one lost key");
+
+      first = traffic.solve_key(2, 70, 170, 0);
+      second = traffic.solve_key(2, 70, 170, 1);
+      reg_write(3, REG_INJECT, 'h100 | SLOT_BIT_KEY3);
+      lose_on_insert[first] = 1;
+      send(0, first, 0, 1);
+      send(0, second, 0, 2);
+      wait_quiet();
+      expect_status("inject: insert right behind the faulty write of its bucket", 0, second, ST_OK);
+      reg_expect(3, REG_CHECK_ERRORS, 1, "shard 2 check-bit errors after one read of the faulty word");
+      send(2, first, 0, 3);
+      send(2, second, 0, 4);
+      wait_quiet();
+      expect_status("inject: event for the key written faulty", 2, first, ST_NOT_FOUND);
+      send(1, second, 0, 0);
+      wait_quiet();
+      send(2, second, 0, 5);
+      wait_quiet();
+      reg_expect(3, REG_LIVE, 1, "shard 2 live contexts with one lost key");
+    endtask
+
+    task test_model_table();
+      record_ports = 1;
+      measure_issue_lag();
+      build_groups();
+      table_p1();
+      table_p2();
+      table_p3();
+      table_p4();
+      table_p5();
+      table_p6();
+      table_inject();
+      drain();
+    endtask
+
+    // expiry cases
+
+    int path_capacity;
+    key_list full_keys;
+    int spare_index;
+    int spare_holder;
+
+    // B-M1: rearms around the sweep read of a stamp while the expiry path is full
+    task expiry_m1();
+      key_list fillers;
+      key_list rearmed;
+      key_list late;
+      bit chosen [int];
+      int handed [2];
+      longint mark;
+
+      // fillers fill the path while exp_ready is low, and their rearms show how many it holds
+      exp_ready_mode = 1;
+      reg_read(1, REG_EXPIRIES, handed[0]);
+      for (int i = 0; i < M1_FILLERS; i++) begin
+        int key;
+        key = traffic.fresh_key(0);
+        fillers.push_back(key);
+        send(0, key, 1, i);
+      end
+      wait_quiet();
+      wait_cycles(300);
+      reg_read(1, REG_EXPIRIES, handed[1]);
+      foreach (fillers[i]) send(2, fillers[i], 20000, i);
+      wait_quiet();
+      path_capacity = 0;
+      foreach (fillers[i]) if (status_of(2, fillers[i]) == ST_EXPIRED) path_capacity++;
+      $display("B-M1: %0d filler expiries handed to the top, %0d held by the expiry path, %0d rearmed",
+               (handed[1] - handed[0]) & 'hffff, path_capacity, fillers.size() - path_capacity);
+      if (path_capacity >= fillers.size()) model.fail("B-M1: the expiry path took every filler, so it was never full");
+
+      // keys that expire and are never rearmed
+      for (int i = 0; i < 4; i++) begin
+        int key;
+        key = traffic.fresh_key(0);
+        late.push_back(key);
+        chosen[key] = 1;
+        send(0, key, M1_TIMEOUT, 'h70 + i);
+      end
+      wait_quiet();
+
+      // Each rearm lands on another residue of the 64-cycle sweep, counted from the visit of
+      // the key's own stamp word, so one of 64 meets that read. Pass 2 starts 32 cycles later.
+      mark = vif.cycle;
+      for (int pass = 0; pass < 2; pass++) begin
+        key_list batch;
+        bit placed [int];
+        timed_t plan [$];
+        longint start;
+        int next;
+        while (batch.size() < SWEEP_CYCLES) begin
+          int key;
+          key = traffic.fresh_key(0);
+          if (key < 0 || chosen.exists(key)) continue;
+          chosen[key] = 1;
+          batch.push_back(key);
+        end
+        start = vif.cycle + 4;
+        next = 0;
+        while (next < batch.size() || placed.size() < batch.size() || plan.size() != 0) begin
+          @(negedge vif.clk);
+          if (next < batch.size() && vif.cycle + 1 + issue_lag >= start + M1_SPACING * next) begin
+            send(0, batch[next], M1_TIMEOUT, next);
+            next++;
+          end
+          for (int k = 0; k < next; k++) begin
+            longint deadline;
+            longint from;
+            longint at;
+            int word;
+            if (placed.exists(k) || status_of(0, batch[k]) < 0) continue;
+            placed[k] = 1;
+            if (status_of(0, batch[k]) != ST_OK) begin
+              expect_status("B-M1 insert", 0, batch[k], ST_OK);
+              continue;
+            end
+            word = index_of(0, batch[k]) >> 4;
+            deadline = accepted(0, batch[k]) + M1_TIMEOUT;
+            from = deadline + 32 * pass;
+            at = from + ((((k + word - from) % SWEEP_CYCLES) + SWEEP_CYCLES) % SWEEP_CYCLES);
+            plan.push_back('{at: at, port: 2, key: batch[k], timeout: M1_REARM, state: 'h80 + k});
+          end
+          plan.sort() with (item.at);
+          while (plan.size() != 0 && plan[0].at <= vif.cycle + 1 + issue_lag) begin
+            send(2, plan[0].key, plan[0].timeout, plan[0].state);
+            void'(plan.pop_front());
+          end
+        end
+        foreach (batch[k]) rearmed.push_back(batch[k]);
+      end
+      wait_quiet();
+
+      // the path stayed full, so no rearmed key can have had its expiry queued
+      foreach (rearmed[k]) begin
+        if (status_of(2, rearmed[k]) != ST_OK)
+          model.fail($sformatf("B-M1: rearm of key %06h (index %0d, inserted at %0d with timeout %0d) accepted at %0d answered %s, expected OK",
+                               rearmed[k], index_of(0, rearmed[k]), accepted(0, rearmed[k]), M1_TIMEOUT,
+                               accepted(2, rearmed[k]), answer_text(2, rearmed[k])));
+      end
+      $display("B-M1: %0d rearms answered around their sweep reads", rearmed.size());
+
+      exp_ready_mode = 0;
+      wait_cycles(M1_REARM + 600);
+      foreach (rearmed[k]) begin
+        int n;
+        n = expiries_between(0, index_now(rearmed[k]), mark, vif.cycle);
+        if (n != 1) model.fail($sformatf("B-M1: %0d expiries of rearmed key %06h (index %0d), expected exactly one at its new deadline",
+                                         n, rearmed[k], index_now(rearmed[k])));
+      end
+      foreach (late[i]) begin
+        int n;
+        n = expiries_between(0, index_now(late[i]), mark, vif.cycle);
+        if (n != 1) model.fail($sformatf("B-M1: %0d expiries of key %06h that was never rearmed, expected one", n, late[i]));
+      end
+      foreach (fillers[i]) begin
+        int n;
+        int want;
+        n = expiries_between(0, index_now(fillers[i]), mark, vif.cycle);
+        want = status_of(2, fillers[i]) == ST_EXPIRED ? 1 : 0;
+        if (n != want) model.fail($sformatf("B-M1: %0d expiries of filler %06h whose rearm answered %s, expected %0d",
+                                            n, fillers[i], answer_text(2, fillers[i]), want));
+      end
+      foreach (fillers[i]) send(1, fillers[i], 0, 0);
+      foreach (rearmed[i]) send(1, rearmed[i], 0, 0);
+      foreach (late[i]) send(1, late[i], 0, 0);
+      wait_quiet();
+    endtask
+
+    // B-M3: a rearm while the expiry is queued in the shard, or waits in the top
+    task expiry_m3(input bit in_shard);
+      key_list fillers;
+      string name;
+      int key;
+      int index;
+      int want;
+      longint from;
+      longint taken;
+      name = in_shard ? "B-M3a" : "B-M3b";
+      exp_ready_mode = 1;
+      if (in_shard) begin
+        for (int i = 0; i < M3_FILLERS; i++) begin
+          fillers.push_back(traffic.fresh_key(0));
+          send(0, fillers[i], 1, i);
+        end
+        wait_quiet();
+        wait_cycles(150);
+      end
+      key = traffic.fresh_key(0);
+      send(0, key, 1, 'h11);
+      wait_quiet();
+      expect_status(name, 0, key, ST_OK);
+      index = index_of(0, key);
+      from = accepted(0, key);
+      if (in_shard) wait_cycles(100);
+      else begin
+        wait_cycles(300);
+        if (!(vif.exp_valid && vif.exp_data[11:0] == {2'b00, index[9:0]}))
+          model.fail($sformatf("%s: expiry of index %0d is not waiting at the expiry port 300 cycles after its deadline", name, index));
+      end
+
+      // with room in the path behind the fillers the expiry is queued, else it waits unqueued
+      want = in_shard && path_capacity <= M3_FILLERS ? ST_OK : ST_EXPIRED;
+      send(2, key, 1000, 'h5a);
+      wait_quiet();
+      expect_status($sformatf("%s rearm with the expiry outstanding", name), 2, key, want);
+      $display("%s: rearm of index %0d answered %s", name, index, answer_text(2, key));
+      exp_ready_mode = 0;
+      wait_cycles(300);
+      if (expiries_between(0, index, from, vif.cycle) != 1)
+        model.fail($sformatf("%s: %0d expiries of index %0d after the rearm, expected one",
+                             name, expiries_between(0, index, from, vif.cycle), index));
+      wait_taken(0, index, 0, from, taken);
+      wait_until(taken + 20);
+      send(2, key, 50, 'h5b);
+      wait_quiet();
+      expect_status($sformatf("%s rearm after the expiry was taken", name), 2, key, ST_OK);
+      wait_cycles(50 + EXPIRY_BOUND + 40);
+      if (expiries_between(0, index, from, vif.cycle) != 2)
+        model.fail($sformatf("%s: %0d expiries of index %0d, expected a second one after the rearm of 50 ticks",
+                             name, expiries_between(0, index, from, vif.cycle), index));
+      send(1, key, 0, 0);
+      foreach (fillers[i]) send(1, fillers[i], 0, 0);
+      wait_quiet();
+    endtask
+
+    // 1022 keys, at most four on any bucket of either way
+    task fill_shard0();
+      int value;
+      full_keys.delete();
+      for (int i = 0; i < CONTEXTS - 2; i++) begin
+        int bucket0;
+        int bucket1;
+        bucket0 = i % BUCKETS;
+        bucket1 = (bucket0 + 37 * (i / BUCKETS) + 11) % BUCKETS;
+        full_keys.push_back(traffic.solve_key(0, bucket0, bucket1, 0));
+        send(0, full_keys[i], 0, i & 255);
+      end
+      wait_quiet();
+      foreach (full_keys[i]) if (status_of(0, full_keys[i]) != ST_OK) expect_status("fill", 0, full_keys[i], ST_OK);
+      reg_expect(1, REG_LIVE, CONTEXTS - 2, "shard 0 live contexts after the fill");
+      reg_read(1, REG_STASH, value);
+      $display("shard 0 filled to %0d contexts, stash register %04h", CONTEXTS - 2, value);
+    endtask
+
+    // B-M2: no index is reused while its expiry waits in the top
+    task expiry_m2();
+      int first;
+      int other;
+      int refused;
+      int index;
+      longint taken;
+      longint offer;
+      exp_ready_mode = 1;
+      first = traffic.fresh_key(0);
+      send(0, first, 1, 'h21);
+      wait_quiet();
+      expect_status("B-M2 insert A", 0, first, ST_OK);
+      index = index_of(0, first);
+      wait_offer(0, index, 400, accepted(0, first), offer);
+      if (offer < 0) model.fail($sformatf("B-M2: expiry of A (index %0d) never reached the expiry port", index));
+      send(1, first, 0, 0);
+      wait_quiet();
+      expect_status("B-M2 completion A", 1, first, ST_OK);
+
+      spare_holder = traffic.fresh_key(0);
+      send(0, spare_holder, 0, 'h22);
+      wait_quiet();
+      expect_status("B-M2 insert B", 0, spare_holder, ST_OK);
+      if (index_of(0, spare_holder) == index)
+        model.fail($sformatf("B-M2: insert B got index %0d while the expiry of A is undelivered", index));
+      other = traffic.fresh_key(0);
+      send(0, other, 0, 'h23);
+      wait_quiet();
+      expect_status("B-M2 insert C while every free index waits for its expiry", 0, other, ST_TABLE_FULL);
+
+      exp_ready_mode = 0;
+      wait_taken(0, index, 100, offer, taken);
+      if (taken < 0) model.fail("B-M2: expiry of A not taken after exp_ready rose");
+      wait_until(taken + 20);
+      send(0, other, 0, 'h24);
+      wait_quiet();
+      expect_status("B-M2 insert C after the expiry of A was taken", 0, other, ST_OK);
+      if (index_of(0, other) != index)
+        model.fail($sformatf("B-M2: insert C got index %0d, expected %0d, the only free one", index_of(0, other), index));
+      wait_cycles(100);
+      if (expiries_between(0, index, offer, vif.cycle) != 1)
+        model.fail($sformatf("B-M2: %0d expiries of index %0d, expected one", expiries_between(0, index, offer, vif.cycle), index));
+      send(1, other, 0, 0);
+      wait_quiet();
+      spare_index = index;
+    endtask
+
+    // B-M4: completion around the expiry's transfer, 1023 contexts live
+    task expiry_m4();
+      int offsets [14];
+      int key;
+      offsets = '{-10, -4, -2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 12, 20};
+      foreach (offsets[n]) begin
+        longint offer;
+        longint rise;
+        longint taken;
+        string name;
+        name = $sformatf("B-M4 offset %0d", offsets[n]);
+        exp_ready_mode = 1;
+        key = traffic.fresh_key(0);
+        send(0, key, 1, n);
+        wait_quiet();
+        expect_status(name, 0, key, ST_OK);
+        if (index_of(0, key) != spare_index)
+          model.fail($sformatf("%s: insert got index %0d, expected %0d, the only free one", name, index_of(0, key), spare_index));
+        wait_offer(0, spare_index, 400, accepted(0, key), offer);
+        if (offer < 0) model.fail($sformatf("%s: expiry never reached the expiry port", name));
+        rise = vif.cycle + 30;
+        if (offsets[n] < 0) begin
+          send_at(1, key, 0, 0, rise + offsets[n]);
+          exp_ready_at(1, rise);
+        end else begin
+          exp_ready_at(1, rise);
+          send_at(1, key, 0, 0, rise + offsets[n]);
+        end
+        wait_quiet();
+        wait_taken(0, spare_index, 100, offer, taken);
+        expect_status(name, 1, key, ST_OK);
+        $display("%s: completion accepted at %0d, expiry taken at %0d", name, accepted(1, key), taken);
+        wait_cycles(20);
+        reg_expect(1, REG_LIVE, CONTEXTS - 1, $sformatf("%s: shard 0 live contexts after completion and expiry", name));
+      end
+      key = traffic.fresh_key(0);
+      send(0, key, 0, 0);
+      wait_quiet();
+      expect_status("B-M4 insert after the last run", 0, key, ST_OK);
+      if (index_of(0, key) != spare_index)
+        model.fail($sformatf("B-M4: insert after the last run got index %0d, expected %0d", index_of(0, key), spare_index));
+      send(1, key, 0, 0);
+      wait_quiet();
+    endtask
+
+    // B-M5: a rearm or a completion delta cycles from the predicted expiry of the only free
+    // index. A calibration key on the same index, inserted at the same sweep phase, predicts it.
+    task expiry_m5(input bit completion, input int delta, input bit low);
+      string name;
+      int calibration;
+      int key;
+      int other;
+      int status;
+      int n;
+      longint a_cal;
+      longint t_cal;
+      longint taken;
+      longint target;
+      longint at;
+      longint from;
+      name = "B-M5a rearm";
+      if (completion) name = "B-M5b completion";
+      name = $sformatf("%s, exp_ready %s, delta %0d", name, low ? "low " : "high", delta);
+
+      exp_ready_mode = low ? 1 : 0;
+      calibration = traffic.fresh_key(0);
+      send(0, calibration, M5_TIMEOUT, 1);
+      wait_quiet();
+      if (status_of(0, calibration) != ST_OK || index_of(0, calibration) != spare_index) begin
+        model.fail($sformatf("%s: calibration insert answered %s, expected OK with index %0d", name, answer_text(0, calibration), spare_index));
+        return;
+      end
+      a_cal = accepted(0, calibration);
+      wait_offer(0, spare_index, 400, a_cal, t_cal);
+      if (t_cal < 0) begin
+        model.fail($sformatf("%s: calibration expiry never reached the port", name));
+        return;
+      end
+      exp_ready_mode = 0;
+      wait_taken(0, spare_index, 200, t_cal, taken);
+      exp_ready_mode = low ? 1 : 0;
+      send(1, calibration, 0, 0);
+      wait_quiet();
+      wait_cycles(20);
+
+      target = a_cal + SWEEP_CYCLES * ((vif.cycle + 8 - a_cal + SWEEP_CYCLES - 1) / SWEEP_CYCLES);
+      key = traffic.fresh_key(0);
+      send_at(0, key, M5_TIMEOUT, 2, target);
+      wait_answer(0, key);
+      if (status_of(0, key) != ST_OK || index_of(0, key) != spare_index) begin
+        model.fail($sformatf("%s: insert answered %s, expected OK with index %0d", name, answer_text(0, key), spare_index));
+        return;
+      end
+      from = accepted(0, key);
+      at = from + (t_cal - a_cal) + delta;
+      if (completion) send_at(1, key, 0, 0, at);
+      else send_at(2, key, FAR_TIMEOUT, 'h5a, at);
+      wait_quiet();
+
+      if (!completion) begin
+        status = status_of(2, key);
+        exp_ready_mode = 0;
+        wait_cycles(200);
+        n = expiries_between(0, spare_index, from, vif.cycle);
+        if (status == ST_OK && expiries_between(0, spare_index, answered_at(2, key) + 1, vif.cycle) != 0)
+          model.fail($sformatf("%s: expiry of the old deadline after the rearm answered OK", name));
+        if (status == ST_EXPIRED && n != 1)
+          model.fail($sformatf("%s: rearm answered EXPIRED and %0d expiries followed, expected one", name, n));
+        if (n > 1) model.fail($sformatf("%s: %0d expiries of one deadline", name, n));
+        $display("%s: event %0d cycles from the predicted expiry, %s, %0d expiries", name,
+                 accepted(2, key) - from - (t_cal - a_cal), answer_text(2, key), n);
+        exp_ready_mode = low ? 1 : 0;
+        send(1, key, 0, 0);
+        wait_quiet();
+        wait_cycles(20);
+        return;
+      end
+
+      // the free index goes to the next insert unless the expiry still holds it
+      expect_status(name, 1, key, ST_OK);
+      other = traffic.fresh_key(0);
+      send(0, other, 0, 3);
+      wait_quiet();
+      status = status_of(0, other);
+      if (status == ST_OK) begin
+        if (index_of(0, other) != spare_index)
+          model.fail($sformatf("%s: insert D got index %0d, expected %0d", name, index_of(0, other), spare_index));
+        exp_ready_mode = 0;
+        wait_cycles(200);
+        if (expiries_between(0, spare_index, answered_at(0, other) + 1, vif.cycle) != 0)
+          model.fail($sformatf("%s: expiry of index %0d after it was given to insert D", name, spare_index));
+      end else if (status == ST_TABLE_FULL) begin
+        exp_ready_mode = 0;
+        wait_taken(0, spare_index, 300, from, taken);
+        if (taken < 0) model.fail($sformatf("%s: insert D answered TABLE_FULL but no expiry of index %0d followed", name, spare_index));
+        else begin
+          wait_until(taken + 20);
+          send(0, other, 0, 4);
+          wait_quiet();
+          if (status_of(0, other) != ST_OK || index_of(0, other) != spare_index)
+            model.fail($sformatf("%s: insert D after the expiry was taken answered %s, expected OK with index %0d",
+                                 name, answer_text(0, other), spare_index));
+        end
+        wait_cycles(200);
+      end else expect_status(name, 0, other, ST_OK);
+      n = expiries_between(0, spare_index, from, vif.cycle);
+      if (n > 1) model.fail($sformatf("%s: %0d expiries of one deadline", name, n));
+      $display("%s: completion %0d cycles from the predicted expiry, insert D %s, %0d expiries", name,
+               accepted(1, key) - from - (t_cal - a_cal), status_name(status), n);
+      exp_ready_mode = low ? 1 : 0;
+      send(1, other, 0, 0);
+      wait_quiet();
+      wait_cycles(20);
+    endtask
+
+    task test_model_expiry();
+      int deltas [17];
+      int low_deltas [9];
+      deltas = '{-64, -32, -16, -13, -12, -11, -10, -9, -8, -7, -6, -5, -4, -2, 0, 4, 32};
+      low_deltas = '{-40, -12, -11, -10, -9, -8, -6, -2, 2};
+      record_ports = 1;
+      measure_issue_lag();
+      expiry_m1();
+      expiry_m3(1);
+      expiry_m3(0);
+
+      fill_shard0();
+      expiry_m2();
+      context_pairs(full_keys, "context store, full shard");
+      expiry_m4();
+      foreach (deltas[i]) begin
+        expiry_m5(0, deltas[i], 0);
+        expiry_m5(1, deltas[i], 0);
+      end
+      foreach (low_deltas[i]) expiry_m5(1, low_deltas[i], 1);
+      exp_ready_mode = 0;
+      foreach (full_keys[i]) send(1, full_keys[i], 0, 0);
+      send(1, spare_holder, 0, 0);
+      wait_quiet();
+      reg_expect(1, REG_LIVE, 0, "shard 0 live contexts after the full-shard cases");
+      drain();
+    endtask
+
     function new(virtual icm_bench_if bench_if);
       vif = bench_if;
     endfunction
@@ -1511,6 +2557,8 @@ package icm_bench;
         "timeout": test_timeout();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
+        "model_table": test_model_table();
+        "model_expiry": test_model_expiry();
         default: model.fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
