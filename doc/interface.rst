@@ -229,7 +229,7 @@ the parity of the key bits selected by mask i.
 
 H0[9:8] selects the shard, H0[7:0] the key's bucket in way 0 and H1 its bucket in way 1. key_ext takes
 no part in either hash. Each shard holds up to 1,024 keys, in two ways of 256 buckets of three slots
-and a stash of 16 entries.
+and a stash of 8 entries.
 
 An insert is answered TABLE_FULL in two cases. The first is that all 1,024 contexts of the shard are
 in use or held for expiries that have not been acknowledged (see Expiries). A context freed by a
@@ -237,7 +237,7 @@ completion, or released by an acknowledgement, can be given to an insert that ex
 cycles later, so up to three inserts right behind the freeing operation can still be refused. The second is that both of
 the key's buckets and the stash are full. The shard moves entries between their two buckets and the
 stash in idle cycles, so the second case needs many live keys whose buckets overlap. A set of keys that
-all share both buckets fills at 6 + 16 = 22 keys. With keys spread by the hashes the second case was not
+all share both buckets fills at 6 + 8 = 14 keys. With keys spread by the hashes the second case was not
 seen in the bench's fill run (``+test=fill``), whose first TABLE_FULL came at 1,024 live contexts in a
 shard, by exhaustion.
 

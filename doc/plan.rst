@@ -90,8 +90,10 @@ Units
    * - ring station and registers
      - ``icm_ring_station`` and ``icm_shard_regs`` with the crossings into the core clock
 
-``STASH_DEPTH`` is 16 and may be set from 8 to 32 at RTL freeze from the partition's cell count. The
-top does not override it.
+``STASH_DEPTH`` may be set from 8 to 32 and is 8. At 16 the placed partition held 24,700 cells against
+the planned 22,000, and each entry costs about 190 cells, so 8 comes nearest the plan (runs/index.rst,
+run shard-place-1). The sustained workload peaks at 6 stash entries with 8. The top does not override
+it.
 
 Memories
 --------
@@ -228,7 +230,7 @@ and the stash at 6 + ``STASH_DEPTH`` keys, while keys spread by the hashes leave
 few keys that arrived while both their buckets were full. The occupancy at which the second case first
 appears under full-rate traffic is measured by the testbench's fill run (``+test=fill``). In that run
 keys spread by the hashes first got TABLE_FULL at 1,024 live contexts in a shard, by exhaustion, and 40
-keys that share both buckets filled at exactly 22. The sustained workload holds 768 live contexts per
+keys that share both buckets filled at exactly 14 (6 slots and 8 stash entries). The sustained workload holds 768 live contexts per
 shard (75%).
 
 Deadlines and expiries
@@ -771,8 +773,8 @@ cycle, and the array takes the pending word in the next write phase. Displacemen
 phase that no request takes, with a rotating stash entry, victim way and slot. A completion in the
 cycle of its expiry's acknowledgement still frees the context.
 
-The fewest live keys in one shard that can make an insert fail through the stash is 2 x 3 + 16 + 1 =
-23, all with equal H0 and H1. The kernel of the 18 x 24 hash matrix has dimension 6, so 64 keys share a
+The fewest live keys in one shard that can make an insert fail through the stash is 2 x 3 + 8 + 1 =
+15, all with equal H0 and H1. The kernel of the 18 x 24 hash matrix has dimension 6, so 64 keys share a
 shard and both buckets. Every counterexample is a directed case of the bench.
 
 Late change

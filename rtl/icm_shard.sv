@@ -1,7 +1,7 @@
 module icm_shard
   import icm_pkg::*;
 #(
-  parameter int STASH_DEPTH = 16
+  parameter int STASH_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        ring_clk,

@@ -13,7 +13,7 @@ package icm_ref_model;
   localparam int EXPIRY_BOUND = 128;
   localparam int CLEAR_CYCLES = 256;
   localparam int READY_EDGE = 264;
-  localparam int STASH_DEPTH = 16;
+  localparam int STASH_DEPTH = 8;
 
   // expiries due within a few hundred cycles of each other compete at the sweeper,
   // the queue and the merge, so the 128-cycle bound is only asserted below this count

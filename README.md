@@ -1,0 +1,77 @@
+# Eurydome-ICM
+
+Eurydome-ICM is the I/O context manager and timeout array of an NVMe-over-fabrics storage processor.
+It keeps up to 4,096 command contexts found by a 24-bit key, answers inserts, completions and frame
+events on three 64-bit request ports, and reports every command that outlives its deadline on an
+expiry port. It is built in ASAP7 for a 900 MHz core clock as a top level, `eurydome_icm`, around four
+copies of one hardened partition, `icm_shard`, each with four 256x128 SRAMs and four 64x64 register
+files. An 8-bit ring on its own 250 MHz clock carries configuration and status.
+
+![icm_shard after placement](doc/figures/icm_shard_placement.png)
+
+The picture shows `icm_shard` after placement in the trial-netlist run (runs/index.rst, run
+shard-place-1): the SRAM row along the north edge, the register files in the south-west corner and the
+pins on the east (spine) edge.
+
+## Status
+
+The design has its trial netlist: specification, models, RTL, testbench, constraints and the
+partition's flow through placement. Nothing is signed off. The clock tree, routing, GDS and the top's
+layout are not built yet, so every layout, timing and IR figure below that needs them is open. RTL freeze
+has not been declared.
+
+Figures are from commit `HEAD` of the trial-netlist landing unless a row names a run.
+
+| target | limit | measured | where |
+|---|---|---|---|
+| core clock | 900 MHz (1.111 ns) | +44 ps worst setup slack at placement, slow corner, ideal clocks | runs/shard-place-1 |
+| ring clock, scan shift | 250 MHz, 100 MHz | constrained, not yet timed after a clock tree | constraints/ |
+| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | `+test=workload` |
+| lookup latency | 12 cycles | 10 worst uncontended, both read phases | `+test=directed` |
+| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry, no miss | `+test=expiry` |
+| partition cells as placed | 22,000 planned | 24,700 at STASH_DEPTH 16, see runs/index.rst for 8 | runs/shard-place-1 |
+| top cells | 13,000 planned | 9,692 synthesized, not placed | synthesis of `eurydome_icm` |
+| partition utilization | 52% | 51.6% at placement | runs/shard-place-1 |
+| SLVT share | at most 28% | 10.8% of partition cells at placement | runs/shard-place-1 |
+| clock insertion, skew | 595 ps, 100 ps | no clock tree yet | open |
+| static IR drop | 1% partition, 2% top | not run | open |
+| setup and hold with parasitics, both corners | no negative slack | not run | open |
+| DRC, LVS, antennas | clean | not run | open |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks at both levels, synthesis of both levels,
+the partition's flow through placement, an equivalence proof of the placed netlist against the RTL,
+the early constraint checks of both levels and the floorplan and scan check, and ends with a line
+`N passed, N failed`. `make` rebuilds every result from the committed files, and `make model` runs the
+Murphi models (outside CI, about 100 s).
+
+The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS is the only sign-off, the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, and the team's synthesis,
+place-and-route, simulation and equivalence tools, which tools/README.rst lists with their versions and
+steps. `.ci/run` installs the Debian package rumur for the models. Build results go to `build/`, which
+may be a link to a cache folder.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file, and rtl/macros/ with simulation models of the memories |
+| tb/ | self-checking top-level testbench and reference model |
+| model/ | Murphi models of the key messages and the shard pipeline |
+| constraints/ | SDC of both levels, by mode (`func`, `shift`) |
+| flow/ | partition floorplan, power grid, scan and placement stages |
+| scripts/ | floorplan and scan check, outline calculation |
+| tools/ | synthesis script, tool commands and their versions |
+| designs/, signoff/ | sign-off configuration of both levels, with the specification's limits |
+| doc/ | plan, interface specification, design review, integration notes |
+| runs/ | table of runs and records of the runs that decided something |
+
+## Open items
+
+The open items stand in signoff/pending and tb/pending with their figures. The next work is the first
+full pass: clock trees, routing, GDS and sign-off at both levels, flat timing, coverage, then RTL freeze.
