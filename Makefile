@@ -91,9 +91,9 @@ lock:
 
 signoff-ci: signoff-ci-shard signoff-ci-top
 signoff-ci-shard:
-	$(SIGNOFF) run signoff/icm_shard.toml -j 4 --only lock,design,bench --out build/signoff-ci/icm_shard
+	$(SIGNOFF) run signoff/icm_shard.toml -j 6 --only lock,design,bench,mutants --out build/signoff-ci/icm_shard
 signoff-ci-top:
-	$(SIGNOFF) run signoff/eurydome_icm.toml -j 4 --only lock,design,bench --out build/signoff-ci/eurydome_icm
+	$(SIGNOFF) run signoff/eurydome_icm.toml -j 6 --only lock,design,bench,mutants --out build/signoff-ci/eurydome_icm
 
 # constraints and taps: the partition on its placed DEF, the top on its synthesized netlist
 early: early-shard early-top
@@ -103,13 +103,13 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/eurydome_icm.toml -j 4 --early $(TOP_NETLIST) --out build/signoff-ci/eurydome_icm.early
 
 # continuous integration
-# Every step runs, two at a time, each with its log in build/ci; the run fails if any step fails.
-ci_steps = ci-lock ci-bench-shard ci-bench-top ci-synth ci-place ci-equiv ci-early-shard ci-early-top ci-floorplan
+# Every step runs, three at a time, each with its log in build/ci; the run fails if any step fails.
+ci_steps = ci-bench-shard ci-synth ci-bench-top ci-lock ci-place ci-early-shard ci-equiv ci-early-top ci-floorplan
 .PHONY: ci $(ci_steps)
 ci:
 	rm -rf build/ci
 	mkdir -p build/ci
-	$(MAKE) --no-print-directory -k -j 2 $(ci_steps) || true
+	$(MAKE) --no-print-directory -k -j 3 $(ci_steps) || true
 	passed=$$(ls build/ci/*.pass 2>/dev/null | wc -l); \
 	failed=$$(( $(words $(ci_steps)) - passed )); \
 	for step in $(ci_steps); do [ -e build/ci/$$step.pass ] || echo "failed: $$step (build/ci/$$step.log)"; done; \
@@ -129,7 +129,7 @@ ci-lock:
 	@$(call ci_step,$@,lock)
 ci-bench-shard:
 	@$(call ci_step,$@,signoff-ci-shard)
-ci-bench-top: ci-bench-shard
+ci-bench-top:
 	@$(call ci_step,$@,signoff-ci-top)
 ci-synth:
 	@$(call ci_step,$@,synth)
@@ -142,4 +142,4 @@ ci-early-shard: ci-place
 ci-early-top: ci-synth
 	@$(call ci_step,$@,early-top,ci-synth)
 ci-floorplan: ci-place
-	@$(call ci_step,$@,check-floorplan,ci-place)
+	@$(call ci_step,$@,check-floorplan check-floorplan-bad,ci-place)

@@ -65,7 +65,7 @@ set halo $::env(MACRO_PLACE_HALO)
 # SRAM row along the north edge
 # Each pair faces its pins (the left edge at R0) across its own channel: the west one of a pair is
 # mirrored (MY). The table pair is nearest the spine (east) edge, the context pair beyond it.
-set table_pattern *u_way*
+set table_pattern $::env(TABLE_SRAMS)
 set sram_channel 20.0
 lassign [master_size fakeram_256x128] sram_width sram_height
 set table_srams {}

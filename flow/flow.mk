@@ -11,20 +11,26 @@ SYNTH_NETLIST_FILES ?= build/synth/icm_shard/icm_shard.v
 SDC_FILE ?= constraints/icm_shard.sdc
 RESULTS_DIR ?= build/pnr/icm_shard
 
-# libraries, slow corner
+# libraries
+# Placement is timed at the slow corner alone, the clock tree and every later stage at the slow and
+# fast corners. The memories have one typical view, which serves every corner under its derate.
 ASAP7_USE_VT ?= RVT LVT SLVT
 lib_dir = $(PLATFORM_DIR)/lib/NLDM
 vt_tags = $(patsubst %VT,%,$(ASAP7_USE_VT))
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-LIB_FILES = $(foreach vt,$(ASAP7_USE_VT), \
-  $(lib_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(lib_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
+  $(lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(lib_dir)/fakeram_256x128.lib $(lib_dir)/fakeregfile_64x64.lib
+LIB_FILES = $(call corner_libs,SS)
+SLOW_LIB_FILES = $(LIB_FILES)
+FAST_LIB_FILES = $(call corner_libs,FF)
+TYPICAL_LIB_FILES = $(call corner_libs,TT)
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
@@ -38,6 +44,8 @@ CORE_MARGIN ?= 1.08
 PLACE_SITE ?= asap7sc7p5t
 TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_R
 MACRO_PLACE_HALO ?= 2.0
+# the table SRAMs sit inside the table ways, the context SRAMs in the context store
+TABLE_SRAMS ?= *u_way*
 
 # routing
 MIN_ROUTING_LAYER ?= M2
@@ -62,6 +70,7 @@ pnr_env = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) \
   LIB_FILES="$(strip $(LIB_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN=$(CORE_MARGIN) \
   PLACE_SITE=$(PLACE_SITE) TAP_CELL_NAME=$(TAP_CELL_NAME) MACRO_PLACE_HALO=$(MACRO_PLACE_HALO) \
+  TABLE_SRAMS='$(TABLE_SRAMS)' \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   IO_PLACER_H=$(IO_PLACER_H) SYNC_FIRST_STAGE=$(SYNC_FIRST_STAGE) \
   PLACE_DENSITY=$(PLACE_DENSITY) PORT_REGISTER_STRIP=$(PORT_REGISTER_STRIP) \
@@ -108,7 +117,7 @@ pnr-place: $(RESULTS_DIR)/6_place.odb
 pnr-image: $(RESULTS_DIR)/6_place.png
 
 # floorplan and scan check on the placed partition
-check_floorplan = $(PYTHON) scripts/check_floorplan.py --flow flow/flow.mk \
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --flow flow/flow.mk --table-pattern '$(TABLE_SRAMS)' \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 .PHONY: check-floorplan check-floorplan-bad

@@ -509,7 +509,7 @@ def main():
     parser.add_argument("--flow", help="make include with the flow settings")
     parser.add_argument("--lef", nargs="+", help="technology, cell and macro LEF files")
     parser.add_argument("--def", dest="def_file", help="placed DEF")
-    parser.add_argument("--table-pattern", default="*table*", help="names of the table SRAMs")
+    parser.add_argument("--table-pattern", required=True, help="names of the table SRAMs")
     parser.add_argument("--spoil", nargs=2, metavar=("DEF", "BAD_DEF"),
                         help="write a copy with a turned SRAM, a cell in a halo and clk off its edge")
     args = parser.parse_args()
