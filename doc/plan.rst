@@ -775,7 +775,8 @@ cycle of its expiry's acknowledgement still frees the context.
 
 The fewest live keys in one shard that can make an insert fail through the stash is 2 x 3 + 8 + 1 =
 15, all with equal H0 and H1. The kernel of the 18 x 24 hash matrix has dimension 6, so 64 keys share a
-shard and both buckets. Every counterexample is a directed case of the bench.
+shard and both buckets. Every counterexample is a directed case of the bench, in ``+test=model_table``
+(pipeline model) and ``+test=model_expiry`` (message model).
 
 Late change
 -----------
