@@ -509,15 +509,15 @@ def main():
     parser.add_argument("--flow", help="make include with the flow settings")
     parser.add_argument("--lef", nargs="+", help="technology, cell and macro LEF files")
     parser.add_argument("--def", dest="def_file", help="placed DEF")
-    parser.add_argument("--table-pattern", required=True, help="names of the table SRAMs")
+    parser.add_argument("--table-pattern", help="names of the table SRAMs")
     parser.add_argument("--spoil", nargs=2, metavar=("DEF", "BAD_DEF"),
                         help="write a copy with a turned SRAM, a cell in a halo and clk off its edge")
     args = parser.parse_args()
     if args.spoil:
         spoil(*args.spoil)
         return 0
-    if not (args.flow and args.lef and args.def_file):
-        parser.error("--flow, --lef and --def are needed")
+    if not (args.flow and args.lef and args.def_file and args.table_pattern):
+        parser.error("--flow, --lef, --def and --table-pattern are needed")
     return check(args)
 
 
