@@ -32,3 +32,15 @@ tree, and overflow and DRC count are not known before routing, so those columns 
      - 24,700
      - 3,710
      - shard-place-1.rst
+   * - shard-place-2
+     - STASH_DEPTH 8 landing
+     - icm_shard
+     - placement with repair
+     - +53
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,438
+     - 3,290
+     - shard-place-2.rst

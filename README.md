@@ -10,7 +10,7 @@ files. An 8-bit ring on its own 250 MHz clock carries configuration and status.
 ![icm_shard after placement](doc/figures/icm_shard_placement.png)
 
 The picture shows `icm_shard` after placement in the trial-netlist run (runs/index.rst, run
-shard-place-1): the SRAM row along the north edge, the register files in the south-west corner and the
+shard-place-1, STASH_DEPTH 16): the SRAM row along the north edge, the register files in the south-west corner and the
 pins on the east (spine) edge.
 
 ## Status
@@ -20,19 +20,19 @@ partition's flow through placement. Nothing is signed off. The clock tree, routi
 layout are not built yet, so every layout, timing and IR figure below that needs them is open. RTL freeze
 has not been declared.
 
-Figures are from commit `HEAD` of the trial-netlist landing unless a row names a run.
+Figures are from commit 0c6ad95 (STASH_DEPTH 8) and the runs that each row names.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) | +44 ps worst setup slack at placement, slow corner, ideal clocks | runs/shard-place-1 |
+| core clock | 900 MHz (1.111 ns) | +53 ps worst setup slack at placement, slow corner, ideal clocks | runs/shard-place-2 |
 | ring clock, scan shift | 250 MHz, 100 MHz | constrained, not yet timed after a clock tree | constraints/ |
 | sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | `+test=workload` |
 | lookup latency | 12 cycles | 10 worst uncontended, both read phases | `+test=directed` |
 | expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry, no miss | `+test=expiry` |
-| partition cells as placed | 22,000 planned | 24,700 at STASH_DEPTH 16, see runs/index.rst for 8 | runs/shard-place-1 |
+| partition cells as placed | 22,000 planned | 21,438 at STASH_DEPTH 8 (24,700 at 16) | runs/shard-place-2 |
 | top cells | 13,000 planned | 9,692 synthesized, not placed | synthesis of `eurydome_icm` |
-| partition utilization | 52% | 51.6% at placement | runs/shard-place-1 |
-| SLVT share | at most 28% | 10.8% of partition cells at placement | runs/shard-place-1 |
+| partition utilization | 52% | 49.5% at placement | runs/shard-place-2 |
+| SLVT share | at most 28% | 7.4% of partition cells at placement | runs/shard-place-2 |
 | clock insertion, skew | 595 ps, 100 ps | no clock tree yet | open |
 | static IR drop | 1% partition, 2% top | not run | open |
 | setup and hold with parasitics, both corners | no negative slack | not run | open |
