@@ -9,9 +9,9 @@ files. An 8-bit ring on its own 250 MHz clock carries configuration and status.
 
 ![icm_shard after placement](doc/figures/icm_shard_placement.png)
 
-The picture shows `icm_shard` after placement in the trial-netlist run (runs/index.rst, run
-shard-place-1, STASH_DEPTH 16): the SRAM row along the north edge, the register files in the south-west corner and the
-pins on the east (spine) edge.
+The picture shows `icm_shard` after placement in run shard-place-2 (runs/index.rst): the SRAM row
+along the north edge, the register files in the south-west corner and the pins on the east (spine)
+edge.
 
 ## Status
 
