@@ -122,6 +122,7 @@ package icm_bench;
     bit exp_was_taken;
     bit lose_on_insert [int];
     int issue_lag;
+    int port_accepts [PORTS];
 
     // core side, once per cycle at the falling edge: the values seen now hold through the
     // next rising edge, so every transfer decided here happens at edge cycle + 1
@@ -231,6 +232,7 @@ package icm_bench;
             if (presented) begin
               icm_op op;
               op = model.accept(p, request_data[p], t, request_batch[p]);
+              port_accepts[p]++;
               if (record_ports) accept_at[port_key(p, int'(request_data[p][23:0]))] = t;
               traffic.accepted(request_data[p], p);
               have_req[p] = 0;
@@ -926,7 +928,33 @@ package icm_bench;
       end
       wait_quiet();
 
+      for (int s = 0; s < SHARDS; s++) shard_share(s);
       ring_tour(1);
+    endtask
+
+    // All three ports keep one shard busy, so every request waits for the shard's queue.
+    // No port may be held off while the other two are served.
+    task shard_share(input int s);
+      int earlier [PORTS];
+      int total;
+      traffic.only_shard = s;
+      traffic.occupancy = 64;
+      traffic.timeout_percent = 0;
+      traffic.rearm_percent = 0;
+      foreach (earlier[p]) earlier[p] = port_accepts[p];
+      all_modes(MODE_ROTATE);
+      wait_cycles(600);
+      wait_quiet();
+      traffic.only_shard = -1;
+      total = 0;
+      foreach (earlier[p]) total += port_accepts[p] - earlier[p];
+      $display("shard %0d under three ports: %0d inserts, %0d completions, %0d events accepted", s,
+               port_accepts[0] - earlier[0], port_accepts[1] - earlier[1], port_accepts[2] - earlier[2]);
+      foreach (earlier[p]) begin
+        if (port_accepts[p] - earlier[p] < total / 6)
+          model.fail($sformatf("shard %0d under three ports: %s port accepted %0d of %0d requests",
+                               s, port_name(p), port_accepts[p] - earlier[p], total));
+      end
     endtask
 
     task test_fill();
@@ -979,6 +1007,7 @@ package icm_bench;
       for (int s = 0; s < SHARDS; s++) for (int n = 0; n < 3; n++) issue(0, traffic.fresh_key(s), 0, 0, n);
       wait_quiet();
       for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
+      free_each_word(balanced);
       for (int i = 0; i < 2048; i++) begin
         issue(2, balanced[i], 0, 0, i & 255);
         issue(1, balanced[i + 2048], 0, 0, 0);
@@ -1031,6 +1060,47 @@ package icm_bench;
       end
       wait_quiet();
       for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
+    endtask
+
+    // With every context of every shard in use, two indices of one 32-index word in turn are
+    // the only free ones. Both completed keys go in again back to back and get them back,
+    // so the second insert finds the other index while the first one is still reserved.
+    // Words go downwards, so the free word always lies below the last one searched.
+    task free_each_word(input key_list keys);
+      int holder [int];
+      int freed [SHARDS][2];
+      foreach (keys[i]) if (model.is_live(keys[i])) holder[key_shard(keys[i]) * CONTEXTS + index_now(keys[i])] = keys[i];
+      record_ports = 1;
+      for (int word = CONTEXTS / 32 - 1; word >= 0; word--) begin
+        for (int s = 0; s < SHARDS; s++) begin
+          for (int n = 0; n < 2; n++) begin
+            freed[s][n] = word * 32 + (word * 7 + s + 16 * n) % 32;
+            if (!holder.exists(s * CONTEXTS + freed[s][n]))
+              model.fail($sformatf("shard %0d index %0d is not in use after the even fill", s, freed[s][n]));
+            else send(1, holder[s * CONTEXTS + freed[s][n]], 0, 0);
+          end
+        end
+        wait_quiet();
+        for (int s = 0; s < SHARDS; s++) begin
+          for (int n = 0; n < 2; n++)
+            if (holder.exists(s * CONTEXTS + freed[s][n])) send(0, holder[s * CONTEXTS + freed[s][n]], 0, word);
+        end
+        wait_quiet();
+        for (int s = 0; s < SHARDS; s++) begin
+          for (int n = 0; n < 2; n++) begin
+            int key;
+            int index;
+            if (!holder.exists(s * CONTEXTS + freed[s][n])) continue;
+            key = holder[s * CONTEXTS + freed[s][n]];
+            index = index_of(0, key);
+            expect_status($sformatf("insert with only indices %0d and %0d of shard %0d free", freed[s][0], freed[s][1], s),
+                          0, key, ST_OK);
+            if (status_of(0, key) == ST_OK && index != freed[s][0] && index != freed[s][1])
+              model.fail($sformatf("insert with only indices %0d and %0d of shard %0d free got index %0d",
+                                   freed[s][0], freed[s][1], s, index));
+          end
+        end
+      end
     endtask
 
     // Faults go in through the inject register. A key inserted into an empty bucket pair
@@ -1103,7 +1173,58 @@ package icm_bench;
       wait_quiet();
       foreach (keys[i]) issue(1, keys[i], 0, 0, 0);
       wait_quiet();
+      inject_way1();
       for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
+      slow_core_registers();
+    endtask
+
+    // The second key on way-0 bucket 44 goes to slot 1 of that word or to slot 0 of its empty
+    // way-1 bucket. Either word has slot 2 empty, so a flipped valid bit there loses no key,
+    // and the lookup of the second key reads the faulty word once. With way 1 the emptier
+    // bucket, this is the case in which the shard writes a way-1 word alone.
+    task inject_way1();
+      int errors;
+      int first;
+      int second;
+      first = traffic.solve_key(0, 44, 144, 0);
+      second = traffic.solve_key(0, 44, 150, 0);
+      issue(0, first, 0, 0, 1);
+      wait_quiet();
+      reg_read(1, REG_CHECK_ERRORS, errors);
+      reg_write(1, REG_INJECT, 'h100 | (2 << 6) | SLOT_BIT_VALID);
+      issue(0, second, 0, 0, 2);
+      wait_quiet();
+      reg_expect(1, REG_INJECT, (2 << 6) | SLOT_BIT_VALID, "shard 0 inject after the insert of a second key");
+      issue(2, second, 0, 0, 3);
+      wait_quiet();
+      if (errors >= 0)
+        reg_expect(1, REG_CHECK_ERRORS, errors + 1, "shard 0 check-bit errors after one read of the faulty word");
+      issue(2, first, 0, 0, 4);
+      wait_quiet();
+      issue(1, first, 0, 0, 0);
+      issue(1, second, 0, 0, 0);
+      wait_quiet();
+    endtask
+
+    // At 400 MHz the core half answers a ring read only after the address byte has passed
+    // the station, so the crossing has to hold the access.
+    task slow_core_registers();
+      real nominal;
+      nominal = period_ns;
+      wait_cycles(4);
+      period_ns = 2.5;
+      vif.core_period = period_ns;
+      wait_cycles(4);
+      read_divider();
+      for (int s = 0; s < SHARDS; s++) begin
+        check_shard_registers(s, 1);
+        reg_write(s + 1, REG_INJECT, ((s % SLOTS) << 6) | 9);
+        reg_expect(s + 1, REG_INJECT, ((s % SLOTS) << 6) | 9, $sformatf("shard %0d inject with a slow core clock", s));
+        reg_write(s + 1, REG_INJECT, 0);
+      end
+      period_ns = nominal;
+      vif.core_period = period_ns;
+      wait_cycles(4);
     endtask
 
     task test_expiry();
@@ -1410,6 +1531,32 @@ package icm_bench;
       all_modes(MODE_ROTATE);
       wait_cycles(2000);
 
+      // A reset after a write has crossed to the core, so the station waits for an answer
+      // that never comes. Its next frame, to a ring register, is answered as usual. Byte 3
+      // reaches station n at ring cycle start + 3 + n.
+      for (int station = 0; station <= SHARDS; station++) begin
+        victim = frames_scheduled;
+        victim_done = 0;
+        fork
+          begin
+            if (station == 0) reg_write(0, REG_DIVIDER, 5);
+            else reg_write(station, REG_INJECT, 5);
+            victim_done = 1;
+          end
+        join_none
+        while (frames_scheduled == victim || vif.ring_cycle < last_frame_start + 4 + station) @(negedge vif.ring_clk);
+        core_reset(8);
+        while (!victim_done) @(negedge vif.clk);
+        reg_expect(station, REG_ID, station == 0 ? ID_TOP : ID_SHARD,
+                   $sformatf("station %0d ID after a core reset cut a write", station));
+        reg_expect(station, REG_SCRATCH, scratch[station], $sformatf("station %0d scratch after a core reset cut a write", station));
+        if (station == 0) read_divider();
+        else reg_expect(station, REG_INJECT, 0, $sformatf("shard %0d inject after a core reset cut its write", station - 1));
+        all_modes(MODE_ROTATE);
+        wait_cycles(300);
+      end
+      wait_cycles(1200);
+
       // short, in the middle of a shard register read
       victim = frames_scheduled;
       victim_done = 0;
@@ -1440,7 +1587,37 @@ package icm_bench;
       join
       all_modes(MODE_ROTATE);
       wait_cycles(1500);
+      reset_forgets();
       drain();
+    endtask
+
+    // Six keys share both buckets in each shard, so each way of the pair holds three, and an
+    // event on one of them is the last word every shard reads before the reset. The reset
+    // starts from empty shards, so no relocation reads another word in between.
+    task reset_forgets();
+      key_list pairs [SHARDS];
+      wait_quiet();
+      core_reset(4);
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int v = 0; v < 2 * SLOTS; v++) pairs[s].push_back(traffic.solve_key(s, 90 + s, 190 + s, v));
+        foreach (pairs[s][i]) issue(0, pairs[s][i], 0, 0, i);
+      end
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) issue(2, pairs[s][0], 0, 0, 'h5c);
+      wait_quiet();
+      core_reset(6);
+
+      // nothing is found, and every key goes in again
+      for (int s = 0; s < SHARDS; s++) foreach (pairs[s][i]) issue(2, pairs[s][i], 0, 0, i);
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) foreach (pairs[s][i]) issue(0, pairs[s][i], 0, 0, 'h10 + i);
+      wait_quiet();
+      for (int s = 0; s < SHARDS; s++) begin
+        check_shard_registers(s, 1);
+        stash_expect(s, 0, "six keys on one bucket pair after a core reset");
+      end
+      for (int s = 0; s < SHARDS; s++) foreach (pairs[s][i]) issue(1, pairs[s][i], 0, 0, 0);
+      wait_quiet();
     endtask
 
     task test_ring_reset();

@@ -16,6 +16,7 @@ interface icm_bench_if;
   logic [7:0] ring_in = '0;
   logic [7:0] ring_out;
 
+  real core_period = 1.111;
   longint cycle = 0;
   int ring_cycle = 0;
 

@@ -57,12 +57,14 @@ module icm_tb;
   real clk_high;
   real clk_low;
 
+  // a test may slow the core clock for a while through the bench interface
   initial begin
     period_ns = 1.111;
     void'($value$plusargs("period_ns=%f", period_ns));
-    clk_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    clk_low = period_ns - clk_high;
+    bench.core_period = period_ns;
     forever begin
+      clk_high = $floor(bench.core_period * 500.0 + 0.5) / 1000.0;
+      clk_low = bench.core_period - clk_high;
       #(clk_low) bench.clk = 1;
       #(clk_high) bench.clk = 0;
     end

@@ -34,6 +34,7 @@ package icm_traffic;
     int missing_percent = 0;
     int bad_percent = 0;
     int bubble_percent = 0;
+    int only_shard = -1;
 
     // live keys that no request is using, per shard, for lookups
     int pool[SHARDS][$];
@@ -217,6 +218,7 @@ package icm_traffic;
 
     function int choose_shard(int port);
       int s;
+      if (only_shard >= 0) return only_shard;
       if (mode[port] == MODE_RANDOM) return int'($urandom_range(SHARDS - 1));
       s = next_shard[port];
       next_shard[port] = (s + 1) % SHARDS;
