@@ -6,6 +6,10 @@ PNR = laypnr -exit -no_init -no_splash -threads 4
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
 EQCHECK = eqcheck
+
+# The tree builder spends skew on data paths unless a limit on skew is given.
+CTS_ARGS = -max_skew 40
+
 tool_versions = $(SYNTH) --version; laypnr -version; poppy --version; $(EQCHECK) --version
 synth_version = $(shell $(SYNTH) --version)
 
@@ -52,3 +56,5 @@ endef
 .PHONY: tool-versions
 tool-versions:
 	@$(tool_versions)
+
+include tools/checks.mk
