@@ -81,6 +81,9 @@ if {[llength $table_srams] != 2 || [llength $context_srams] != 2} {
   error "expected two table and two context SRAMs, found [llength $table_srams] and [llength $context_srams]"
 }
 set sram_y [snap [expr {$core_top - $sram_height}] $track_pitch down]
+# Macros stand one halo apart where they meet back to back. Abutted, the M4 supply pins of one end
+# 20 nm from the M4 obstruction of the next, which breaks M4 spacing along the whole edge.
+set pair_gap $halo
 set x $core_left
 foreach inst [concat $context_srams $table_srams] orient {MY R0 MY R0} {
   set x [snap $x $site_width up]
@@ -88,7 +91,7 @@ foreach inst [concat $context_srams $table_srams] orient {MY R0 MY R0} {
   if {$orient eq "MY"} {
     set x [expr {$x + $sram_width + $sram_channel}]
   } else {
-    set x [expr {$x + $sram_width}]
+    set x [expr {$x + $sram_width + $pair_gap}]
   }
 }
 
@@ -102,7 +105,7 @@ if {[llength $regfiles] != 4} {
 }
 set east_column_x [snap [expr {$core_left + $regfile_width + $sweeper_channel}] $site_width up]
 set lower_y [snap $core_bottom $track_pitch up]
-set upper_y [snap [expr {$lower_y + $regfile_height}] $track_pitch up]
+set upper_y [snap [expr {$lower_y + $regfile_height + $pair_gap}] $track_pitch up]
 foreach inst $regfiles x [list $core_left $core_left $east_column_x $east_column_x] \
     y [list $lower_y $upper_y $lower_y $upper_y] orient {MY MY R0 R0} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

@@ -12,10 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# The M5 pitch is half the M6 pitch, because the macros take their supply from their M4 pins only
+# where M5 straps cross them: at 5.4 um a register file had one pair of straps and dropped 1.47%.
 # This offset keeps every M5 strap clear of the ends of the macros' M4 supply pins, where a strap
-# that covers a pin only in part gets no via, and of the row ends beside the macros, where the
-# vias down to the rails would be removed.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.27
+# that covers a pin only in part gets no via.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.322
 
 # M6 straps are symmetric about the horizontal center line of the partition, VSS on it and VDD half
 # a pitch away, so that a copy mirrored about x (MX) has every strap of each net at the same height.

@@ -59,24 +59,33 @@ if {[dict size $domains] != 2} {
   error "scan registers on clocks other than clk and ring_clk: [dict keys $domains]"
 }
 
-# Chains 0 to 4 share the clk registers in bands from south to north, chain 5 takes ring_clk.
+# Chains 0 to 4 share the clk registers in bands from south to north, chain 5 takes ring_clk. The
+# top level gives its own chain numbers.
+set clock_chains {0 1 2 3 4}
+set ring_chain 5
+if {[info exists ::env(SCAN_CLOCK_CHAINS)]} {
+  set clock_chains $::env(SCAN_CLOCK_CHAINS)
+  set ring_chain $::env(SCAN_RING_CHAIN)
+}
 set band [ord::microns_to_dbu 2.7]
 set clk_flops [dict get $domains clk]
-set per_chain [expr {int(ceil([llength $clk_flops] / 5.0))}]
+set per_chain [expr {int(ceil([llength $clk_flops] / double([llength $clock_chains])))}]
 set by_height {}
 foreach inst $clk_flops {
   lappend by_height [list [lindex [location $inst] 1] $inst]
 }
 set by_height [lsort -integer -index 0 $by_height]
 set chains {}
-for {set chain 0} {$chain < 5} {incr chain} {
+set first 0
+foreach chain $clock_chains {
   set members {}
-  foreach item [lrange $by_height [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
+  foreach item [lrange $by_height $first [expr {$first + $per_chain - 1}]] {
     lappend members [lindex $item 1]
   }
   lappend chains [list $chain clk [serpentine $members $band]]
+  incr first $per_chain
 }
-lappend chains [list 5 ring_clk [serpentine [dict get $domains ring_clk] $band]]
+lappend chains [list $ring_chain ring_clk [serpentine [dict get $domains ring_clk] $band]]
 
 proc port_net {name} {
   set block [ord::get_db_block]

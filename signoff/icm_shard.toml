@@ -74,3 +74,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains"
+
+# unused interface bits
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[29]", "rsp_data[30]", "rsp_data[31]", "rsp_data[42]", "rsp_data[43]", "rsp_data[44]", "rsp_data[45]", "rsp_data[46]", "rsp_data[47]"]
+reason = "response bits 31:29 and 47:44 are specified as zero, and the top fills the shard field 43:42 because it knows which partition answered"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[26]", "req_data[27]", "req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]", "req_data[47]", "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]
+reason = "request bits 31:26, 47 and 63:56 are specified as ignored"
