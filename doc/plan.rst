@@ -707,6 +707,47 @@ the chains are stitched in layout.
 The flow's constraints leave ``scan_en`` free, so shift paths through the clock gates get hold repair.
 Only the sign-off modes hold it by case analysis.
 
+Sign-off checks
+---------------
+
+The installed sign-off command judges each level on its own. The targets that it does not measure are
+checked by the project's own scripts, which ``make signoff`` runs after the command at both levels.
+Each has a twin target ending in ``-bad`` that gives it a spoiled copy of its input and passes only when
+the check rejects it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - measured on
+     - passes when
+   * - ``check-flat-timing``
+     - the top's final netlist with the partition's linked into all four instances, each level's own
+       extracted parasitics, ``func`` and ``shift`` at the slow and fast corners
+     - setup and hold slack are not negative, and every loaded net has parasitics
+   * - ``check-clock-insertion``
+     - the same session in ``func`` at the slow corner, late arrival with derates at every rising-edge
+       flop and memory clock pin of ``clk``
+     - insertion is at most 595 ps and the spread of arrivals at most 100 ps
+   * - ``check-vt-share``
+     - each level's final DEF, standard cells without fill, tap and decap
+     - at most 28% of the cells are SLVT
+   * - ``check-utilization``
+     - the partition's final DEF, and the top's for the channels
+     - standard cells without fill, tap and decap, with the macros, fill 50% to 54% of the partition's core,
+       and the partitions of a pair are at most 10 um apart
+   * - ``check-scan``
+     - each level's final netlist with the kit's cell models, at the 10 ns shift period with ``scan_en`` at 1
+     - a random pattern leaves every chain after exactly its length of shifts, with its polarity
+   * - ``check-xprop``
+     - the RTL in four states, both resets, 400 idle cycles, a few requests and a core reset alone, with
+       request data unknown outside a transfer
+     - no ready, valid, ``ring_out`` or ``scan_out`` output is unknown after reset, and every request is
+       answered
+
+The utilization band of two points either side of 52% keeps the outline's room for the late change, and
+still catches a core sized from a wrong cell area.
+
 Model checking
 --------------
 
