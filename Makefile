@@ -15,6 +15,7 @@ $(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; else mkdir -p bu
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/top.mk
 -include model/model.mk
 -include tb/bench.mk
 
@@ -95,6 +96,11 @@ signoff-ci-shard:
 signoff-ci-top:
 	$(SIGNOFF) run signoff/eurydome_icm.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm
 
+# whole sign-off of the partition on its routed layout and hand-off views, one run at a time
+.PHONY: signoff-shard
+signoff-shard: pnr-final
+	$(SIGNOFF) run signoff/icm_shard.toml -j 8
+
 # constraints and taps: the partition on its placed DEF, the top on its synthesized netlist
 early: early-shard early-top
 early-shard: $(PLACED).odb
@@ -143,3 +149,6 @@ ci-early-top: ci-synth
 	@$(call ci_step,$@,early-top,ci-synth)
 ci-floorplan: ci-place
 	@$(call ci_step,$@,check-floorplan check-floorplan-bad,ci-place)
+
+# sign-off checks of the project's own, and make signoff
+include scripts/checks.mk

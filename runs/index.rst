@@ -3,7 +3,10 @@ Runs
 
 One row per run of the layout flow. Slack figures are at the slow corner with 5% OCV and 30 ps of
 setup uncertainty, against ideal clocks until a clock tree exists. Hold is not judged before the clock
-tree, and overflow and DRC count are not known before routing, so those columns read "not run".
+tree, and overflow and DRC count are not known before routing, so those columns read "not run". A slack
+marked sign-off is that of ``signoff run --only slack,electrical`` on extracted parasitics, and
+the others are the flow's own. A DRC count marked router is the detailed router's, before any
+KLayout deck has run.
 
 .. list-table::
    :header-rows: 1
@@ -44,3 +47,123 @@ tree, and overflow and DRC count are not known before routing, so those columns 
      - 21,438
      - 3,290
      - shard-place-2.rst
+   * - shard-cts-1
+     - shard-place-2 netlist
+     - icm_shard
+     - clock tree, repair
+     - +10.5
+     - 0
+     - +10.1
+     - not run
+     - not run
+     - 23,574
+     - 3,506
+     - shard-cts-1.rst
+   * - shard-route-1
+     - macros abutted
+     - icm_shard
+     - detailed route
+     - +7.7
+     - 0
+     - +10.3
+     - 0
+     - 3 + 438 (router)
+     - 24,347
+     - 3,589
+     - shard-route-1.rst
+   * - shard-route-2
+     - macros one halo apart
+     - icm_shard
+     - routed, GDS, views
+     - +42.7 (sign-off)
+     - 0
+     - +9.4
+     - 0
+     - 0 (router)
+     - 24,646
+     - 3,588
+     - shard-route-2.rst
+   * - shard-signoff-1
+     - input buffers
+     - icm_shard
+     - whole sign-off
+     - +26.3 (sign-off)
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 24,817
+     - 3,611
+     - shard-signoff-1.rst
+   * - shard-signoff-2
+     - M5 straps at 2.7 um, kept input buffers
+     - icm_shard
+     - whole sign-off
+     - +22.0 (sign-off)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 23,968
+     - 3,544
+     - shard-signoff-2.rst
+   * - top-1
+     - provisional partition abstract
+     - eurydome_icm
+     - routed, GDS
+     - -140 (flow)
+     - -444
+     - +10
+     - 0
+     - 0 (router)
+     - 14,023
+     - 1,923
+     - top-1.rst
+   * - top-2
+     - partition hand-off views, top scan
+     - eurydome_icm
+     - routed, GDS
+     - +83 (sign-off)
+     - 0
+     - +1.1
+     - 0
+     - 0 (router)
+     - 14,228
+     - 2,179
+     - top-2.rst
+   * - top-3
+     - hold margin 15 ps
+     - eurydome_icm
+     - routed, GDS
+     - +21 (sign-off)
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 14,910
+     - 2,207
+     - top-3.rst
+   * - top-4
+     - south pins 0.144 um apart, strip 13.5 um
+     - eurydome_icm
+     - routed, GDS
+     - +54 (sign-off)
+     - 0
+     - +13
+     - 0
+     - 0 (router)
+     - 15,228
+     - 2,253
+     - top-4.rst
+   * - top-5
+     - partition views rebuilt
+     - eurydome_icm
+     - routed, GDS
+     - +47 (sign-off)
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 14,883
+     - 2,196
+     - top-5.rst

@@ -15,28 +15,28 @@ edge.
 
 ## Status
 
-The design has its trial netlist: specification, models, RTL, testbench, constraints and the
-partition's flow through placement. Nothing is signed off. The clock tree, routing, GDS and the top's
-layout are not built yet, so every layout, timing and IR figure below that needs them is open. RTL freeze
-has not been declared.
+The design has its trial netlist: specification, models, RTL, testbench and constraints. The
+partition's flow runs from synthesis to GDS, LEF and Liberty views (`make pnr-final`), and its
+sign-off (`make signoff-shard`) fails only on the items in signoff/pending. Nothing is signed off.
+RTL freeze has not been declared.
 
 Figures are from commit 0c6ad95 (STASH_DEPTH 8) and the runs that each row names.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) | +53 ps worst setup slack at placement, slow corner, ideal clocks | runs/shard-place-2 |
-| ring clock, scan shift | 250 MHz, 100 MHz | constrained, not yet timed after a clock tree | constraints/ |
+| core clock | 900 MHz (1.111 ns) | partition: +22 ps worst setup slack after routing, slow corner, extracted | runs/shard-signoff-2 |
+| ring clock, scan shift | 250 MHz, 100 MHz | partition: met in the `func` and `shift` modes after routing | runs/shard-signoff-2 |
 | sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | `+test=workload` |
 | lookup latency | 12 cycles | 10 worst uncontended, both read phases | `+test=directed` |
 | expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry, no miss | `+test=expiry` |
-| partition cells as placed | 22,000 planned | 21,438 at STASH_DEPTH 8 (24,700 at 16) | runs/shard-place-2 |
+| partition cells as placed | 22,000 planned | 23,968 routed, 2,062 of them hold buffers (21,438 at placement) | runs/shard-signoff-2 |
 | top cells | 13,000 planned | 9,692 synthesized, not placed | synthesis of `eurydome_icm` |
-| partition utilization | 52% | 49.5% at placement | runs/shard-place-2 |
-| SLVT share | at most 28% | 7.4% of partition cells at placement | runs/shard-place-2 |
-| clock insertion, skew | 595 ps, 100 ps | no clock tree yet | open |
-| static IR drop | 1% partition, 2% top | not run | open |
-| setup and hold with parasitics, both corners | no negative slack | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| partition utilization | 52% | 50.7% routed | runs/shard-signoff-2 |
+| SLVT share | at most 28% | 4.9% of partition cells routed | runs/shard-signoff-2 |
+| clock insertion, skew | 595 ps, 100 ps | partition: 182 to 253 ps at the slow corner with derates (320 ps budget), 32 ps skew; flat not run | runs/shard-signoff-2 |
+| static IR drop | 1% partition, 2% top | partition: 0.74% (VDD), 0.67% (VSS), an estimate on the memories' views | runs/shard-signoff-2 |
+| setup and hold with parasitics, both corners | no negative slack | partition: setup +22 ps (SS), hold +10.5 ps (FF) | runs/shard-signoff-2 |
+| DRC, LVS, antennas | clean | partition: clean | runs/shard-signoff-2 |
 
 ## Building and testing
 
