@@ -48,14 +48,15 @@ or flow run that covers it. Testbench runs are named by their plusargs.
      - Four 28 um register files in one column need 112 um, and 71 um are left below the 84 um SRAM row.
      - medium
      - A 2 x 2 block with its pin columns facing a sweeper channel.
-     - floorplan script, CI floorplan check
+     - floorplan script, CI floorplan check (``make check-floorplan`` and its spoiled input)
    * - DR-6
      - Cells were counted at synthesis. Scan, SRAM-input hold buffers and scan hold buffers raise
        22,000 cells to 24,500 or more as placed, and 52% utilization becomes 54%.
      - medium
      - Estimates and ``STASH_DEPTH`` are set on the placed count, and the outline derives from about
        3,900 um2 of cells.
-     - cell count at the first placement, utilization in the CI floorplan check
+     - runs shard-place-1 (24,700 cells at ``STASH_DEPTH`` 16) and shard-place-2 (21,438 at 8), 23,968
+       routed in shard-signoff-2, utilization in the CI floorplan check
    * - DR-7
      - Parity over key and index passed an empty slot whose valid bit flipped, so a completion of key 0
        hit a phantom entry and freed context 0.
@@ -67,7 +68,7 @@ or flow run that covers it. Testbench runs are named by their plusargs.
        them got no hold repair while sign-off times them.
      - medium
      - The flow's constraints leave ``scan_en`` free, and only the sign-off modes hold it.
-     - ``signoff run`` hold in the ``shift`` mode at the fast corner, first full pass
+     - ``signoff run`` hold in the ``shift`` mode at the fast corner, +10.5 ps in run shard-signoff-2
    * - DR-9
      - With random keys a port whose head request waits for a busy shard stalls its other shards. A queue
        model gave 1,690 to 1,895 operations per 1,000 cycles for 4 to 16 queue entries.
@@ -101,7 +102,7 @@ or flow run that covers it. Testbench runs are named by their plusargs.
      - low
      - M6 straps symmetric about the partition's horizontal center line, clock pin at the middle of the
        spine edge.
-     - the top's grid check and IR run, the flat insertion measurement
+     - the top's grid check and IR run (1.55% of 2.0% in run top-4), ``make check-clock-insertion``
 
 DR-14 to DR-19 were found when the plan was worked through a second time. Changes to the architecture
 get the same review as the plan, and the ``exp_ack`` partition input added for DR-14 was reviewed in
@@ -159,8 +160,8 @@ this way before it entered the plan.
      - medium
      - The top's IR run draws each partition's full power, macros and cells from the partition's own
        analysis with the workload's activity, at that partition's M6 supply pins.
-     - the top's IR run (``signoff run`` on ``eurydome_icm``)
-     - planned
+     - the top's IR run, with 45 mW per partition (run top-4)
+     - fixed
    * - DR-19
      - After a rearm the user cannot tell whether an expiry belongs to the old deadline or the new one.
      - medium
