@@ -11,11 +11,9 @@ gds = "build/pnr/eurydome_icm/final.gds"
 # Each bump is fed as three points along every M9 strap of its net under its 16 um pad. The points
 # come from the layout's power grid stage (build/pnr/eurydome_icm/power_sources.toml) and follow the
 # die and the M9 pitch.
-# The partition has no power run of its own yet. Its 45 mW is an estimate: 28 mW in its macros (5 mW
-# a 256x128 SRAM, 2 mW a 64x64 register file) and 17 mW in its cells, from the routed partition at
-# the typical corner with 20% input activity.
+# Each partition draws the power of its own sign-off run (63.1 mW in run shard-signoff-2, its memories
+# at the limits' 5 mW and 2 mW on top of their Liberty power), at its M6 supply pins.
 [power]
-macro_mw.icm_shard = 45.0
 sources.VSS = [
   ["M9", 41.080, 11.940], ["M9", 41.080, 17.940], ["M9", 41.080, 23.940], ["M9", 47.480, 11.940], ["M9", 47.480, 17.940], ["M9", 47.480, 23.940],
   ["M9", 53.880, 11.940], ["M9", 53.880, 17.940], ["M9", 53.880, 23.940], ["M9", 92.280, 11.940], ["M9", 92.280, 17.940], ["M9", 92.280, 23.940],
