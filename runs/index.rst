@@ -107,6 +107,18 @@ KLayout deck has run.
      - 23,968
      - 3,544
      - shard-signoff-2.rst
+   * - shard-signoff-3
+     - unused interface bits listed
+     - icm_shard
+     - whole sign-off, SIGNOFF PASS
+     - +22.0 (sign-off)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 23,968
+     - 3,544
+     - shard-signoff-3.rst
    * - top-1
      - provisional partition abstract
      - eurydome_icm
