@@ -179,3 +179,15 @@ KLayout deck has run.
      - 14,883
      - 2,196
      - top-5.rst
+   * - top-6
+     - partitions at their own power
+     - eurydome_icm
+     - whole sign-off, FAIL on IR
+     - +47 (sign-off)
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 14,883
+     - 2,196
+     - top-6.rst

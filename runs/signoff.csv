@@ -1,4 +1,25 @@
 name,figure,value
+eurydome_icm,bench_cycles,30565
+eurydome_icm,bench_first_table_full_occupancy,1024
+eurydome_icm,bench_occupancy,770
+eurydome_icm,bench_ops_per_kcycle,2000
+eurydome_icm,bench_random_ops_per_kcycle,1706
+eurydome_icm,bench_stash_max,6
+eurydome_icm,bench_steady_end_ns,28214
+eurydome_icm,bench_steady_start_ns,5994
+eurydome_icm,cell_area_um2,2196.13
+eurydome_icm,core_area_um2,98646.3
+eurydome_icm,die_area_um2,100010
+eurydome_icm,excepted_endpoints,288
+eurydome_icm,exceptions,9
+eurydome_icm,hold_slack_ns,0.003327
+eurydome_icm,max_delays_ns,15.111
+eurydome_icm,period_ns,1.111
+eurydome_icm,power_mw,259.049
+eurydome_icm,setup_slack_ns,0.047134
+eurydome_icm,synth_cells,9688
+eurydome_icm,timed_endpoints,13482
+eurydome_icm,wire_length_um,177486
 icm_shard,bench_cycles,30565
 icm_shard,bench_first_table_full_occupancy,1024
 icm_shard,bench_occupancy,770

@@ -15,28 +15,34 @@ edge.
 
 ## Status
 
-The design has its trial netlist: specification, models, RTL, testbench and constraints. The
-partition's flow runs from synthesis to GDS, LEF and Liberty views (`make pnr-final`), and its
-sign-off (`make signoff-shard`) fails only on the items in signoff/pending. Nothing is signed off.
-RTL freeze has not been declared.
+RTL freeze is declared at this landing: later RTL changes need a reason from a report, a review or a
+failing test. Both levels have been built from synthesis to GDS and judged by whole runs of the
+sign-off command. The partition `icm_shard` gives SIGNOFF PASS (run shard-signoff-3). The top
+`eurydome_icm` passes 28 checks and fails one, the static IR drop on VSS (2.17% against 2.0%, run
+top-6), which stands in signoff/pending. The project's own checks pass but for flat timing (-2.3 ps) and flat clock skew (104 ps), both in
+signoff/pending. The design as a whole is therefore not signed off.
 
-Figures are from commit 0c6ad95 (STASH_DEPTH 8) and the runs that each row names.
+Figures come from the layouts of runs shard-signoff-3 and top-6, built from the RTL of commit 0c6ad95
+(unchanged since), and the runs that each row names (runs/index.rst). Figures that
+rest on the memories' typical-only views (timing through them, power, IR drop) are estimates.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) | partition: +22 ps worst setup slack after routing, slow corner, extracted | runs/shard-signoff-2 |
-| ring clock, scan shift | 250 MHz, 100 MHz | partition: met in the `func` and `shift` modes after routing | runs/shard-signoff-2 |
+| core clock | 900 MHz (1.111 ns) | partition +22 ps setup (SS, extracted); top +47 ps | shard-signoff-3, top-6 |
+| hold | no negative slack at SS and FF | partition +10.5 ps (FF); top +3.3 ps (FF) | shard-signoff-3, top-6 |
+| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | shard-signoff-3, top-6 |
+| flat timing across both levels | no negative slack | -2.3 ps recovery in `func` at SS, on u_shard2's reset synchronizer; open | `make check-flat-timing` |
+| clock insertion, skew (flat) | 595 ps, 100 ps | 450 ps, 104 ps; skew open | `make check-clock-insertion` |
 | sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | `+test=workload` |
 | lookup latency | 12 cycles | 10 worst uncontended, both read phases | `+test=directed` |
 | expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry, no miss | `+test=expiry` |
-| partition cells as placed | 22,000 planned | 23,968 routed, 2,062 of them hold buffers (21,438 at placement) | runs/shard-signoff-2 |
-| top cells | 13,000 planned | 9,692 synthesized, not placed | synthesis of `eurydome_icm` |
-| partition utilization | 52% | 50.7% routed | runs/shard-signoff-2 |
-| SLVT share | at most 28% | 4.9% of partition cells routed | runs/shard-signoff-2 |
-| clock insertion, skew | 595 ps, 100 ps | partition: 182 to 253 ps at the slow corner with derates (320 ps budget), 32 ps skew; flat not run | runs/shard-signoff-2 |
-| static IR drop | 1% partition, 2% top | partition: 0.74% (VDD), 0.67% (VSS), an estimate on the memories' views | runs/shard-signoff-2 |
-| setup and hold with parasitics, both corners | no negative slack | partition: setup +22 ps (SS), hold +10.5 ps (FF) | runs/shard-signoff-2 |
-| DRC, LVS, antennas | clean | partition: clean | runs/shard-signoff-2 |
+| partition cells as placed | 22,000 planned | 23,968 routed with 2,062 hold buffers, `STASH_DEPTH` 8 | shard-signoff-3 |
+| top cells as placed | 13,000 planned | 14,883 routed | top-5 |
+| partition utilization | 52% | 50.7% | shard-signoff-3 |
+| SLVT share | at most 28% | partition 4.9%, top 7.9% | `make check-vt-share` |
+| static IR drop | 1% partition, 2% top | partition 0.74% (VDD), 0.67% (VSS); top 2.17% (VSS) against 2.0%, open | shard-signoff-3, top-6 |
+| DRC, LVS | clean | partition clean; top clean | shard-signoff-3, top-6 |
+| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | `make check-scan` |
 
 ## Building and testing
 
@@ -48,7 +54,12 @@ It runs the sign-off command's lock, design and bench checks at both levels, syn
 the partition's flow through placement, an equivalence proof of the placed netlist against the RTL,
 the early constraint checks of both levels and the floorplan and scan check, and ends with a line
 `N passed, N failed`. `make` rebuilds every result from the committed files, and `make model` runs the
-Murphi models (outside CI, about 100 s).
+Murphi models (outside CI, about 100 s). `make pnr-final` builds the partition to GDS, LEF and one
+Liberty view per corner, and `make pnr-top-final` the top to its merged GDS. `make signoff` rebuilds
+both levels from a clean checkout, runs the sign-off command on the partition and then the top, and
+then the project's own checks (flat timing and clock insertion across both levels, SLVT share,
+utilization and channels, scan shift through every chain, four-state outputs after reset), each
+beside a spoiled input that it must reject. A whole run takes about an hour and a half.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS is the only sign-off, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, and the team's synthesis,
@@ -73,5 +84,4 @@ may be a link to a cache folder.
 
 ## Open items
 
-The open items stand in signoff/pending and tb/pending with their figures. The next work is the first
-full pass: clock trees, routing, GDS and sign-off at both levels, flat timing, coverage, then RTL freeze.
+The open items stand in signoff/pending with their figures.
