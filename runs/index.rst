@@ -276,3 +276,15 @@ landings names the landing that followed it, and its record says how its scripts
      - 15,521
      - 2,253
      - closing-2.rst
+   * - closing-3
+     - 610922b
+     - both levels, before and after the late change
+     - make signoff from a clean checkout: SIGNOFF PASS on all four configurations, every own check passes
+     - +21.0 partition, +38.2 top; flat +26.6
+     - 0
+     - +10.2 partition, +12.2 top; flat +10.3
+     - 0
+     - 0
+     - 24,135 and 15,521
+     - 3,515 and 2,253
+     - closing-3.rst
