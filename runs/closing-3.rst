@@ -99,5 +99,10 @@ Sign-off figures
 Release runs
 ------------
 
-``signoff run --release`` was started on both ECO configurations of this run's databases, each with its
-own output folder, after the run above.
+``signoff run --release`` ran on both ECO configurations of this run's databases after the run above,
+each with its own output folder, and compared their figures with runs/signoff.csv:
+
+::
+
+  SIGNOFF PASS icm_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS eurydome_icm_eco: 31 passed; not applicable: antenna, rebuilt, faults

@@ -9,21 +9,17 @@ ring on its own 250 MHz clock carries configuration and status.
 
 ![eurydome_icm after routing](doc/figures/eurydome_icm_layout.png)
 
-The picture shows the routed top of run top-7 (runs/index.rst): the four partitions in two mirrored
+The picture shows the routed top of run closing-3 (runs/index.rst): the four partitions in two mirrored
 pairs, the spine between them and the strip of request, response and expiry pins along the south edge.
 
 ## Status
 
-Both levels are signed off before and after the late change. One `make signoff` from a clean checkout
-of commit 42bfb8b (run closing-1) gave **SIGNOFF PASS** on `icm_shard`, `eurydome_icm`,
-`icm_shard_eco` and `eurydome_icm_eco`, and every check of the project's own passed on the state
-after the late change; on the frozen state flat setup missed by 0.3 ps on one input-port path. The
-top's setup repair now keeps 30 ps in hand (commit f23ee46), and the top's part of that run was
-repeated on it (run closing-2): both top configurations give **SIGNOFF PASS** again, and every own
-check passes on both states. signoff/pending is empty. `signoff run --release` passed on both ECO
-configurations (`icm_shard_eco` after closing-1, `eurydome_icm_eco` after closing-2). Release 1.0 is
-not declared yet: it waits for one `make signoff` from a clean checkout of the current commit that
-passes in one run, since the fix of closing-2 was judged by repeating only the top's part.
+This is release 1.0. Both levels are signed off before and after the late change: one
+`make signoff` from a clean checkout of commit 610922b (run closing-3) gave **SIGNOFF PASS** on
+`icm_shard`, `eurydome_icm`, `icm_shard_eco` and `eurydome_icm_eco`, and every check of the
+project's own passed on both states in the same run. signoff/pending is empty.
+`signoff run --release` then passed on both ECO configurations of the same databases
+(`icm_shard_eco` with 30 checks, `eurydome_icm_eco` with 31).
 
 The RTL is frozen. Changes after the freeze, each with its reason in its commit message, are the
 ring station's zero data on a cut read and the request ports' ready during reset (c8dfbb4, from a
@@ -31,29 +27,30 @@ failing bench case and from reading the RTL). The late change, the fabric port i
 is taken as an ECO on the signed-off databases: its RTL and testbench changes are patches in eco/,
 and make applies them to a copy, so that make still rebuilds the frozen design.
 
-Figures come from the runs that each row names, built from commit 42bfb8b (closing-1) and, for the top, f23ee46 (closing-2). Figures that rest on
-the memories' typical-only views (timing through them, power, IR drop) are estimates.
+Every figure below comes from run closing-3, built from commit 610922b. The bench rows are from the
+bench runs of the sign-off command in that run. Figures that rest on the memories' typical-only
+views (timing through them, power, IR drop) are estimates.
 
-| target | limit | measured | where |
+| target | limit | measured in closing-3 | from |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) | partition +21.0 ps setup, top +38.2 ps (SS, extracted) | closing-1, closing-2 |
-| hold | no negative slack at SS and FF | partition +10.2 ps, top +12.2 ps (FF) | closing-1, closing-2 |
-| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | closing-1, closing-2 |
-| flat timing across both levels | no negative slack | setup +26.6 ps (func SS), hold +10.3 ps (FF), before and after the late change | closing-2 |
-| clock insertion, skew (flat) | 595 ps, 100 ps | 414.8 ps, 47.0 ps (415.8, 48.0 after the late change) | closing-2 |
-| static IR drop | 1% partition, 2% top, 3% in all | partition 0.72%, top 1.11% (worst rail) | closing-1, closing-2 |
-| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | `+test=workload` |
-| lookup latency | 12 cycles | 10 worst uncontended, both read phases | `+test=directed` |
-| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | `+test=expiry` |
-| partition outline | 19,500 to 20,100 um2 | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | closing-1 |
-| top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | closing-2 |
-| partition cells | 22,000 planned, as placed | 20,134 synthesized, 24,135 routed (876 hold buffers) | closing-1 |
-| top cells | 13,000 planned | 9,719 synthesized, 15,521 routed | closing-2 |
-| SLVT share | at most 28% | partition 10.7%, top 10.6% | closing-2 |
-| DRC, LVS | clean | no marker in a judged rule at either level | closing-1, closing-2 |
+| core clock | 900 MHz (1.111 ns) | partition +21.0 ps setup, top +38.2 ps (SS, extracted) | sign-off, both levels |
+| hold | no negative slack at SS and FF | partition +10.2 ps (+9.8 after the late change), top +12.2 ps (FF) | sign-off, both levels |
+| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | sign-off, both levels |
+| flat timing across both levels | no negative slack | setup +26.6 ps (func SS), hold +10.3 ps (FF), before and after the late change | `make check-flat-timing` |
+| clock insertion, skew (flat) | 595 ps, 100 ps | 414.8 ps, 47.0 ps (415.8, 48.0 after the late change) | `make check-clock-insertion` |
+| static IR drop | 1% partition, 2% top, 3% in all | partition 0.72%, top 1.11% (worst rail) | sign-off, both levels |
+| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | bench `+test=workload` |
+| lookup latency | 12 cycles | 10 worst uncontended, both read phases | bench `+test=directed` and others |
+| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | bench `+test=expiry` |
+| partition outline | 19,500 to 20,100 um2 | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | sign-off, `make check-utilization` |
+| top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | sign-off, `make check-utilization` |
+| partition cells | 22,000 planned, as placed | 20,134 synthesized with its 8 macros, 24,135 routed (876 hold buffers) | synthesis, routed DEF |
+| top cells | 13,000 planned | 9,719 synthesized with the 4 partitions, 15,521 routed | synthesis, routed DEF |
+| SLVT share | at most 28% | partition 10.7%, top 10.6% | `make check-vt-share` |
+| DRC, LVS | clean | no marker in a judged rule at either level | sign-off, both levels |
 | scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | `make check-scan` |
-| late change | at most 3% of partition cells | 12 cells changed (0.050%), top unchanged | eco-1, closing-2 |
-| first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | `+test=fill` after the ECO |
+| late change | at most 3% of partition cells | 12 cells changed (0.050%), top unchanged | `make eco-compare`, `make eco-top-compare` |
+| first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | bench `+test=fill` after the late change |
 
 ## Building and testing
 
@@ -100,8 +97,14 @@ may be a link to a cache folder.
 
 ## Open items
 
-signoff/pending is empty. Points noted and not changed: a core-register write
-sent while the core clock is stopped is answered not_ready and still takes effect when the clock
-restarts, which the interface specification does not cover; the DRC markers in rules that stock
-blocks also break rose at the top's added M7 to M8 vias, none in a judged rule; and the figures that
-rest on the memories' typical-only views are estimates.
+signoff/pending is empty, and no target is left open. Points noted and not changed:
+
+- A core-register write sent while the core clock is stopped is answered not_ready and still takes
+  effect when the clock restarts. The interface specification does not cover a stopped core clock, and
+  the testbench checks only reads in that state.
+- The DRC markers in rules that stock blocks also break rose at the top's added M7 to M8 vias. None
+  is in a judged rule.
+- Branch coverage of the partition is 99.4% (309 of 311). The two branches left are the ingress
+  store's pointer increments, which cannot be taken with the one-entry store that the default depth
+  of 2 gives, since both pointers stay at 0.
+- Figures that rest on the memories' typical-only views are estimates.
