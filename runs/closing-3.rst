@@ -106,3 +106,12 @@ each with its own output folder, and compared their figures with runs/signoff.cs
 
   SIGNOFF PASS icm_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS eurydome_icm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Hand-off
+--------
+
+``make handoff`` then ran in the same clone and wrote build/handoff/{icm_shard,eurydome_icm}/{frozen,eco}
+from this run's databases without laying anything out again. Each folder holds the database, DEF, GDS,
+LEF, Liberty and SPEF for SS, TT and FF, the netlist, the SDC of both modes, a MANIFEST.txt, and for
+the partition its pin budgets (202 pins). The partition's folders take about 300 MB each and the top's
+about 220 MB.
