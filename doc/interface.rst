@@ -533,3 +533,100 @@ first TABLE_FULL of the second kind (both buckets and the stash full) comes long
 to each of a random set of pairs) the first TABLE_FULL came at 315 live contexts in the first shard to
 refuse (seed 1; shards at 319, 342, 334 and 315), and at 183 to 295 with seeds 2 to 9. Users that give
 each pair one port value keep the capacity of the frozen design.
+
+Outstanding ring accesses (release 1.1)
+---------------------------------------
+
+Release 1.1 is the design after the late change with one more change, taken as an ECO on both levels.
+In the earlier states a station that had passed a core-register access to its crossing and had no answer
+by the deadline (byte 8 of a read, byte 10 of a write) answered not_ready, although the crossing still
+held the access and the core registers did it once ``clk`` ran. That happens when ``clk`` is stopped or
+very slow. From release 1.1 such a frame is answered outstanding, and a ring register in every station
+shows when the access has been done and how it ended. Only the rules below change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - earlier states
+     - release 1.1
+   * - status byte (byte 10)
+     - {00000, error, not_ready, ack}
+     - {0000, outstanding, error, not_ready, ack}
+   * - no answer from the core registers by the deadline
+     - not_ready, and the access is still done later
+     - outstanding (0x08). Bytes 8 and 9 of a read are 0, and the read's data is not kept
+   * - station register 0x02
+     - unknown address, error
+     - ``late``, read-only, answered by the station itself
+
+The meaning of the other status values is unchanged: ack means that the access was done, and not_ready
+and error mean that nothing was done and nothing will be. outstanding means that the crossing has taken
+the access and the core registers have not answered it by the deadline. The access is then done exactly
+once, at the first rising edges of ``clk`` that reach it, unless a reset ends it first (see the table
+below). A read has no effect on any register, so a read answered outstanding can be sent again.
+
+While an access is outstanding, the crossing takes no other access. Every frame of that station that
+addresses a core register is answered not_ready and does nothing. Frames for ``id``, ``scratch`` and
+``late`` are answered as usual, and other stations are not affected.
+
+.. list-table:: ``late`` register, address 0x02 at every station
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:4
+     - 0
+     -
+   * - 3
+     - outstanding
+     - the last access answered outstanding has been neither done nor dropped
+   * - 2
+     - error
+     - that access was done and rejected with error, so nothing was written
+   * - 1
+     - not_ready
+     - that access was not done: the core logic was clearing, or a core reset dropped it
+   * - 0
+     - ack
+     - that access was done
+
+``late`` reads 0x0000 after a ring reset and until an access of the station is answered outstanding. It
+then reads 0x0008 until the access ends, and afterwards 0x0001, 0x0002 or 0x0004 until the next access
+answered outstanding. Bits 2:0 use the coding of the status byte, so they say what byte 10 would have
+said had the answer come in time. A write of ``late`` is rejected with error. The register is held in
+the ring clock domain, so it can be read while ``clk`` is stopped.
+
+``late`` leaves 0x0008 at the third rising edge of ``ring_clk`` after the ``clk`` edge that does the
+access, or at the second after a core reset reaches the station's crossing. A write has taken effect by
+the time a read of ``late`` returns 0x0001. A core-register frame whose byte 1 (read) or byte 3 (write)
+reaches the station after a read of ``late`` returned a value other than 0x0008 finds the crossing free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting on the ring, release 1.1
+     - outcome
+   * - ``clk`` stops in any cycle between the access byte and the answer's return
+     - if the answer returns by the deadline, the usual status. Otherwise outstanding, and the access is
+       done exactly once when ``clk`` runs again, or was already done if ``clk`` stopped after the edge
+       that did it. ``late`` shows the result within three ``ring_clk`` cycles of that edge
+   * - a second core-register frame to the station while an access is outstanding
+     - not_ready, and nothing done. ``late`` is unchanged
+   * - a core reset while an access is outstanding
+     - the access is dropped, unless the edge of ``clk`` that does it came first, and the register is at
+       its default after the reset in both cases. ``late`` reads 0x0002 from two ``ring_clk`` cycles after
+       ``rst_n`` falls, or 0x0001 if the answer returned first
+   * - a ring reset while an access is outstanding
+     - the frame and ``late`` are cleared. The access is done exactly once at the first edge of ``clk``
+       if its request had passed both synchronizer flops of the crossing's core half before ``clk``
+       stopped, and dropped otherwise. The ring does not show which, so the register is read back once
+       ``clk`` runs
+   * - a core reset during the frame, after the answer and before byte 10 leaves the station
+     - not_ready, as in the earlier states
+   * - the first core-register frame after ``clk`` restarts
+     - not_ready while the outstanding access has not returned. A frame that reaches the crossing after
+       ``late`` left 0x0008 is answered as usual
+   * - the first frames after a core reset or a ring reset ends
+     - as in the earlier states (see Reset and initialization), with ``late`` at 0x0002 or 0x0000
