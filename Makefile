@@ -154,3 +154,4 @@ ci-floorplan: ci-place
 # sign-off checks of the project's own, and make signoff
 include scripts/checks.mk
 include eco/eco.mk
+include eco/ring.mk
