@@ -570,6 +570,11 @@ files form a 2 x 2 block in the south-west corner below the row, an MY column an
 pins face a sweeper channel between them. The data pins are placed toward the north end of the spine
 edge and the clock pin at its middle.
 
+.. figure:: figures/icm_shard_layout.png
+   :width: 60%
+
+   The routed partition of release 1.0 in its R0 frame (run closing-3), without the supply grid.
+
 .. list-table::
    :header-rows: 1
 
@@ -627,8 +632,8 @@ the first full pass at RTL freeze.
    * - partition standard cells
      - about 22,000 cells, 3,900 um2
      - 20,134 synthesized, 24,135 routed, 3,515 um2
-     - about 4,500 flops, 2,048 of them the bitmaps; routed figure from shard-signoff-5, with about
-       1,100 hold buffers
+     - about 4,500 flops, 2,048 of them the bitmaps; routed figure from closing-3, with 876 hold
+       buffers (instances named hold* in its final DEF)
    * - partition core
      - about 20,100 um2
      - 19,408 um2, 127.224 x 152.55 um

@@ -135,14 +135,6 @@ $(RESULTS_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(RESULTS_DIR)/4_global_p
 $(RESULTS_DIR)/6_place.odb: flow/place.tcl $(RESULTS_DIR)/5_scan_stitch.odb
 	$(call pnr_stage,6_place,place)
 
-$(RESULTS_DIR)/6_place.png: flow/image.tcl $(RESULTS_DIR)/6_place.odb
-	@echo "placement picture" && cd $(CURDIR) && env $(pnr_env) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -log $(RESULTS_DIR)/6_place_image.log flow/image.tcl > /dev/null \
-	  || { tail -20 $(RESULTS_DIR)/6_place_image.log; exit 1; }
-
-doc/figures/icm_shard_placement.png: $(RESULTS_DIR)/6_place.png
-	mkdir -p $(@D) && cp $< $@
-
 $(RESULTS_DIR)/7_cts.odb: flow/cts.tcl $(RESULTS_DIR)/6_place.odb
 	$(call pnr_stage,7_cts,cts)
 
@@ -176,6 +168,15 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
 	@test -e $@
+
+# picture of the routed partition
+$(RESULTS_DIR)/final.png: flow/image.tcl $(RESULTS_DIR)/final.def
+	@echo "partition picture" && cd $(CURDIR) && env $(pnr_env) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(RESULTS_DIR)/final_image.log flow/image.tcl > /dev/null \
+	  || { tail -20 $(RESULTS_DIR)/final_image.log; exit 1; }
+
+doc/figures/icm_shard_layout.png: $(RESULTS_DIR)/final.png
+	mkdir -p $(@D) && cp $< $@
 
 $(RESULTS_DIR)/final.gds: scripts/merge_gds.py $(RESULTS_DIR)/final.def
 	@echo "GDS merge"
@@ -212,7 +213,7 @@ pnr-route: $(RESULTS_DIR)/10_route.odb
 pnr-eco: $(RESULTS_DIR)/11_eco.odb
 pnr-fill: $(RESULTS_DIR)/final.odb
 pnr-final: $(pnr_views)
-pnr-image: $(RESULTS_DIR)/6_place.png
+pnr-image: $(RESULTS_DIR)/final.png
 
 # floorplan and scan check on the placed partition
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --flow flow/flow.mk --top-flow flow/top.mk \
