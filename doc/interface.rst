@@ -559,12 +559,19 @@ shows when the access has been done and how it ended. Only the rules below chang
    * - station register 0x02
      - unknown address, error
      - ``late``, read-only, answered by the station itself
+   * - core-register frames after a ring reset
+     - answered as usual from a header at the 3rd rising edge of ``ring_clk``
+     - not_ready until ``clk`` has run, and with ``clk`` running as usual from a header at the 4th
+       rising edge of ``ring_clk`` (see below)
+   * - a core reset after byte 8 of a read has left the station
+     - turns the status into not_ready
+     - does not change the status, which is fixed when byte 8 leaves the station
 
 The meaning of the other status values is unchanged: ack means that the access was done, and not_ready
 and error mean that nothing was done and nothing will be. outstanding means that the crossing has taken
 the access and the core registers have not answered it by the deadline. The access is then done exactly
-once, at the first rising edges of ``clk`` that reach it, unless a reset ends it first (see the table
-below). A read has no effect on any register, so a read answered outstanding can be sent again.
+once, when ``clk`` runs, unless a reset ends it first (see the table below). A read has no effect on any
+register, so a read answered outstanding can be sent again.
 
 While an access is outstanding, the crossing takes no other access. Every frame of that station that
 addresses a core register is answered not_ready and does nothing. Frames for ``id``, ``scratch`` and
@@ -581,13 +588,15 @@ addresses a core register is answered not_ready and does nothing. Frames for ``i
      -
    * - 3
      - outstanding
-     - the last access answered outstanding has been neither done nor dropped
+     - the last access answered outstanding has not ended
    * - 2
      - error
      - that access was done and rejected with error, so nothing was written
    * - 1
      - not_ready
-     - that access was not done: the core logic was clearing, or a core reset dropped it
+     - that access ended without an answer: the core logic was clearing, or a core reset reached the
+       crossing before the answer returned. A write may have been done just before such a reset, which
+       then returned the register to its default
    * - 0
      - ack
      - that access was done
@@ -596,37 +605,53 @@ addresses a core register is answered not_ready and does nothing. Frames for ``i
 then reads 0x0008 until the access ends, and afterwards 0x0001, 0x0002 or 0x0004 until the next access
 answered outstanding. Bits 2:0 use the coding of the status byte, so they say what byte 10 would have
 said had the answer come in time. A write of ``late`` is rejected with error. The register is held in
-the ring clock domain, so it can be read while ``clk`` is stopped.
+the ring clock domain, so it can be read while ``clk`` is stopped. A read of ``late`` returns the value
+that it holds before the rising edge of ``ring_clk`` at which byte 1 of the read enters the station.
 
-``late`` leaves 0x0008 at the third rising edge of ``ring_clk`` after the ``clk`` edge that does the
-access, or at the second after a core reset reaches the station's crossing. A write has taken effect by
-the time a read of ``late`` returns 0x0001. A core-register frame whose byte 1 (read) or byte 3 (write)
-reaches the station after a read of ``late`` returned a value other than 0x0008 finds the crossing free.
+The station passes a read to its crossing at the rising edge of ``ring_clk`` at which byte 1 enters the
+station, and a write at the edge at which byte 3 enters. This is the access edge. The core registers do
+the access at the third rising edge of ``clk`` after the access edge, counting only edges at which
+``clk`` runs. ``late`` leaves 0x0008 at the third rising edge of ``ring_clk`` after that ``clk`` edge, or
+at the second rising edge of ``ring_clk`` after ``rst_n`` falls. A write has therefore taken effect by
+the time a read of ``late`` returns 0x0001. These counts hold in simulation without delays. In hardware
+each count can be one cycle longer, because every crossing passes a two-flop synchronizer.
 
 .. list-table::
    :header-rows: 1
 
    * - meeting on the ring, release 1.1
      - outcome
-   * - ``clk`` stops in any cycle between the access byte and the answer's return
+   * - ``clk`` stops in any cycle between the access edge and the answer's return
      - if the answer returns by the deadline, the usual status. Otherwise outstanding, and the access is
-       done exactly once when ``clk`` runs again, or was already done if ``clk`` stopped after the edge
-       that did it. ``late`` shows the result within three ``ring_clk`` cycles of that edge
+       done exactly once, at the third rising edge of ``clk`` after the access edge, which may have come
+       before ``clk`` stopped. ``late`` shows the result three ``ring_clk`` edges after it
    * - a second core-register frame to the station while an access is outstanding
      - not_ready, and nothing done. ``late`` is unchanged
    * - a core reset while an access is outstanding
-     - the access is dropped, unless the edge of ``clk`` that does it came first, and the register is at
-       its default after the reset in both cases. ``late`` reads 0x0002 from two ``ring_clk`` cycles after
-       ``rst_n`` falls, or 0x0001 if the answer returned first
+     - the access is dropped, unless the ``clk`` edge that does it came first, and the register is at
+       its default after the reset in both cases. ``late`` reads 0x0002 from the second ``ring_clk`` edge
+       after ``rst_n`` falls, or 0x0001 if the answer returned first
+   * - a core reset in the ``ring_clk`` cycle before the deadline of an access without an answer
+     - outstanding, and ``late`` reads 0x0002 from the next ``ring_clk`` edge. A core reset that falls
+       earlier in the frame gives not_ready, as in the earlier states
+   * - a core reset after the answer and before byte 10 leaves the station
+     - a write is answered not_ready, as in the earlier states. A read keeps the status that it had when
+       byte 8 left the station
    * - a ring reset while an access is outstanding
-     - the frame and ``late`` are cleared. The access is done exactly once at the first edge of ``clk``
-       if its request had passed both synchronizer flops of the crossing's core half before ``clk``
-       stopped, and dropped otherwise. The ring does not show which, so the register is read back once
-       ``clk`` runs
-   * - a core reset during the frame, after the answer and before byte 10 leaves the station
-     - not_ready, as in the earlier states
+     - the frame and ``late`` are cleared. If exactly two rising edges of ``clk`` have followed the access
+       edge when ``ring_rst_n`` falls, the access is done at the next rising edge of ``clk``. If three or
+       more have followed, it was already done, and if fewer than two, it is dropped. The ring does not
+       show which, so the register is read back once ``clk`` runs
+   * - core-register frames after a ring reset
+     - not_ready until ``clk`` has run two rising edges after ``ring_rst_n`` rose, because the crossing
+       waits until ``clk`` has taken its core half through the reset. With ``clk`` running, a frame whose
+       header arrives at or after the 4th rising edge of ``ring_clk`` after the one at which
+       ``ring_rst_n`` is first sampled high is answered as usual. Frames for ``id``, ``scratch`` and
+       ``late`` are answered from the 3rd, as before
    * - the first core-register frame after ``clk`` restarts
-     - not_ready while the outstanding access has not returned. A frame that reaches the crossing after
-       ``late`` left 0x0008 is answered as usual
-   * - the first frames after a core reset or a ring reset ends
-     - as in the earlier states (see Reset and initialization), with ``late`` at 0x0002 or 0x0000
+     - not_ready while the outstanding access has not ended. A frame whose byte 1 (read) or byte 3
+       (write) reaches the station after a read of ``late`` returned a value other than 0x0008 finds the
+       crossing free, if no other core-register frame of that station came in between
+   * - a ``rst_n`` pulse while ``clk`` is stopped
+     - the core reset lasts until ``clk`` has run, so every core-register frame is answered not_ready
+       until then, and afterwards as after any core reset (see Reset and initialization)

@@ -34,14 +34,49 @@
    output logic [15:0] cfg_rdata,
    output logic        cfg_error,
    output logic        cfg_not_ready,
-@@ -74,6 +75,7 @@
+@@ -61,6 +62,8 @@
+   logic        acknowledge;
+   logic        acknowledge_ring;
+   logic        launch;
++  logic        ready;
++  logic        core_half_released;
+   logic        hold_write;
+   logic [7:0]  hold_addr;
+   logic [15:0] hold_wdata;
+@@ -72,20 +75,31 @@
+     .q     (acknowledge_ring)
+   );
  
++  // A ring reset clears the core half only at clk edges. Until clk has taken it through the reset,
++  // the core half may hold a toggle from before, so the ring half takes no access.
++  icm_sync2 u_core_half_sync (
++    .clk   (ring_clk),
++    .rst_n (ring_rst_n),
++    .d     (ring_reset_core_n),
++    .q     (core_half_released)
++  );
++
++  assign cfg_ready = ready & core_half_released;
    assign launch = cfg_valid & cfg_ready;
    assign cfg_done = waiting & (acknowledge_ring == request);
 +  assign cfg_waiting = waiting;
  
    always_ff @(posedge ring_clk) begin
      if (!ring_half_rst_n) begin
+       request <= 1'b0;
+       waiting <= 1'b0;
+-      cfg_ready <= 1'b0;
++      ready <= 1'b0;
+     end else begin
+       if (launch) begin
+         request <= ~request;
+       end
+       waiting <= launch | (waiting & ~cfg_done);
+-      cfg_ready <= ~launch & (~waiting | cfg_done);
++      ready <= ~launch & (~waiting | cfg_done);
+     end
+   end
+ 
 --- a/rtl/icm_ring_station.sv
 +++ b/rtl/icm_ring_station.sv
 @@ -13,6 +13,7 @@
@@ -167,7 +202,12 @@
      end else begin
        if (header) begin
          position <= 4'd1;
-@@ -150,6 +183,23 @@
+@@ -146,10 +179,27 @@
+         position <= position + 4'd1;
+       end
+       pending <= cfg_valid | (pending & ~cfg_done & ~deadline);
+-      launched <= cfg_valid | (launched & ~at_status);
++      launched <= cfg_valid | (launched & ~at_status & ~at_read_low);
        status_ack <= ack_next;
        status_not_ready <= not_ready_next;
        status_error <= error_next;
