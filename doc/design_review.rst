@@ -221,3 +221,83 @@ netlist. Those cases passed on the patched RTL, apart from the three faults belo
      - The ECO's testbench patch changes the traffic generator together with the reference model.
      - ``+test=random`` after the ECO, ending with no live context
      - fixed
+
+Release 1.1 was reviewed in the same way before its ECO, by a reviewer who was given the interface
+specification, the plan and the proposed change (the specification's section on outstanding ring
+accesses and the RTL patch). The reviewer worked ``clk`` stopping in every cycle of the crossing's round
+trip, answers one cycle either side of each deadline, a second frame while one is outstanding, each
+reset alone with ``clk`` stopped and running, a core reset pulse that begins and ends while ``clk`` is
+stopped, and the first access after each of them. Those cases passed, apart from the faults below. The
+first two were already present in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - done
+   * - DR-23
+     - With ``clk`` stopped, a ring reset clears the ring half of a crossing but not its core half, whose
+       reset needs ``clk`` edges. After one earlier access the ring half's cleared request equals the
+       core half's old acknowledge, so the first core-register write after the reset is answered ack
+       while nothing was done, and a later write is reported done by ``late`` and never done either.
+     - high
+     - After a ring reset the crossing takes no access until a ``ring_clk`` copy of the core half's
+       reset shows that ``clk`` has taken the core half through it. Core-register frames are answered
+       not_ready until then, and with ``clk`` running the first such frame moves from the 3rd to the
+       4th ``ring_clk`` edge after the reset.
+     - ``+test=ring_reset``
+     - fixed
+   * - DR-24
+     - ``clk`` stops with ``reg_valid`` high for an outstanding write, and the ring is reset. The next
+       frame launches and overwrites the held address and data. When ``clk`` restarts the old request
+       is done with the new frame's data, the outstanding write is lost, and the new frame is done a
+       second time. A shard's inject write then corrupts two bucket words.
+     - high
+     - The fix of DR-23: no frame launches before the core half has been reset, so the outstanding
+       access is done with its own data at the first ``clk`` edge.
+     - ``+test=ring_reset``
+     - fixed
+   * - DR-25
+     - A read is answered with data, and a core reset reaches the crossing after byte 8 has left the
+       station. The status byte says not_ready, with the data already sent, or while ``late`` says the
+       access was done.
+     - low
+     - A read's status is fixed when byte 8 leaves the station, since a read changes nothing.
+     - ``+test=core_reset``
+     - fixed
+   * - DR-26
+     - The specification gave edge counts that a testbench could not check: which ``clk`` edge does the
+       access, at which byte a read of ``late`` takes its value, what "passed both synchronizer flops"
+       means at the ports, and that every count can be one cycle longer in hardware.
+     - medium
+     - The specification defines the access edge, the ``clk`` edge of the access, when ``late`` changes
+       and is read, and states the counts for simulation without delays.
+     - ``+test=ring_reset``, ``+test=core_reset``
+     - fixed
+   * - DR-27
+     - ``late`` = 0x0002 was described as "not done", but a write done just before a core reset and then
+       returned to its default by it also ends there.
+     - low
+     - The field's meaning says so.
+     - the interface specification
+     - fixed
+   * - DR-28
+     - A core reset in the ``ring_clk`` cycle before a write's deadline gives outstanding, and ``late``
+       0x0002 one edge later, where the unchanged earlier rule says not_ready.
+     - low
+     - The specification lists the case as a meeting of release 1.1.
+     - ``+test=core_reset``
+     - stated
+   * - DR-29
+     - "A frame after a read of ``late`` other than 0x0008 finds the crossing free" was false after a
+       ``rst_n`` pulse with ``clk`` stopped, whose reset lasts until ``clk`` runs, and when another
+       frame of the station came in between.
+     - low
+     - The specification states both exceptions.
+     - ``+test=core_reset``
+     - stated

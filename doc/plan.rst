@@ -913,3 +913,44 @@ With unchanged hashes, keys that differ only in the fabric port share both bucke
 the occupancy at which an insert can get TABLE_FULL. The 3% limit leaves no room to enlarge the stash.
 The fill run, repeated after the ECO with four keys for every queue and command pair, measures that
 occupancy, and the interface specification states it.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes the answer of a ring station whose core-register access has not returned by its
+deadline, which happens when ``clk`` is stopped or very slow. Until then the station gave up at the
+deadline and answered not_ready, while the crossing kept its request toggle and the core registers did
+the access once ``clk`` ran. The crossing cannot know by the deadline whether the core half will take
+the access, so the station now says that the access is outstanding, and a ring register (``late``)
+follows it to its end. The interface specification gives the rules. The change is taken as an ECO on
+both levels after the late change, with outlines, pins and macros kept and at most 3% of a level's
+cells changed, and the earlier states stay buildable as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - change
+   * - RTL
+     - icm_cfg_crossing passes its ring half's waiting flag to the station, and after a ring reset its
+       ring half takes no access until a ``ring_clk`` synchronizer shows that ``clk`` has taken the core
+       half through the reset too. icm_ring_station answers outstanding at the deadline while the
+       crossing still waits, keeps the ``late`` register, and fixes a read's status at byte 8
+   * - registers
+     - per station, five new ``ring_clk`` registers in the station (the frame's outstanding bit and
+       ``late``) and the two flops of the new synchronizer in the crossing, whose first stage is not
+       scanned, like every synchronizer's
+   * - partition and top netlists
+     - the netlist of the patched RTL is compared with the routed netlist endpoint by endpoint, and the
+       edit adds the new registers as scan flops in the ``ring_clk`` chain with the gates that feed
+       them, in all four partition instances and in the top's own station
+   * - layouts
+     - new cells are placed beside the station, unchanged cells stay where they are, and only the
+       touched nets, the ``ring_clk`` net of the new registers included, are routed again
+   * - testbench
+     - the reference model and the ring checks follow the release 1.1 rules, and the ring and reset
+       runs stop ``clk`` in the middle of traffic
+
+Before the change the plan's sentence on the crossing's core half after a ring reset held only while
+``clk`` ran. With ``clk`` stopped the core half kept its state from before the reset, and the ring half
+could take a stale acknowledge for the next frame's answer (DR-23 and DR-24 in the design review).
