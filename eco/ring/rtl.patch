@@ -26,9 +26,12 @@
      .cfg_not_ready (cfg_not_ready),
 --- a/rtl/icm_cfg_crossing.sv
 +++ b/rtl/icm_cfg_crossing.sv
-@@ -11,6 +11,7 @@
+@@ -9,8 +9,9 @@
+   input  logic        cfg_write,
+   input  logic [7:0]  cfg_addr,
    input  logic [15:0] cfg_wdata,
-   output logic        cfg_ready,
+-  output logic        cfg_ready,
++  output logic        cfg_accept,
    output logic        cfg_done,
 +  output logic        cfg_waiting,
    output logic [15:0] cfg_rdata,
@@ -38,15 +41,16 @@
    logic        acknowledge;
    logic        acknowledge_ring;
    logic        launch;
-+  logic        ready;
++  logic        cfg_ready;
 +  logic        core_half_released;
    logic        hold_write;
    logic [7:0]  hold_addr;
    logic [15:0] hold_wdata;
-@@ -72,20 +75,31 @@
+@@ -72,8 +75,19 @@
      .q     (acknowledge_ring)
    );
  
+-  assign launch = cfg_valid & cfg_ready;
 +  // A ring reset clears the core half only at clk edges. Until clk has taken it through the reset,
 +  // the core half may hold a toggle from before, so the ring half takes no access.
 +  icm_sync2 u_core_half_sync (
@@ -56,27 +60,13 @@
 +    .q     (core_half_released)
 +  );
 +
-+  assign cfg_ready = ready & core_half_released;
-   assign launch = cfg_valid & cfg_ready;
++  assign cfg_accept = cfg_ready & core_half_released;
++  assign launch = cfg_valid & cfg_accept;
    assign cfg_done = waiting & (acknowledge_ring == request);
 +  assign cfg_waiting = waiting;
  
    always_ff @(posedge ring_clk) begin
      if (!ring_half_rst_n) begin
-       request <= 1'b0;
-       waiting <= 1'b0;
--      cfg_ready <= 1'b0;
-+      ready <= 1'b0;
-     end else begin
-       if (launch) begin
-         request <= ~request;
-       end
-       waiting <= launch | (waiting & ~cfg_done);
--      cfg_ready <= ~launch & (~waiting | cfg_done);
-+      ready <= ~launch & (~waiting | cfg_done);
-     end
-   end
- 
 --- a/rtl/icm_ring_station.sv
 +++ b/rtl/icm_ring_station.sv
 @@ -13,6 +13,7 @@
@@ -276,9 +266,12 @@
    output logic [15:0] cfg_rdata,
    output logic        cfg_error,
    output logic        cfg_not_ready,
-@@ -53,6 +54,7 @@
+@@ -51,8 +52,9 @@
+     .cfg_write     (cfg_write),
+     .cfg_addr      (cfg_addr),
      .cfg_wdata     (cfg_wdata),
-     .cfg_ready     (cfg_ready),
+-    .cfg_ready     (cfg_ready),
++    .cfg_accept    (cfg_ready),
      .cfg_done      (cfg_done),
 +    .cfg_waiting   (cfg_waiting),
      .cfg_rdata     (cfg_rdata),
@@ -294,9 +287,12 @@
    output logic [15:0] cfg_rdata,
    output logic        cfg_error,
    output logic        cfg_not_ready,
-@@ -40,6 +41,7 @@
+@@ -38,8 +39,9 @@
+     .cfg_write     (cfg_write),
+     .cfg_addr      (cfg_addr),
      .cfg_wdata     (cfg_wdata),
-     .cfg_ready     (cfg_ready),
+-    .cfg_ready     (cfg_ready),
++    .cfg_accept    (cfg_ready),
      .cfg_done      (cfg_done),
 +    .cfg_waiting   (cfg_waiting),
      .cfg_rdata     (cfg_rdata),
