@@ -63,3 +63,4 @@ tool-versions:
 	@$(tool_versions)
 
 include tools/checks.mk
+include tools/ring.mk
