@@ -57,10 +57,14 @@ $(ECO_EDITS): $(call stamp,eco_patch)
 	  --tcl $@ --report $(ECO_PATCH_DIR)/report.txt
 
 # layout stage and hand-off views, with the partition's own scripts run on the ECO folder
+# The stage follows the content of the edits, which a change to the patch script alone leaves as they
+# are.
+$(eval $(call content_stamp,$(call stamp,eco_edits),$(ECO_EDITS),))
+
 $(ECO_RESULTS_DIR)/final.odb: private RESULTS_DIR = $(ECO_RESULTS_DIR)
 $(ECO_RESULTS_DIR)/final.odb: private pnr_env += ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
   ECO_EDITS=$(ECO_EDITS)
-$(ECO_RESULTS_DIR)/final.odb: flow/eco_change.tcl flow/load.tcl $(ECO_EDITS) $(SDC_FILE) $(call stamp,eco_start)
+$(ECO_RESULTS_DIR)/final.odb: flow/eco_change.tcl flow/load.tcl $(call stamp,eco_edits) $(SDC_FILE) $(call stamp,eco_start)
 	$(call pnr_stage,eco_change,eco_change)
 
 $(ECO_RESULTS_DIR)/final.def $(ECO_RESULTS_DIR)/final.v: $(ECO_RESULTS_DIR)/final.odb

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
+from collections import Counter
 
 from layout_reader import KIT_CELL, PHYSICAL, read_def
 
@@ -31,6 +33,59 @@ def spoil(source, target, step):
             copy.write(line)
 
 
+def net_wires(path):
+    """{net: Counter of (layer, wire or via)} of the signal nets in a DEF, a via counted on its cut layer."""
+    wires = {}
+    inside = False
+    net = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if not inside:
+            inside = words[0] == "NETS"
+            continue
+        if words[:2] == ["END", "NETS"]:
+            break
+        if words[0] == "-":
+            net = wires.setdefault(words[1].replace("\\", ""), Counter())
+            continue
+        if words[:2] == ["+", "ROUTED"]:
+            words = words[2:]
+        elif words[0] == "NEW":
+            words = words[1:]
+        else:
+            continue
+        if words[-1] == ";":
+            words = words[:-1]
+        layer = words[0]
+        via = next((w for w in words[1:] if re.match(r"^[A-Za-z]", w) and w not in ("RECT", "MASK", "VIRTUAL")), None)
+        if via and layer.startswith("M"):
+            layer = "V" + layer[1:]
+        net[(layer, " ".join(words))] += 1
+    return wires
+
+
+def layer_changes(start, eco):
+    """Nets whose wiring changed on each layer, and the wires and vias taken away and put in there."""
+    before, after = net_wires(start), net_wires(eco)
+    nets, removed, added = Counter(), Counter(), Counter()
+    for net in set(before) | set(after):
+        old, new = before.get(net, Counter()), after.get(net, Counter())
+        if old == new:
+            continue
+        gone, came = old - new, new - old
+        for layer in {layer for layer, _ in gone} | {layer for layer, _ in came}:
+            nets[layer] += 1
+        for (layer, _), count in gone.items():
+            removed[layer] += count
+        for (layer, _), count in came.items():
+            added[layer] += count
+    layers = sorted(set(layer for layer, _ in (key for wires in before.values() for key in wires)) | set(nets),
+                    key=lambda name: (name[0], int(re.sub(r"\D", "", name) or 0)))
+    return layers, nets, removed, added
+
+
 def main():
     parser = argparse.ArgumentParser(description="cells that an ECO added, removed, resized or moved")
     parser.add_argument("--start", help="DEF of the start database")
@@ -39,6 +94,7 @@ def main():
     parser.add_argument("--list", type=int, default=20, help="names shown of each kind")
     parser.add_argument("--spoil", nargs=2, metavar=("DEF", "COPY"))
     parser.add_argument("--spoil-step", type=int, default=20)
+    parser.add_argument("--layers", action="store_true", help="also list the layers whose wires changed")
     args = parser.parse_args()
 
     if args.spoil:
@@ -59,6 +115,13 @@ def main():
     for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         shown = " ".join(names[:args.list]) + (" ..." if len(names) > args.list else "")
         print(f"{kind:8} {len(names):6}  {shown}")
+    if args.layers:
+        layers, nets, removed, added = layer_changes(args.start, args.eco)
+        print("wires by layer: nets changed, wires and vias taken away, put in")
+        for layer in layers:
+            print(f"  {layer:4} {nets[layer]:6} {removed[layer]:8} {added[layer]:8}")
+        changed_layers = [layer for layer in layers if nets[layer]]
+        print(f"layers changed: {' '.join(changed_layers) or 'none'}")
     verdict = "within" if share <= args.limit else "over"
     print(f"changed  {changed:6}  {share:.3f}% of the start's cells, {verdict} the limit of {args.limit}%")
     return 0 if share <= args.limit else 1

@@ -3,11 +3,15 @@
 
 import argparse
 import fnmatch
+import functools
 import gzip
 import hashlib
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 
@@ -397,6 +401,118 @@ class Vectors:
 COMPILED = {}
 
 
+class Formula:
+    """Clauses in conjunctive normal form, built gate by gate. Gates of the same inputs are built once,
+    so that logic which both netlists share comes out as the same literal."""
+
+    def __init__(self):
+        self.count = 1
+        self.true = 1
+        self.clauses = [(1,)]
+        self.starts = {}
+        self.gates = {}
+        self.nets = {"target": {}, "layout": {}}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def start(self, key):
+        if key not in self.starts:
+            self.starts[key] = self.variable()
+        return self.starts[key]
+
+    def conjunction(self, literals):
+        terms = set(literals) - {self.true}
+        if -self.true in terms or any(-literal in terms for literal in terms):
+            return -self.true
+        if len(terms) <= 1:
+            return terms.pop() if terms else self.true
+        key = ("and",) + tuple(sorted(terms))
+        if key not in self.gates:
+            out = self.variable()
+            self.clauses += [(-out, literal) for literal in terms]
+            self.clauses.append((out,) + tuple(-literal for literal in terms))
+            self.gates[key] = out
+        return self.gates[key]
+
+    def disjunction(self, literals):
+        return -self.conjunction([-literal for literal in literals])
+
+    def xor(self, a, b):
+        sign = (1 if a > 0 else -1) * (1 if b > 0 else -1)
+        a, b = sorted((abs(a), abs(b)))
+        if a == b:
+            return -self.true * sign
+        if a == self.true:
+            return -b * sign
+        key = ("xor", a, b)
+        if key not in self.gates:
+            out = self.variable()
+            self.clauses += [(-out, a, b), (-out, -a, -b), (out, -a, b), (out, a, -b)]
+            self.gates[key] = out
+        return self.gates[key] * sign
+
+    def expression(self, text, pins):
+        """The literal of a liberty function of the pins' literals."""
+        tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'()*&+|^]", text)
+        position = 0
+
+        def peek():
+            return tokens[position] if position < len(tokens) else None
+
+        def take():
+            nonlocal position
+            position += 1
+            return tokens[position - 1]
+
+        def primary():
+            token = take()
+            if token == "!":
+                return -primary()
+            if token == "(":
+                value = alternation()
+                take()
+            elif token in ("0", "1"):
+                value = self.true if token == "1" else -self.true
+            else:
+                value = pins[token]
+            while peek() == "'":
+                take()
+                value = -value
+            return value
+
+        def conjunction():
+            terms = [primary()]
+            while peek() is not None and peek() not in ("+", "|", "^", ")"):
+                if peek() in ("*", "&"):
+                    take()
+                terms.append(primary())
+            return self.conjunction(terms)
+
+        def exclusive():
+            value = conjunction()
+            while peek() == "^":
+                take()
+                value = self.xor(value, conjunction())
+            return value
+
+        def alternation():
+            terms = [exclusive()]
+            while peek() in ("+", "|"):
+                take()
+                terms.append(exclusive())
+            return self.disjunction(terms)
+
+        return alternation()
+
+    def write(self, path, extra):
+        with open(path, "w") as handle:
+            handle.write(f"p cnf {self.count} {len(self.clauses) + len(extra)}\n")
+            for clause in self.clauses + extra:
+                handle.write(" ".join(map(str, clause)) + " 0\n")
+
+
 def simulate(netlist, vectors, start_values, held):
     """Signatures of every net, from the start points' words."""
     mask = vectors.mask
@@ -467,6 +583,18 @@ def simulate(netlist, vectors, start_values, held):
 
 # patch
 
+# plain flops and their scan twins, as the layout's scan swap pairs them
+SCAN_TWIN = re.compile(r"^DFF([HL])Q(N?)x([1-4])_ASAP7_75t_([A-Z]+)$")
+
+
+def tcl_name(name):
+    return name if re.fullmatch(r"\w+", name) else f"{{{name}}}"
+
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 class Patch:
     def __init__(self, args):
         self.args = args
@@ -482,7 +610,19 @@ class Patch:
         self.connections = []   # (instance, pin, net)
         self.reused = {}        # target net: (layout net, polarity)
         self.rejected = set()
+        self.unlike = set()
+        self.unproved = set()
+        self.hidden = []            # endpoints that random vectors showed unchanged, but are not
+        self.wide = []              # endpoints with too many start points to try them all
+        self.solved = 0             # of those, the endpoints that the shared logic left to the solver
+        self.target_support = {}
+        self.layout_support = {}
         self.count = 0
+        self.new_registers = {}     # name: (layout cell, {output pin: layout net}, peer)
+        self.new_points = []        # data pins of the new registers
+        self.inverted_start = {}    # (register, layout pin): patched pin of the complement
+        self.insertions = []        # (peer, registers, inverter, next scan input, start chain)
+        self.chain_rewired = []     # ((instance, pin), old net, new net)
 
     def state_instances(self, netlist):
         return {name for name in netlist.order if netlist.is_state(name)}
@@ -533,9 +673,6 @@ class Patch:
     def prepare(self):
         self.layout_state = self.state_instances(self.layout)
         self.target_state = self.state_instances(self.target)
-        only_target = sorted(self.target_state - self.layout_state)
-        if only_target:
-            raise SystemExit("registers only in the patched netlist: " + ", ".join(only_target[:10]))
         for name in sorted(self.layout_state):
             if name not in self.target_state:
                 continue
@@ -588,10 +725,176 @@ class Patch:
             if self.layout_b.get(other) != word_b:
                 self.rejected.add((net, other))
                 continue
+            # A net can match on both vector sets and still differ on one value of an address. One
+            # with other start points in its fan-in is taken for a different net.
+            if self.support(self.target, net, self.target_support) != \
+                    self.support(self.layout, other, self.layout_support):
+                self.unlike.add((net, other))
+                continue
+            if self.args.prove_support and not self.proved(net, other, invert):
+                self.unproved.add((net, other))
+                continue
             matches.append(other)
         if not matches:
             return None
         return min(matches, key=lambda other: (other in self.layout.ports, self.buffer_depth(other), other))
+
+    def support(self, netlist, net, cache):
+        """Register outputs and input ports in the fan-in of a net, held ports aside."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in cache:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None or netlist.is_state(driver[0]):
+                start = driver or ("", current)
+                free = driver is not None or netlist.ports.get(current) == "input" and current not in self.held
+                cache[current] = frozenset([start]) if free else frozenset()
+                stack.pop()
+                continue
+            cell, pins = netlist.instances[driver[0]]
+            inputs = [n for p, n in pins.items() if netlist.direction(cell, p) == "input"]
+            missing = [n for n in inputs if n not in cache]
+            if missing:
+                stack.extend(missing)
+                continue
+            cache[current] = frozenset().union(*(cache[n] for n in inputs))
+            stack.pop()
+        return cache[net]
+
+    def cone_word(self, netlist, net, starts, mask, memo):
+        """The word of a net from the words of the start points in its fan-in."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if current.startswith("1'b"):
+                memo[current] = mask if current.endswith("1") else 0
+            elif driver is None:
+                held = self.held.get(current)
+                memo[current] = (mask if held else 0) if held is not None else starts.get(("", current), 0)
+            elif netlist.is_state(driver[0]):
+                memo[current] = starts[driver]
+            else:
+                cell, pins = netlist.instances[driver[0]]
+                inputs = [n for p, n in pins.items() if netlist.direction(cell, p) == "input"]
+                missing = [n for n in inputs if n not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                if cell == "assign":
+                    memo[current] = memo[pins["A"]]
+                else:
+                    key = (cell, driver[1])
+                    if key not in COMPILED:
+                        order = self.cells[cell].inputs()
+                        COMPILED[key] = (compile_function(self.cells[cell].functions[driver[1]], order), order)
+                    function, order = COMPILED[key]
+                    memo[current] = function([memo.get(pins.get(p), 0) for p in order], mask) & mask
+            stack.pop()
+        return memo[net]
+
+    @staticmethod
+    @functools.lru_cache(maxsize=None)
+    def columns(count):
+        """A mask and one word for each of count variables that together take every value."""
+        mask = (1 << (1 << count)) - 1
+        words = []
+        for index in range(count):
+            half = 1 << index
+            words.append((((1 << half) - 1) << half) * (mask // ((1 << (2 * half)) - 1)))
+        return mask, words
+
+    def proved(self, net, other, invert):
+        """Whether a patched net and a layout net agree on every value of their start points, which
+        are few enough to try them all."""
+        support = sorted(self.support(self.target, net, self.target_support) |
+                         self.support(self.layout, other, self.layout_support))
+        if len(support) > self.args.prove_support:
+            return False
+        mask, words = self.columns(len(support))
+        starts = dict(zip(support, words))
+        target = self.cone_word(self.target, net, starts, mask, {})
+        layout = self.cone_word(self.layout, other, starts, mask, {})
+        return target == (layout ^ mask if invert else layout)
+
+    # satisfiability
+
+    def encode(self, formula, netlist, side, net):
+        """The literal of a net, with clauses for its fan-in down to the start points."""
+        memo = formula.nets[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if current.startswith("1'b"):
+                memo[current] = formula.true if current.endswith("1") else -formula.true
+            elif driver is None:
+                held = self.held.get(current)
+                memo[current] = formula.start(("", current)) if held is None else \
+                    (formula.true if held else -formula.true)
+            elif netlist.is_state(driver[0]):
+                memo[current] = formula.start(driver)
+            else:
+                cell, pins = netlist.instances[driver[0]]
+                inputs = [n for p, n in pins.items() if netlist.direction(cell, p) == "input"]
+                missing = [n for n in inputs if n not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                if cell == "assign":
+                    memo[current] = memo[pins["A"]]
+                else:
+                    literals = {p: memo[pins[p]] if p in pins else -formula.true for p in self.cells[cell].inputs()}
+                    memo[current] = formula.expression(self.cells[cell].functions[driver[1]], literals)
+            stack.pop()
+        return memo[net]
+
+    def satisfiable_differences(self, pairs):
+        """The pairs (point, patched net, layout net) that some values of the start points tell apart,
+        each found by a solver on one miter of all pairs still open."""
+        formula = Formula()
+        open_pairs = defaultdict(list)
+        found = []
+        for pair in pairs:
+            _, target, layout = pair
+            difference = formula.xor(self.encode(formula, self.target, "target", target),
+                                     self.encode(formula, self.layout, "layout", layout))
+            if difference == formula.true:
+                found.append(pair)
+            elif difference != -formula.true:
+                open_pairs[difference].append(pair)
+        self.solved = sum(len(group) for group in open_pairs.values())
+        with tempfile.TemporaryDirectory() as folder:
+            while open_pairs:
+                cnf = f"{folder}/miter.cnf"
+                formula.write(cnf, [list(open_pairs)])
+                try:
+                    result = subprocess.run(self.args.sat_command.split() + [cnf, os.devnull],
+                                            capture_output=True, text=True, timeout=self.args.sat_wall)
+                except subprocess.TimeoutExpired:
+                    raise SystemExit(f"the solver found no answer for {len(open_pairs)} endpoints "
+                                     f"in {self.args.sat_wall} s")
+                if result.returncode == 20:
+                    break
+                if result.returncode != 10:
+                    raise SystemExit(f"the solver ended with {result.returncode}: {result.stderr[-400:]}")
+                model = {int(word) for line in result.stdout.splitlines() if line.startswith("v ")
+                         for word in line.split()[1:]}
+                true = [literal for literal in open_pairs if literal in model]
+                if not true:
+                    raise SystemExit("the solver's model sets no endpoint apart")
+                for literal in true:
+                    found += open_pairs.pop(literal)
+        return found
 
     def fresh(self, prefix):
         self.count += 1
@@ -630,6 +933,9 @@ class Patch:
             memo[net] = match or net
             return memo[net]
         name, pin = driver
+        if name in self.new_registers:
+            memo[net] = self.new_registers[name][1][pin]
+            return memo[net]
         if name in self.target_state:
             layout_net = self.layout.instances[name][1].get(pin)
             if layout_net is None:
@@ -672,6 +978,198 @@ class Patch:
                     memo[output_net] = layout_net
         return memo[net]
 
+    # scan chains
+
+    def gate_kind(self, cell):
+        """buffer or inverter for a gate of one input and one output, else None."""
+        if cell == "assign":
+            return "buffer"
+        library = self.cells[cell]
+        inputs, outputs = library.inputs(), library.outputs()
+        if len(inputs) != 1 or len(outputs) != 1 or outputs[0] not in library.functions:
+            return None
+        function = re.sub(r"[\s()]", "", library.functions[outputs[0]])
+        if function == inputs[0]:
+            return "buffer"
+        if function in (f"!{inputs[0]}", f"{inputs[0]}'"):
+            return "inverter"
+        return None
+
+    def scan_source(self, netlist, net):
+        """The register output or input port behind a net, through buffers and inverters, and the
+        inversions on the way, the register's own QN included."""
+        inversions = 0
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if netlist.ports.get(net) == "input":
+                return ("", net), inversions
+            driver = netlist.driver.get(net)
+            if driver is None:
+                return None, inversions
+            name, pin = driver
+            cell, pins = netlist.instances[name]
+            if netlist.is_state(name):
+                return (name, pin), inversions + (pin == "QN")
+            kind = self.gate_kind(cell)
+            if kind is None:
+                return None, inversions
+            inversions += kind == "inverter"
+            net = next(n for p, n in pins.items() if netlist.direction(cell, p) == "input")
+        return None, inversions
+
+    def scan_links(self, netlist):
+        """Each register output or scan input port: the scan input or scan output port it feeds."""
+        links = {}
+        sinks = [((name, "SI"), pins["SI"]) for name in netlist.order
+                 for cell, pins in [netlist.instances[name]] if "SI" in pins and netlist.is_state(name)]
+        sinks += [(("", port), port) for port, direction in sorted(netlist.ports.items())
+                  if direction == "output" and port.startswith("scan_out")]
+        for sink, net in sinks:
+            source, inversions = self.scan_source(netlist, net)
+            if source is None:
+                continue
+            if source in links:
+                raise SystemExit(f"{source[0] or source[1]} feeds two scan inputs")
+            links[source] = (sink, inversions)
+        return links
+
+    def scan_chains(self, netlist):
+        """Chains from each scan input port: ports, registers and inversions, on a netlist."""
+        links = self.scan_links(netlist)
+        chains = []
+        for port, direction in sorted(netlist.ports.items()):
+            if direction != "input" or not port.startswith("scan_in"):
+                continue
+            node = ("", port)
+            members, inversions, end = [], 0, None
+            while node in links:
+                (name, pin), count = links[node]
+                inversions += count
+                if name == "":
+                    end = pin
+                    break
+                members.append(name)
+                cell, pins = netlist.instances[name]
+                node = next(((name, p) for p in pins if (name, p) in links), None)
+                if node is None:
+                    break
+            chains.append({"in": port, "out": end, "members": members, "inversions": inversions})
+        return chains
+
+    # registers only in the patched netlist
+
+    def nearest_peer(self, name, needs_chain):
+        """The shared register on the same patched clock net whose name is nearest in the hierarchy."""
+        cell, pins = self.target.instances[name]
+        clocks = {pins[pin] for pin in self.cells[cell].clocks if pin in pins}
+        path = name.split(".")[:-1]
+        best = None
+        for other in self.layout_state & self.target_state:
+            other_cell, other_pins = self.target.instances[other]
+            if not clocks & {other_pins.get(pin) for pin in self.cells[other_cell].clocks}:
+                continue
+            layout_cell, layout_pins = self.layout.instances[other]
+            if needs_chain and not ("SE" in layout_pins and (other, "QN") in self.start_links and
+                                    self.start_links[(other, "QN")][0][0] != ""):
+                continue
+            other_path = other.split(".")[:-1]
+            levels = next((i for i, (a, b) in enumerate(zip(path, other_path)) if a != b),
+                          min(len(path), len(other_path)))
+            letters = next((i for i, (a, b) in enumerate(zip(name, other)) if a != b), min(len(name), len(other)))
+            key = (-levels, -letters, other)
+            if best is None or key < best[0]:
+                best = (key, other)
+        if best is None:
+            raise SystemExit(f"no register shares the clock of {name}")
+        return best[1]
+
+    def layout_clock_pin(self, name):
+        cell, pins = self.layout.instances[name]
+        return next(pin for pin in sorted(self.cells[cell].clocks) if pin in pins)
+
+    def add_registers(self):
+        """Shells of the new registers: cell, clock, scan enable and output nets. Their data comes
+        later, once every output net exists."""
+        new = sorted(self.target_state - self.layout_state)
+        if not new:
+            return
+        self.scan_outputs = {}
+        self.start_links = self.scan_links(self.layout)
+        self.start_chains = self.scan_chains(self.layout)
+        groups = defaultdict(list)
+        for name in new:
+            cell, pins = self.target.instances[name]
+            twin = SCAN_TWIN.match(cell)
+            base = re.sub(r"(\$.*|_reg.*|\[.*)$", "", name.split(".")[-1])
+            scan = twin is not None and base != self.args.sync_first_stage
+            peer = self.nearest_peer(name, scan)
+            layout_cell = f"SDF{twin[1]}x{twin[3]}_ASAP7_75t_{twin[4]}" if scan else cell
+            if layout_cell not in self.cells:
+                raise SystemExit(f"no liberty cell {layout_cell} for the new register {name}")
+            self.added.append((name, layout_cell, "register only in the patched netlist"))
+            peer_pins = self.layout.instances[peer][1]
+            clock_pin = next(pin for pin in sorted(self.cells[cell].clocks) if pin in pins)
+            self.connections.append((name, clock_pin, peer_pins[self.layout_clock_pin(peer)]))
+            outputs = {}
+            if scan:
+                self.connections.append((name, "SE", peer_pins["SE"]))
+                output = self.new_net()
+                self.connections.append((name, "QN", output))
+                self.scan_outputs[name] = output
+                if twin[2] == "N":
+                    outputs["QN"] = output
+                else:
+                    # scan flops have QN alone, so a flop with Q gets an inverter after it
+                    inverter = self.instantiate(f"INVx2_ASAP7_75t_{twin[4]}", f"Q of {name}")
+                    outputs["Q"] = self.new_net()
+                    self.connections.append((inverter, "A", output))
+                    self.connections.append((inverter, "Y", outputs["Q"]))
+                    self.inverted_start[(name, "QN")] = "Q"
+                groups[peer].append(name)
+            else:
+                for pin in self.cells[cell].outputs():
+                    if pin in pins:
+                        outputs[pin] = self.new_net()
+                        self.connections.append((name, pin, outputs[pin]))
+            self.new_registers[name] = (layout_cell, outputs, peer)
+        self.chain_groups = groups
+
+    def connect_registers(self, memo, copies):
+        for name, (layout_cell, outputs, peer) in sorted(self.new_registers.items()):
+            cell, pins = self.target.instances[name]
+            for pin, net in sorted(pins.items()):
+                if pin.split("[")[0] in self.cells[cell].clocks or self.target.direction(cell, pin) != "input":
+                    continue
+                self.connections.append((name, pin, self.resolve(net, memo, copies)))
+                self.new_points.append((name, pin))
+
+    def stitch_registers(self):
+        """Each group goes into its peer's chain right after the peer. The registers invert, so a chain
+        that takes an odd count of them gets one inverter after its last group and keeps its polarity."""
+        by_chain = defaultdict(list)
+        for peer, names in sorted(self.chain_groups.items()):
+            chain = next(chain for chain in self.start_chains if peer in chain["members"])
+            by_chain[chain["in"]].append((peer, names, chain))
+        for port, groups in sorted(by_chain.items()):
+            odd = sum(len(names) for _, names, _ in groups) % 2
+            for index, (peer, names, chain) in enumerate(groups):
+                (following, pin), _ = self.start_links[(peer, "QN")]
+                old = self.layout.instances[following][1][pin]
+                net = old
+                for name in names:
+                    self.connections.append((name, "SI", net))
+                    net = self.scan_outputs[name]
+                inverter = None
+                if odd and index == len(groups) - 1:
+                    inverter = self.instantiate(self.args.inverter, f"scan chain polarity after {names[-1]}")
+                    output = self.new_net()
+                    self.connections.append((inverter, "A", net))
+                    self.connections.append((inverter, "Y", output))
+                    net = output
+                self.chain_rewired.append(((following, pin), old, net))
+                self.insertions.append((peer, names, inverter, following, chain))
+
     def build(self):
         self.prepare()
         points = self.endpoints()
@@ -685,6 +1183,19 @@ class Patch:
             if self.layout_a[layout_net] != self.target_a[target_net] or \
                     self.layout_b[layout_net] != self.target_b[target_net]:
                 changed.append(point)
+            elif self.args.prove_support:
+                # Random vectors miss a change on a single value of a decoded address, so an endpoint
+                # that looks unchanged is compared on every value of its start points, by trying them
+                # all where they are few and by the solver where they are not.
+                support = self.support(self.target, target_net, self.target_support) | \
+                    self.support(self.layout, layout_net, self.layout_support)
+                if len(support) > self.args.prove_support:
+                    self.wide.append((point, target_net, layout_net))
+                elif not self.proved(target_net, layout_net, False):
+                    self.hidden.append(point)
+        if self.wide and self.args.sat_command:
+            self.hidden += [point for point, _, _ in self.satisfiable_differences(self.wide)]
+        changed += sorted(self.hidden, key=points.index)
         self.points = points
 
         # layout-only registers keep their place and scan chain, with their data tied off
@@ -695,9 +1206,13 @@ class Patch:
             if self.cells[cell].sequential and "D" in pins:
                 value = 1 if re.search(r"\$_\w*1_$", name) else 0
                 self.rewired.append(((name, "D"), pins["D"], self.constant(value)))
+        self.add_registers()
         for point in changed:
             new = self.resolve(self.net_at(self.target, point), memo, copies)
             self.rewired.append((point, self.net_at(self.layout, point), new))
+        if self.new_registers:
+            self.connect_registers(memo, copies)
+            self.stitch_registers()
         self.changed = changed
         self.sweep()
 
@@ -714,7 +1229,7 @@ class Patch:
             netlist.order.append(name)
         for name, pin, net in self.connections:
             netlist.instances[name][1][pin] = net
-        for (name, pin), _, new in self.rewired:
+        for (name, pin), _, new in self.rewired + self.chain_rewired:
             if name is None:
                 raise SystemExit(f"output port {pin} would need a new driver")
             netlist.instances[name][1][pin] = new
@@ -766,13 +1281,39 @@ class Patch:
         def layout_start(name, pin):
             if name in layout_only:
                 return third.word(f"layout-only:{name}/{pin}")
+            if (name, pin) in self.inverted_start:
+                return third.mask ^ third.word(f"state:{name}/{self.inverted_start[(name, pin)]}")
             return third.word(f"state:{name}/{pin}")
 
         layout = simulate(edited, third, layout_start, held)
         target = simulate(self.target, third, lambda name, pin: third.word(f"state:{name}/{pin}"), held)
-        wrong = [point for point in self.points
+        wrong = [point for point in self.points + self.new_points
                  if layout.get(self.net_at(edited, point)) != target.get(self.net_at(self.target, point))]
         return wrong
+
+    def check_chains(self):
+        """Every chain that took new registers, traced in the edited layout: it must hold them in
+        order after their peer, end at its own scan output and keep an even count of inversions."""
+        self.end_chains = []
+        faults = []
+        if not self.insertions:
+            return faults
+        traced = {chain["in"]: chain for chain in self.scan_chains(self.edited())}
+        for peer, names, inverter, following, start in self.insertions:
+            chain = traced[start["in"]]
+            self.end_chains.append(chain)
+            members = chain["members"]
+            at = members.index(peer) if peer in members else -1
+            if members[at + 1:at + 2 + len(names)] != names + [following]:
+                faults.append(f"{start['in']}: the new registers do not follow {peer}")
+            if chain["out"] != start["out"]:
+                faults.append(f"{start['in']}: ends at {chain['out']}, not {start['out']}")
+            if len(members) != len(start["members"]) + sum(len(n) for p, n, *_ in self.insertions
+                                                            if p in start["members"]):
+                faults.append(f"{start['in']}: {len(members)} registers after the edit")
+            if chain["inversions"] % 2 != start["inversions"] % 2:
+                faults.append(f"{start['in']}: the polarity from input to output changed")
+        return faults
 
     # output
 
@@ -787,7 +1328,7 @@ class Patch:
         touched = set()
         for name, pin, net in self.connections:
             touched.add(net)
-        for _, old, new in self.rewired:
+        for _, old, new in self.rewired + self.chain_rewired:
             touched.update((old, new))
         for name in self.removed:
             touched.update(self.layout.instances[name][1].values())
@@ -795,37 +1336,77 @@ class Patch:
 
         lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "", "# new cells"]
         for name, cell, _ in self.added:
-            lines.append(f"odb::dbInst_create $block [$db findMaster {cell}] {name}")
+            lines.append(f"odb::dbInst_create $block [$db findMaster {cell}] {tcl_name(name)}")
         lines += ["", "# new nets"]
         for net in self.new_nets:
             lines.append(f"odb::dbNet_create $block {net}")
         lines += ["", "# new cells' pins"]
         for name, pin, net in self.connections:
-            lines.append(f"[[$block findInst {name}] findITerm {pin}] connect [$block findNet {{{net}}}]")
+            lines.append(f"[[$block findInst {tcl_name(name)}] findITerm {pin}] connect [$block findNet {{{net}}}]")
         lines += ["", "# changed endpoints"]
         for (name, pin), old, new in self.rewired:
             lines.append(f"[[$block findInst {{{name}}}] findITerm {{{pin}}}] disconnect")
             lines.append(f"[[$block findInst {{{name}}}] findITerm {{{pin}}}] connect [$block findNet {{{new}}}]")
+        if self.chain_rewired:
+            lines += ["", "# scan chains through the new registers"]
+            for (name, pin), old, new in self.chain_rewired:
+                lines.append(f"[[$block findInst {{{name}}}] findITerm {{{pin}}}] disconnect")
+                lines.append(f"[[$block findInst {{{name}}}] findITerm {{{pin}}}] connect [$block findNet {{{new}}}]")
         lines += ["", "# cells left without loads"]
         for name in self.removed:
             lines.append(f"odb::dbInst_destroy [$block findInst {{{name}}}]")
         for net in sorted(removed_nets):
             lines.append(f"odb::dbNet_destroy [$block findNet {{{net}}}]")
-        lines += ["", "set eco_added_cells {" + " ".join(name for name, _, _ in self.added) + "}",
+        lines += ["", "set eco_added_cells {" + " ".join(tcl_name(name) for name, _, _ in self.added) + "}",
                   "set eco_removed_cells {" + " ".join(f"{{{name}}}" for name in self.removed) + "}",
                   "set eco_touched_nets {" + " ".join(f"{{{net}}}" for net in sorted(touched)) + "}", ""]
         open(path, "w").write("\n".join(lines))
 
-    def write_report(self, path, wrong):
+    def write_report(self, path, wrong, faults):
         total = sum(1 for name in self.layout.order if self.layout.instances[name][0] != "assign")
         lines = [f"layout cells {total}", f"endpoints compared {len(self.points)}",
-                 f"endpoints changed {len(self.changed)}", f"cells added {len(self.added)}",
-                 f"cells removed {len(self.removed)}", f"nets reused {len(self.reused)}",
-                 f"matches rejected by the second vectors {len(self.rejected)}",
-                 f"endpoints wrong after the edit {len(wrong)}", "", "changed endpoints"]
+                 f"endpoints changed {len(self.changed)}"]
+        if self.args.prove_support:
+            lines += [f"endpoints changed that random vectors missed {len(self.hidden)}",
+                      f"endpoints of like structure {len(self.wide) - self.solved if self.args.sat_command else 0}",
+                      f"endpoints compared by the solver {self.solved}",
+                      f"endpoints unchanged on random vectors only {0 if self.args.sat_command else len(self.wide)}"]
+        lines += [f"cells added {len(self.added)}", f"cells removed {len(self.removed)}",
+                  f"nets reused {len(self.reused)}",
+                  f"matches rejected by the second vectors {len(self.rejected)}"]
+        if self.unlike:
+            lines.append(f"matches rejected for other start points in their fan-in {len(self.unlike)}")
+        if self.args.prove_support:
+            lines.append(f"matches rejected by the exhaustive comparison {len(self.unproved)}")
+        lines.append(f"endpoints wrong after the edit {len(wrong)}")
+        if self.new_registers:
+            lines += [f"registers added {len(self.new_registers)}",
+                      f"register inputs compared {len(self.new_points)}",
+                      f"scan chain insertions {len(self.insertions)}", f"scan chain faults {len(faults)}"]
+        heading = len(lines)
+        lines += ["", "changed endpoints"]
         for (name, pin), old, new in self.rewired:
             where = pin if name is None else f"{name}/{pin}"
             lines.append(f"  {where}  {old} -> {new}")
+        if self.new_registers:
+            lines += ["", "added registers (cell, clock net, scan enable net, nearest register)"]
+            connected = {(name, pin): net for name, pin, net in self.connections}
+            for name, (cell, outputs, peer) in sorted(self.new_registers.items()):
+                clock = connected[(name, next(p for p in sorted(self.cells[cell].clocks) if (name, p) in connected))]
+                lines.append(f"  {name}  {cell}  {clock}  {connected.get((name, 'SE'), '-')}  {peer}")
+            lines += ["", "scan chain insertions"]
+            for (peer, names, inverter, following, start), chain in zip(self.insertions, self.end_chains):
+                lines.append(f"  {start['in']} to {start['out']}: after {peer}, before {following}, "
+                             f"{len(start['members'])} -> {len(chain['members'])} registers, "
+                             f"{start['inversions']} -> {chain['inversions']} inversions")
+                for name in names:
+                    lines.append(f"    {name}")
+                if inverter:
+                    lines.append(f"    {inverter} (inverter, keeps the chain's polarity)")
+            for (name, pin), old, new in self.chain_rewired:
+                lines.append(f"  {name}/{pin}  {old} -> {new}")
+            if faults:
+                lines += ["", "scan chain faults"] + [f"  {fault}" for fault in faults]
         lines += ["", "added cells"]
         for name, cell, origin in self.added:
             lines.append(f"  {name}  {cell}  from {origin}")
@@ -838,7 +1419,25 @@ class Patch:
         if wrong:
             lines += ["", "wrong endpoints"] + [f"  {point}" for point in wrong]
         open(path, "w").write("\n".join(lines) + "\n")
-        print("\n".join(lines[:9]))
+        print("\n".join(lines[:heading + 1]))
+
+    def write_chains(self, source, target):
+        """The start's chain order file with the new registers after their peers."""
+        lines = open(source).read().splitlines()
+        for peer, names, _, following, start in self.insertions:
+            header = next((i for i, line in enumerate(lines)
+                           if line.startswith("chain ") and f" in {start['in']} " in f"{line} "), None)
+            if header is None:
+                raise SystemExit(f"{source} has no chain from {start['in']}")
+            end = next((i for i in range(header + 1, len(lines)) if lines[i].startswith("chain ")), len(lines))
+            members = [line.strip().replace("\\", "") for line in lines[header + 1:end]]
+            if peer not in members or members[members.index(peer) + 1:members.index(peer) + 2] != [following]:
+                raise SystemExit(f"{source}: {peer} is not followed by {following} as in the layout")
+            at = header + 1 + members.index(peer) + 1
+            lines[at:at] = [f"  {odb_name(name)}" for name in names]
+            length = re.search(r" length (\d+) ", lines[header])
+            lines[header] = lines[header].replace(length[0], f" length {int(length[1]) + len(names)} ", 1)
+        open(target, "w").write("\n".join(lines) + "\n")
 
 
 def main():
@@ -860,15 +1459,31 @@ def main():
     parser.add_argument("--min-toggles", type=int, default=32,
                         help="fewest vectors on the minority value for a net to be matched")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sat-command", help="a solver of DIMACS files that exits 10 or 20, run as "
+                        "COMMAND FILE.cnf PROOF; endpoints with more start points than --prove-support take it")
+    parser.add_argument("--sat-wall", type=int, default=900, help="seconds for each call of the solver")
+    parser.add_argument("--prove-support", type=int, default=0, metavar="N",
+                        help="reuse a layout net only if it has at most N start points in its fan-in and "
+                             "agrees with the patched net on all their values")
+    parser.add_argument("--sync-first-stage", default="meta",
+                        help="register name of a synchronizer's first stage, which stays off the chains")
+    parser.add_argument("--chains", help="chain order file of the start, for new registers")
+    parser.add_argument("--chains-out", help="the same with the new registers in their chains")
     args = parser.parse_args()
 
     patch = Patch(args)
     patch.build()
     wrong = patch.check()
+    faults = patch.check_chains()
     patch.write_tcl(args.tcl)
-    patch.write_report(args.report, wrong)
-    if wrong:
-        print(f"{len(wrong)} endpoints still differ after the edit", file=sys.stderr)
+    patch.write_report(args.report, wrong, faults)
+    if args.chains_out:
+        if not args.chains:
+            raise SystemExit("--chains-out needs the start's order file in --chains")
+        patch.write_chains(args.chains, args.chains_out)
+    if wrong or faults:
+        print(f"{len(wrong)} endpoints still differ after the edit, {len(faults)} scan chain faults",
+              file=sys.stderr)
         return 1
     return 0
 
