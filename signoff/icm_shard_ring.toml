@@ -7,14 +7,25 @@ def = "build/ring/pnr/icm_shard/final.def"
 gds = "build/ring/pnr/icm_shard/final.gds"
 
 # Release 1.1 starts from the partition after the late change. Its outline, pins and macros stay and
-# no start cell moves. The new station registers are new sinks of the ring clock, so the clock tree is
-# not kept.
+# no start cell moves. The new registers of the station and the crossing are new sinks of the ring
+# clock, so the clock tree is not kept.
 [frozen]
 start = "build/eco/pnr/icm_shard/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
-reason = "the station's answer logic and its five new registers are placed in free sites beside the station and routed on the partition's layers"
+except = ["_35897_", "_22665_", "_22664_", "_22663_", "_22659_", "_22658_", "_22654_", "_22648_",
+  "_22645_", "_22641_", "_35896_", "_22637_", "_22636_", "_22635_", "_22629_", "_22628_", "_22625_",
+  "_22627_", "_22626_", "_22621_", "_22620_", "_22619_", "_22617_", "_22616_", "_22612_", "_22611_",
+  "_22610_", "_22609_", "_22378_", "_22376_", "_22375_", "_22365_", "_22364_", "_22360_", "_22361_",
+  "_22374_", "_22366_", "_22697_", "_22694_", "_22691_", "_22689_", "_22687_", "_22647_", "_22685_",
+  "_22640_", "_22683_", "_22679_", "_22623_", "_22624_", "_22677_", "_22613_", "_22615_", "_22720_",
+  "_22717_", "_22714_", "_22710_", "_22709_", "_22706_", "_22704_", "_22701_", "_22700_", "_22675_",
+  "_22674_", "_22673_", "_22672_", "_22630_", "_22671_", "_22669_", "_22668_", "_22667_", "_22359_",
+  "_22331_", "_22327_", "_22322_", "_35879_", "_35895_", "_35887_", "_35884_", "_35905_", "_23113_",
+  "_23111_", "_23110_", "_23109_", "_23108_", "_23107_", "_23106_", "_23105_", "_23104_", "_35785_",
+  "_35784_", "_35783_", "_35782_", "_35780_", "_35779_", "_35778_", "_35777_", "_35894_",
+  "rebuffer633", "_23102_", "_22608_", "_22326_", "_35885_"]
+layers = ["M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+reason = "the edit adds the station's and the crossing's seven new registers and their gates beside the station, removes the gates that it leaves without loads, and routes the touched nets and ring_clk leaf nets again on M2 to M6"
 
 # at most 3% of the partition's cells added, removed or moved
 [[goal]]
@@ -79,6 +90,12 @@ scheme = "synchroniser"
 from = ["*u_crossing.request*", "*u_crossing.acknowledge*"]
 gated_by = ["u_core_reset.rst_n_out*", "u_ring_reset.rst_n_out*", "*u_crossing.u_*_reset_*.rst_n_out*"]
 reason = "request and acknowledge toggles, each through icm_sync2 and reset with its half of the crossing"
+
+# release 1.1: the ring half waits for the core half's release from a ring reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_crossing.u_ring_reset_core.rst_n_out*"]
+reason = "the core half's release from the ring reset, taken into ring_clk through icm_sync2 before the ring half takes an access"
 
 [[crossing]]
 scheme = "qualified"
