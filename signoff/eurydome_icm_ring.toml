@@ -28,7 +28,9 @@ except = ["_16473_", "_13367_", "_13366_", "_13362_", "_13361_", "load_slew5164"
   "_13585_", "_13583_", "_13563_", "_16291_", "_16290_", "_16289_", "_16288_", "_16287_", "_16285_",
   "_16284_", "_16283_", "_16282_", "_16281_", "_16470_", "_16465_", "load_slew5154", "rebuffer1254",
   "_13275_", "_13274_", "_13273_", "_13272_", "_13249_"]
-layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+# The supply mesh on M8 and M9 is left as it was. The router works on M2 to M7, and its vias land on
+# the new cells' M1 pins.
+layers = ["M8", "M9", "V7", "V8"]
 reason = "the edit adds the top station's and crossing's seven new registers and their gates beside the station, removes the gates that it leaves without loads, and routes the touched nets and ring_clk leaf nets again on M2 to M7"
 
 [files]

@@ -24,7 +24,7 @@ except = ["_35897_", "_22665_", "_22664_", "_22663_", "_22659_", "_22658_", "_22
   "_23111_", "_23110_", "_23109_", "_23108_", "_23107_", "_23106_", "_23105_", "_23104_", "_35785_",
   "_35784_", "_35783_", "_35782_", "_35780_", "_35779_", "_35778_", "_35777_", "_35894_",
   "rebuffer633", "_23102_", "_22608_", "_22326_", "_35885_"]
-layers = ["M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+# No layer is frozen: the router works on M2 to M6, and its vias land on the new cells' M1 pins.
 reason = "the edit adds the station's and the crossing's seven new registers and their gates beside the station, removes the gates that it leaves without loads, and routes the touched nets and ring_clk leaf nets again on M2 to M6"
 
 # at most 3% of the partition's cells added, removed or moved
