@@ -253,11 +253,11 @@ gated register shifts while ``scan_en`` is 1.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, before and after the late change, each into a
-folder of its own under ``build/handoff``. ``make handoff-frozen`` and ``make handoff-eco`` write one
-state, and ``make handoff-shard-frozen``, ``handoff-shard-eco``, ``handoff-top-frozen`` and
-``handoff-top-eco`` one folder. The top's timing models of a state are written with the partition's
-views of the same state.
+``make handoff`` writes the views of both levels in each of the three states (release 1.0 as signed
+off, after the late change, and release 1.1), each into a folder of its own under ``build/handoff``.
+``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-ring`` write one state, and
+``make handoff-shard-STATE`` and ``make handoff-top-STATE`` one folder. The top's timing models of a
+state are written with the partition's views of the same state.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +272,10 @@ views of the same state.
      - the top, ``build/pnr/eurydome_icm``
    * - ``eurydome_icm/eco``
      - the top on the changed partition, ``build/eco/pnr/eurydome_icm``
+   * - ``icm_shard/ring``
+     - the partition of release 1.1, ``build/ring/pnr/icm_shard``
+   * - ``eurydome_icm/ring``
+     - the top of release 1.1, ``build/ring/pnr/eurydome_icm``
 
 Every folder holds the files below, named after its level (``NAME``), and ``MANIFEST.txt``, which names
 the make target and the script that wrote each file.
@@ -335,6 +339,38 @@ as they are, and only the meaning of two request bits changes.
 Both hashes still take only the 24-bit key, so keys that differ only in the fabric port share a shard
 and both buckets. With many such keys an insert can be answered TABLE_FULL at a lower occupancy, which
 the fill run repeated after the change measures.
+
+Release 1.1 at the ports
+------------------------
+
+Release 1.1 changes what the configuration ring reports for a core-register access whose answer has
+not returned by its deadline, which happens when ``clk`` is stopped or very slow. Pins, outline, timing
+budgets, clocks, resets and scan ports are the same as after the late change, and the request,
+response and expiry ports behave as they did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 and the late change
+     - release 1.1
+   * - status byte of a frame (byte 10)
+     - {00000, error, not_ready, ack}
+     - {0000, outstanding, error, not_ready, ack}
+   * - core-register access not answered by its deadline
+     - not_ready, although the access was still done later
+     - outstanding (0x08), and the access is done exactly once when ``clk`` runs
+   * - station address 0x02
+     - unknown, answered error
+     - ``late``, read-only: the progress and result of the last access answered outstanding
+   * - first core-register frame after a ring reset
+     - header at the 3rd rising edge of ``ring_clk`` after ``ring_rst_n`` is sampled high
+     - header at the 4th, and not_ready until ``clk`` has run two edges
+
+Ring software written for release 1.0 sees 0x08 only where it used to see a not_ready that was not
+true. It should then poll ``late`` at the same station until bit 3 clears, and read bits 2:0 as it would
+the status byte, before it sends the next core-register frame to that station. The interface
+specification gives the rules under Outstanding ring accesses.
 
 Estimates
 ---------

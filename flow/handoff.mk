@@ -1,4 +1,4 @@
-# hand-off views of both levels, before and after the late change
+# hand-off views of both levels in each state: 1.0 frozen, after the late change, and release 1.1
 # Every view is taken from a level's routed database as it stands in its layout folder.
 
 HANDOFF_DIR = build/handoff
@@ -10,6 +10,8 @@ HANDOFF_SHARD_FROZEN ?= build/pnr/icm_shard
 HANDOFF_SHARD_ECO ?= build/eco/pnr/icm_shard
 HANDOFF_TOP_FROZEN ?= build/pnr/eurydome_icm
 HANDOFF_TOP_ECO ?= build/eco/pnr/eurydome_icm
+HANDOFF_SHARD_RING ?= build/ring/pnr/icm_shard
+HANDOFF_TOP_RING ?= build/ring/pnr/eurydome_icm
 
 # the targets and scripts that write the copied files, for the manifests
 handoff_origin_icm_shard_frozen_db ?= pnr-fill, flow/final.tcl
@@ -24,6 +26,12 @@ handoff_origin_eurydome_icm_frozen_db ?= pnr-top-final, flow/top_final.tcl
 handoff_origin_eurydome_icm_frozen_gds ?= pnr-top-final, scripts/merge_gds.py
 handoff_origin_eurydome_icm_eco_db ?= eco-top, flow/top_eco.tcl
 handoff_origin_eurydome_icm_eco_gds ?= eco-top, scripts/merge_gds.py
+handoff_origin_icm_shard_ring_db ?= ring-route, flow/ring_change.tcl
+handoff_origin_icm_shard_ring_gds ?= ring-views, scripts/merge_gds.py
+handoff_origin_icm_shard_ring_lef ?= ring-views, flow/abstract.tcl
+handoff_origin_icm_shard_ring_lib ?= ring-views, flow/views.tcl
+handoff_origin_eurydome_icm_ring_db ?= ring-top, flow/ring_top.tcl
+handoff_origin_eurydome_icm_ring_gds ?= ring-top, scripts/merge_gds.py
 
 # one session of flow/handoff.tcl: $(1) log, $(2) variables
 # SDC_FOR_VIEWS and SIGNOFF_MODE are cleared, so that each step sees only the mode that it is given.
@@ -164,8 +172,11 @@ $(eval $(call handoff_shard,frozen,$(HANDOFF_SHARD_FROZEN),handoff-shard-frozen)
 $(eval $(call handoff_shard,eco,$(HANDOFF_SHARD_ECO),handoff-shard-eco))
 $(eval $(call handoff_top,frozen,$(HANDOFF_TOP_FROZEN),handoff-top-frozen))
 $(eval $(call handoff_top,eco,$(HANDOFF_TOP_ECO),handoff-top-eco))
+$(eval $(call handoff_shard,ring,$(HANDOFF_SHARD_RING),handoff-shard-ring))
+$(eval $(call handoff_top,ring,$(HANDOFF_TOP_RING),handoff-top-ring))
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-ring
 handoff-frozen: handoff-shard-frozen handoff-top-frozen
 handoff-eco: handoff-shard-eco handoff-top-eco
-handoff: handoff-frozen handoff-eco
+handoff-ring: handoff-shard-ring handoff-top-ring
+handoff: handoff-frozen handoff-eco handoff-ring

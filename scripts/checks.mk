@@ -164,8 +164,8 @@ check-xprop-bad: $(xprop_files)
 	@$(call expect_failure,$(call four_state_sim,icm_xprop_tb,$(subst rtl/icm_skid_buffer.sv,$(CHECK_DIR)/xprop_bad/icm_skid_buffer.sv,$(xprop_files)),$(CHECK_DIR)/xprop_bad/sim.log),an output valid without reset)
 
 # full sign-off
-# Every level is rebuilt and judged before and after the late change, then every check of the
-# project's own runs on both states. The runs go three at a time, as far as their inputs allow: the
+# Every level is rebuilt and judged in each state (1.0 frozen, after the late change, release 1.1),
+# then every check of the project's own runs on each state. The runs go three at a time, as far as their inputs allow: the
 # top's run reads its partition's, and the own checks read both levels' extractions. A step that fails
 # is listed and the rest still run, so one pass shows all the work that is left.
 SIGNOFF_JOBS = 5
@@ -173,6 +173,7 @@ SIGNOFF_JOBS = 5
 SIGNOFF_RECORD =
 SIGNOFF_LOGS = build/signoff-logs
 ECO_CHECK_DIR = build/checks-eco
+RING_CHECK_DIR = build/checks-ring
 
 # $(1) configuration; only SIGNOFF PASS counts, and the verdict goes to a file so that later runs
 # still start
@@ -200,8 +201,15 @@ eco_check_words = SHARD_FINAL_DEF=$(ECO_RESULTS_DIR)/final.def TOP_FINAL_DEF=$(E
   SHARD_OUT=$(SIGNOFF_DIR)/icm_shard_eco TOP_OUT=$(SIGNOFF_DIR)/eurydome_icm_eco CHECK_DIR=$(ECO_CHECK_DIR) \
   TOP_FILES="$(ECO_TOP_FILES)" xprop_files="$(ECO_TOP_FILES) $(wildcard rtl/macros/*.sv) $(ECO_SRC)/tb/icm_xprop_tb.sv"
 
+# The same for release 1.1, whose scan chains hold the station's new registers.
+ring_check_words = SHARD_FINAL_DEF=$(RING_RESULTS_DIR)/final.def TOP_FINAL_DEF=$(RING_TOP_RESULTS_DIR)/final.def \
+  SHARD_FINAL_ODB=$(RING_RESULTS_DIR)/final.odb TOP_FINAL_ODB=$(RING_TOP_RESULTS_DIR)/final.odb \
+  SHARD_LEF=$(RING_RESULTS_DIR)/icm_shard.lef SCAN_CHAINS=$(RING_SCAN_CHAINS) TOP_SCAN_CHAINS=$(RING_TOP_SCAN_CHAINS) \
+  SHARD_OUT=$(SIGNOFF_DIR)/icm_shard_ring TOP_OUT=$(SIGNOFF_DIR)/eurydome_icm_ring CHECK_DIR=$(RING_CHECK_DIR) \
+  TOP_FILES="$(RING_TOP_FILES)" xprop_files="$(RING_TOP_FILES) $(wildcard rtl/macros/*.sv) $(RING_SRC)/tb/icm_xprop_tb.sv"
+
 .PHONY: signoff signoff-levels signoff-run-shard signoff-run-top signoff-run-shard-eco signoff-run-top-eco
-.PHONY: own-checks-frozen own-checks-eco
+.PHONY: signoff-run-shard-ring signoff-run-top-ring own-checks-frozen own-checks-eco own-checks-ring
 signoff-run-shard: pnr-final
 	$(call signoff_run,icm_shard)
 signoff-run-top: pnr-top-final signoff-run-shard
@@ -214,18 +222,29 @@ signoff-run-shard-eco: pnr-final
 signoff-run-top-eco: pnr-top-final signoff-run-shard-eco
 	@$(MAKE) --no-print-directory eco-top
 	$(call signoff_run,eurydome_icm_eco)
+# Release 1.1 starts from the databases after the late change in the same way.
+signoff-run-shard-ring: signoff-run-shard-eco
+	@$(MAKE) --no-print-directory ring-views ring-shard-equiv
+	$(call signoff_run,icm_shard_ring)
+signoff-run-top-ring: signoff-run-top-eco signoff-run-shard-ring
+	@$(MAKE) --no-print-directory ring-top ring-top-equiv
+	$(call signoff_run,eurydome_icm_ring)
 own-checks-frozen: signoff-run-top
 	$(call signoff_step,own-checks-frozen,own-checks)
 own-checks-eco: signoff-run-top-eco
 	$(call signoff_step,own-checks-eco,own-checks eco-compare eco-compare-bad eco-top-compare $(eco_check_words))
+own-checks-ring: signoff-run-top-ring
+	$(call signoff_step,own-checks-ring,own-checks ring-compare ring-compare-bad ring-top-compare $(ring_check_words))
 
-signoff_steps = signoff-run-shard signoff-run-top signoff-run-shard-eco signoff-run-top-eco own-checks-frozen own-checks-eco
-signoff_results = icm_shard eurydome_icm icm_shard_eco eurydome_icm_eco own-checks-frozen own-checks-eco
+signoff_steps = signoff-run-shard signoff-run-top signoff-run-shard-eco signoff-run-top-eco signoff-run-shard-ring \
+  signoff-run-top-ring own-checks-frozen own-checks-eco own-checks-ring
+signoff_results = icm_shard eurydome_icm icm_shard_eco eurydome_icm_eco icm_shard_ring eurydome_icm_ring \
+  own-checks-frozen own-checks-eco own-checks-ring
 
 signoff-levels: $(signoff_steps)
 
 signoff:
-	@rm -rf $(CHECK_DIR) $(ECO_CHECK_DIR) $(SIGNOFF_LOGS)
+	@rm -rf $(CHECK_DIR) $(ECO_CHECK_DIR) $(RING_CHECK_DIR) $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory -k -j 3 signoff-levels || true
 	@failed=""; \
 	for result in $(signoff_results); do \
@@ -234,4 +253,4 @@ signoff:
 	  [ "$$status" = 0 ] || failed="$$failed $$result"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "every level signed off before and after the late change, and every own check passed"
+	echo "every level signed off in every state, and every own check passed"
