@@ -284,7 +284,7 @@ first two were already present in release 1.0.
        returned to its default by it also ends there.
      - low
      - The field's meaning says so.
-     - the interface specification
+     - ``+test=core_reset``
      - fixed
    * - DR-28
      - A core reset in the ``ring_clk`` cycle before a write's deadline gives outstanding, and ``late``
