@@ -46,6 +46,32 @@ eurydome_icm_eco,setup_slack_ns,0.038181
 eurydome_icm_eco,synth_cells,9715
 eurydome_icm_eco,timed_endpoints,13482
 eurydome_icm_eco,wire_length_um,178646
+eurydome_icm_ring,bench_cycles,30565
+eurydome_icm_ring,bench_eco_first_full_live,315
+eurydome_icm_ring,bench_eco_first_full_live_shard0,319
+eurydome_icm_ring,bench_eco_first_full_live_shard1,342
+eurydome_icm_ring,bench_eco_first_full_live_shard2,334
+eurydome_icm_ring,bench_eco_first_full_live_shard3,315
+eurydome_icm_ring,bench_first_table_full_occupancy,1024
+eurydome_icm_ring,bench_occupancy,770
+eurydome_icm_ring,bench_ops_per_kcycle,2000
+eurydome_icm_ring,bench_random_ops_per_kcycle,1706
+eurydome_icm_ring,bench_stash_max,6
+eurydome_icm_ring,bench_steady_end_ns,28214
+eurydome_icm_ring,bench_steady_start_ns,5994
+eurydome_icm_ring,cell_area_um2,2258.24
+eurydome_icm_ring,core_area_um2,95596.3
+eurydome_icm_ring,die_area_um2,96939
+eurydome_icm_ring,excepted_endpoints,304
+eurydome_icm_ring,exceptions,9
+eurydome_icm_ring,hold_slack_ns,0.012195
+eurydome_icm_ring,max_delays_ns,15.111
+eurydome_icm_ring,period_ns,1.111
+eurydome_icm_ring,power_mw,259.643
+eurydome_icm_ring,setup_slack_ns,0.038174
+eurydome_icm_ring,synth_cells,9687
+eurydome_icm_ring,timed_endpoints,13508
+eurydome_icm_ring,wire_length_um,180855
 icm_shard,bench_cycles,30565
 icm_shard,bench_first_table_full_occupancy,1024
 icm_shard,bench_occupancy,770
@@ -94,3 +120,30 @@ icm_shard_eco,setup_slack_ns,0.02117
 icm_shard_eco,synth_cells,20091
 icm_shard_eco,timed_endpoints,20624
 icm_shard_eco,wire_length_um,176466
+icm_shard_ring,bench_cycles,30565
+icm_shard_ring,bench_eco_first_full_live,315
+icm_shard_ring,bench_eco_first_full_live_shard0,319
+icm_shard_ring,bench_eco_first_full_live_shard1,342
+icm_shard_ring,bench_eco_first_full_live_shard2,334
+icm_shard_ring,bench_eco_first_full_live_shard3,315
+icm_shard_ring,bench_first_table_full_occupancy,1024
+icm_shard_ring,bench_occupancy,770
+icm_shard_ring,bench_ops_per_kcycle,2000
+icm_shard_ring,bench_random_ops_per_kcycle,1706
+icm_shard_ring,bench_stash_max,6
+icm_shard_ring,bench_steady_end_ns,28214
+icm_shard_ring,bench_steady_start_ns,5994
+icm_shard_ring,cell_area_um2,3521.17
+icm_shard_ring,core_area_um2,19408
+icm_shard_ring,die_area_um2,20017
+icm_shard_ring,eco_changed_pct,1.03378
+icm_shard_ring,excepted_endpoints,276
+icm_shard_ring,exceptions,9
+icm_shard_ring,hold_slack_ns,0.010258
+icm_shard_ring,max_delays_ns,15.111
+icm_shard_ring,period_ns,1.111
+icm_shard_ring,power_mw,63.1778
+icm_shard_ring,setup_slack_ns,0.020041
+icm_shard_ring,synth_cells,20182
+icm_shard_ring,timed_endpoints,20650
+icm_shard_ring,wire_length_um,177087
