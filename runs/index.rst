@@ -288,3 +288,39 @@ landings names the landing that followed it, and its record says how its scripts
      - 24,135 and 15,521
      - 3,515 and 2,253
      - closing-3.rst
+   * - ring-1
+     - be71bab
+     - icm_shard
+     - release 1.1 on the database after the late change: 148 cells added, 102 removed, router 0 violations
+     - +20.0 (sign-off)
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 24,183
+     - 3,521
+     - ring-1.rst
+   * - ring-top-1
+     - be71bab
+     - eurydome_icm
+     - release 1.1 on the top after the late change: 165 cells added, 127 removed, no repair
+     - +38.2 (sign-off)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 15,559
+     - 2,258
+     - ring-1.rst
+   * - closing-4
+     - be71bab
+     - both levels, three states (1.0, after the late change, release 1.1)
+     - make signoff from a clean checkout: SIGNOFF PASS on all six configurations, every own check passes
+     - +20.0 partition, +38.2 top; flat +26.7
+     - 0
+     - +10.3 partition, +12.2 top; flat +10.3
+     - 0
+     - 0
+     - 24,183 and 15,559
+     - 3,521 and 2,258
+     - closing-4.rst
