@@ -20,7 +20,7 @@ netlist of the patched RTL (``make ring-synth``), endpoint by endpoint: random v
 points first, then the solver on every endpoint whose structure differs. Of 5,900 endpoints, 50
 changed, 5 of them found only by the solver. The edit copies the logic of the changed cones from the
 patched netlist, reuses 102 of the start's nets, and adds the seven new registers of the station and the
-crossing. Six of them are scan flops put into the ``ring_clk`` chain 5 beside their neighbours (89 to
+crossing. Six of them are scan flops put into the ``ring_clk`` chain 5 beside their neighbors (89 to
 95 registers); the first stage of the new synchronizer is a plain flop, like every synchronizer's.
 
 ::
