@@ -1,9 +1,10 @@
-# arguments: top, output folder, then -blackbox, -vt and -effort among the sources
+# arguments: top, output folder, then -blackbox, -vt, -effort and -sdc among the sources
 set top [lindex $argv 0]
 set out [lindex $argv 1]
 set boxes {}
 set flavours {RVT LVT}
 set effort medium
+set sdc constraints/$top.sdc
 set files {}
 for {set i 2} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
@@ -11,6 +12,7 @@ for {set i 2} {$i < [llength $argv]} {incr i} {
         -blackbox { lappend boxes [lindex $argv [incr i]] }
         -vt { set flavours [lindex $argv [incr i]] }
         -effort { set effort [lindex $argv [incr i]] }
+        -sdc { set sdc [lindex $argv [incr i]] }
         default { lappend files $word }
     }
 }
@@ -54,7 +56,7 @@ read_rtl -top $top {*}$options {*}$files
 
 # the functional clocks with scan_en free, whatever mode the caller's environment names
 unset -nocomplain ::env(SIGNOFF_MODE)
-read_sdc -read_dir /opt/signoff constraints/$top.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the mean clock arrival at the registers, so the depth of the clock tree must
 # not count at the ports as it would by default: the clocks arrive at the registers as ideal.
