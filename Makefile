@@ -161,3 +161,4 @@ ci-floorplan: ci-place
 include scripts/checks.mk
 include eco/eco.mk
 include eco/ring.mk
+include grade/grade.mk
