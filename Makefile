@@ -87,7 +87,7 @@ equiv: build/equiv/place_icm_shard/pass
 
 # sign-off
 # Full runs write build/signoff/NAME; the quick runs of CI keep their own folders.
-.PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring early early-shard early-top lock
+.PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring signoff-ci-1ghz early early-shard early-top lock
 lock:
 	$(SIGNOFF) lock
 
@@ -99,6 +99,10 @@ signoff-ci-top:
 # release 1.1, on the patched copy of the sources
 signoff-ci-ring: ring-src
 	$(SIGNOFF) run signoff/eurydome_icm_ring.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm_ring
+# the 1 GHz grade, on its own copy of the sources
+signoff-ci-1ghz: grade-src
+	$(SIGNOFF) run signoff/icm_shard_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/icm_shard_1ghz
+	$(SIGNOFF) run signoff/eurydome_icm_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/eurydome_icm_1ghz
 
 # whole sign-off of the partition on its routed layout and hand-off views, one run at a time
 .PHONY: signoff-shard
@@ -114,8 +118,8 @@ early-top: $(TOP_NETLIST)
 
 # continuous integration
 # Every step runs, three at a time, each with its log in build/ci; the run fails if any step fails.
-ci_steps = ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-lock ci-place ci-early-shard ci-equiv ci-early-top \
-  ci-floorplan
+ci_steps = ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz ci-lock ci-place ci-early-shard ci-equiv \
+  ci-early-top ci-floorplan
 .PHONY: ci $(ci_steps)
 ci:
 	rm -rf build/ci
@@ -144,6 +148,8 @@ ci-bench-top:
 	@$(call ci_step,$@,signoff-ci-top)
 ci-bench-ring:
 	@$(call ci_step,$@,signoff-ci-ring)
+ci-bench-1ghz:
+	@$(call ci_step,$@,signoff-ci-1ghz)
 ci-synth:
 	@$(call ci_step,$@,synth)
 ci-place: ci-synth

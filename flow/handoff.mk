@@ -1,4 +1,5 @@
-# hand-off views of both levels in each state: 1.0 frozen, after the late change, and release 1.1
+# hand-off views of both levels in each state: 1.0 frozen, after the late change, release 1.1 and the
+# 1 GHz grade
 # Every view is taken from a level's routed database as it stands in its layout folder.
 
 HANDOFF_DIR = build/handoff
@@ -12,6 +13,8 @@ HANDOFF_TOP_FROZEN ?= build/pnr/eurydome_icm
 HANDOFF_TOP_ECO ?= build/eco/pnr/eurydome_icm
 HANDOFF_SHARD_RING ?= build/ring/pnr/icm_shard
 HANDOFF_TOP_RING ?= build/ring/pnr/eurydome_icm
+HANDOFF_SHARD_1GHZ ?= build/1ghz/pnr/icm_shard
+HANDOFF_TOP_1GHZ ?= build/1ghz/pnr/eurydome_icm
 
 # the targets and scripts that write the copied files, for the manifests
 handoff_origin_icm_shard_frozen_db ?= pnr-fill, flow/final.tcl
@@ -32,6 +35,12 @@ handoff_origin_icm_shard_ring_lef ?= ring-views, flow/abstract.tcl
 handoff_origin_icm_shard_ring_lib ?= ring-views, flow/views.tcl
 handoff_origin_eurydome_icm_ring_db ?= ring-top, flow/ring_top.tcl
 handoff_origin_eurydome_icm_ring_gds ?= ring-top, scripts/merge_gds.py
+handoff_origin_icm_shard_1ghz_db ?= grade-shard, flow/final.tcl
+handoff_origin_icm_shard_1ghz_gds ?= grade-shard, scripts/merge_gds.py
+handoff_origin_icm_shard_1ghz_lef ?= grade-shard, flow/abstract.tcl
+handoff_origin_icm_shard_1ghz_lib ?= grade-shard, flow/views.tcl
+handoff_origin_eurydome_icm_1ghz_db ?= grade-top, flow/top_final.tcl
+handoff_origin_eurydome_icm_1ghz_gds ?= grade-top, scripts/merge_gds.py
 
 # one session of flow/handoff.tcl: $(1) log, $(2) variables
 # SDC_FOR_VIEWS and SIGNOFF_MODE are cleared, so that each step sees only the mode that it is given.
@@ -83,9 +92,9 @@ handoff_manifest_head = echo "$(1) $(2): hand-off views of the routed database i
   echo "(rcx_patterns.rules), so the SS, TT and FF parasitics are the same extraction."; \
   echo; $(call handoff_line,file,make target,written by)
 
-# partition: $(1) state, $(2) layout folder, $(3) group target
+# partition: $(1) state, $(2) layout folder, $(3) group target, $(4) constraints
 define handoff_shard
-$(call handoff_common,icm_shard,$(1),$(2),constraints/icm_shard.sdc,)
+$(call handoff_common,icm_shard,$(1),$(2),$(4),)
 
 $(HANDOFF_DIR)/icm_shard/$(1)/icm_shard.lef: $(2)/icm_shard.lef
 	mkdir -p $$(@D) && cp $$< $$@
@@ -97,7 +106,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/icm_shard/$(1)/icm_shard_$(co
 # pin budgets: worst setup slack at SS behind each pin in func mode, beside the port delays of the
 # func constraints as written for the hand-off
 $(HANDOFF_DIR)/logs/icm_shard_$(1)/pin_slack.txt: $(2)/final.odb $(HANDOFF_DIR)/icm_shard/$(1)/icm_shard_SS.spef \
-    constraints/icm_shard.sdc flow/handoff.tcl
+    $(4) flow/handoff.tcl
 	@echo "hand-off icm_shard $(1): pin slack"
 	@$$(call handoff_session,$$(@D)/pin_slack.log,$$(icm_shard_$(1)_env) HANDOFF_STEP=slack SIGNOFF_MODE=func \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/icm_shard/$(1)/icm_shard_SS.spef HANDOFF_OUT=$$@)
@@ -129,9 +138,9 @@ $(HANDOFF_DIR)/icm_shard/$(1)/MANIFEST.txt: $$(addprefix $(HANDOFF_DIR)/icm_shar
 $(3): $(HANDOFF_DIR)/icm_shard/$(1)/MANIFEST.txt
 endef
 
-# top: $(1) state, $(2) layout folder, $(3) group target
+# top: $(1) state, $(2) layout folder, $(3) group target, $(4) constraints
 define handoff_top
-$(call handoff_common,eurydome_icm,$(1),$(2),constraints/eurydome_icm.sdc,$(HANDOFF_DIR)/icm_shard/$(1))
+$(call handoff_common,eurydome_icm,$(1),$(2),$(4),$(HANDOFF_DIR)/icm_shard/$(1))
 
 $(HANDOFF_DIR)/eurydome_icm/$(1)/eurydome_icm.lef: $(2)/final.odb flow/handoff.tcl
 	@echo "hand-off eurydome_icm $(1): abstract"
@@ -140,7 +149,7 @@ $(HANDOFF_DIR)/eurydome_icm/$(1)/eurydome_icm.lef: $(2)/final.odb flow/handoff.t
 # Each corner's model is written in a session of its own with the partition's view of that corner.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eurydome_icm/$(1)/eurydome_icm_$(corner).lib): \
     $(HANDOFF_DIR)/eurydome_icm/$(1)/eurydome_icm_%.lib: $(2)/final.odb $(HANDOFF_DIR)/eurydome_icm/$(1)/eurydome_icm_%.spef \
-    $(HANDOFF_DIR)/icm_shard/$(1)/icm_shard_%.lib constraints/eurydome_icm.sdc flow/handoff.tcl
+    $(HANDOFF_DIR)/icm_shard/$(1)/icm_shard_%.lib $(4) flow/handoff.tcl
 	@echo "hand-off eurydome_icm $(1): timing model $$*"
 	@$$(call handoff_session,$$(eurydome_icm_$(1)_logs)/lib_$$*.log,$$(eurydome_icm_$(1)_env) HANDOFF_STEP=lib \
 	  VIEW_CORNER=$$(view_corner_$$*) HANDOFF_SPEF=$(HANDOFF_DIR)/eurydome_icm/$(1)/eurydome_icm_$$*.spef HANDOFF_OUT=$$@)
@@ -168,15 +177,18 @@ $(HANDOFF_DIR)/eurydome_icm/$(1)/MANIFEST.txt: $$(addprefix $(HANDOFF_DIR)/euryd
 $(3): $(HANDOFF_DIR)/eurydome_icm/$(1)/MANIFEST.txt
 endef
 
-$(eval $(call handoff_shard,frozen,$(HANDOFF_SHARD_FROZEN),handoff-shard-frozen))
-$(eval $(call handoff_shard,eco,$(HANDOFF_SHARD_ECO),handoff-shard-eco))
-$(eval $(call handoff_top,frozen,$(HANDOFF_TOP_FROZEN),handoff-top-frozen))
-$(eval $(call handoff_top,eco,$(HANDOFF_TOP_ECO),handoff-top-eco))
-$(eval $(call handoff_shard,ring,$(HANDOFF_SHARD_RING),handoff-shard-ring))
-$(eval $(call handoff_top,ring,$(HANDOFF_TOP_RING),handoff-top-ring))
+$(eval $(call handoff_shard,frozen,$(HANDOFF_SHARD_FROZEN),handoff-shard-frozen,constraints/icm_shard.sdc))
+$(eval $(call handoff_shard,eco,$(HANDOFF_SHARD_ECO),handoff-shard-eco,constraints/icm_shard.sdc))
+$(eval $(call handoff_top,frozen,$(HANDOFF_TOP_FROZEN),handoff-top-frozen,constraints/eurydome_icm.sdc))
+$(eval $(call handoff_top,eco,$(HANDOFF_TOP_ECO),handoff-top-eco,constraints/eurydome_icm.sdc))
+$(eval $(call handoff_shard,ring,$(HANDOFF_SHARD_RING),handoff-shard-ring,constraints/icm_shard.sdc))
+$(eval $(call handoff_top,ring,$(HANDOFF_TOP_RING),handoff-top-ring,constraints/eurydome_icm.sdc))
+$(eval $(call handoff_shard,1ghz,$(HANDOFF_SHARD_1GHZ),handoff-shard-1ghz,constraints/icm_shard_1ghz.sdc))
+$(eval $(call handoff_top,1ghz,$(HANDOFF_TOP_1GHZ),handoff-top-1ghz,constraints/eurydome_icm_1ghz.sdc))
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-ring
+.PHONY: handoff handoff-frozen handoff-eco handoff-ring handoff-1ghz
 handoff-frozen: handoff-shard-frozen handoff-top-frozen
 handoff-eco: handoff-shard-eco handoff-top-eco
 handoff-ring: handoff-shard-ring handoff-top-ring
-handoff: handoff-frozen handoff-eco handoff-ring
+handoff-1ghz: handoff-shard-1ghz handoff-top-1ghz
+handoff: handoff-frozen handoff-eco handoff-ring handoff-1ghz

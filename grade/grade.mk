@@ -116,3 +116,57 @@ grade-place grade-cts grade-global-route grade-route grade-shard: $(GRADE_SHARD_
 	$(grade_flow) $(patsubst grade-%,pnr-%,$(subst grade-shard,grade-final,$@))
 grade-top-place grade-top: $(GRADE_TOP_NETLIST) $(call stamp,grade_top_settings) grade-shard
 	$(grade_flow) $(if $(filter grade-top,$@),pnr-top-final,pnr-top-place)
+
+# equivalence of each level's layout with the grade's RTL, the top's with the partition as a black
+# box, and of the synthesized netlists with the same RTL
+$(eval $(call content_stamp,$(call stamp,eq_grade_icm_shard),$(GRADE_SHARD_FILES) $(GRADE_SHARD_NETLIST) \
+  tools/equivalence/job.py tools/equivalence/netlist.tcl,))
+$(eval $(call content_stamp,$(call stamp,eq_grade_eurydome_icm),$(GRADE_TOP_FILES) $(GRADE_TOP_NETLIST) \
+  tools/equivalence/job.py tools/equivalence/netlist.tcl,))
+
+$(GRADE_DIR)/equiv/icm_shard/pass: $(call stamp,eq_grade_icm_shard) $(GRADE_RESULTS_DIR)/final.odb
+	$(call layout_netlist,$(GRADE_RESULTS_DIR)/final.odb,$(GRADE_DIR)/equiv_netlist/icm_shard.v)
+	$(call equivalence,icm_shard,$(GRADE_SHARD_FILES),$(GRADE_DIR)/equiv_netlist/icm_shard.v,$(@D),$(eq_clocks),--scan --hints $(GRADE_DIR)/synth/icm_shard/stages,$(ASAP7_USE_VT))
+	touch $@
+
+$(GRADE_DIR)/equiv/eurydome_icm/pass: $(call stamp,eq_grade_eurydome_icm) $(GRADE_TOP_RESULTS_DIR)/final.odb
+	$(call layout_netlist,$(GRADE_TOP_RESULTS_DIR)/final.odb,$(GRADE_DIR)/equiv_netlist/eurydome_icm.v)
+	$(call equivalence,eurydome_icm,$(GRADE_TOP_FILES),$(GRADE_DIR)/equiv_netlist/eurydome_icm.v,$(@D),$(eq_clocks),--scan --hints $(GRADE_DIR)/synth/eurydome_icm/stages,$(ASAP7_USE_VT),icm_shard)
+	touch $@
+
+$(GRADE_DIR)/equiv/synth_icm_shard/pass: $(call stamp,eq_grade_icm_shard)
+	$(call equivalence,icm_shard,$(GRADE_SHARD_FILES),$(GRADE_SHARD_NETLIST),$(@D),$(eq_clocks),--hints $(GRADE_DIR)/synth/icm_shard/stages,$(GRADE_SYNTH_VT))
+	touch $@
+
+$(GRADE_DIR)/equiv/synth_eurydome_icm/pass: $(call stamp,eq_grade_eurydome_icm)
+	$(call equivalence,eurydome_icm,$(GRADE_TOP_FILES),$(GRADE_TOP_NETLIST),$(@D),$(eq_clocks),--hints $(GRADE_DIR)/synth/eurydome_icm/stages,$(GRADE_SYNTH_VT),icm_shard)
+	touch $@
+
+.PHONY: grade-equiv grade-shard-equiv grade-top-equiv grade-equiv-synth
+grade-equiv-synth: $(GRADE_DIR)/equiv/synth_icm_shard/pass $(GRADE_DIR)/equiv/synth_eurydome_icm/pass
+grade-shard-equiv: $(GRADE_DIR)/equiv/icm_shard/pass
+grade-top-equiv: $(GRADE_DIR)/equiv/eurydome_icm/pass
+grade-equiv: grade-shard-equiv grade-top-equiv
+
+# own checks on the grade's layouts and sign-off runs
+# The partition's utilization has a ceiling of 55% in the release 1.1 outline, so that the faster
+# partition fits the same top floorplan.
+GRADE_CHECK_DIR = build/checks-1ghz
+grade_check_words = SHARD_FINAL_DEF=$(GRADE_RESULTS_DIR)/final.def TOP_FINAL_DEF=$(GRADE_TOP_RESULTS_DIR)/final.def \
+  SHARD_FINAL_ODB=$(GRADE_RESULTS_DIR)/final.odb TOP_FINAL_ODB=$(GRADE_TOP_RESULTS_DIR)/final.odb \
+  SHARD_LEF=$(GRADE_RESULTS_DIR)/icm_shard.lef SCAN_CHAINS=$(GRADE_RESULTS_DIR)/7_cts.chains \
+  TOP_SCAN_CHAINS=$(GRADE_TOP_RESULTS_DIR)/scan_stitch.chains \
+  SHARD_OUT=$(SIGNOFF_DIR)/icm_shard_1ghz TOP_OUT=$(SIGNOFF_DIR)/eurydome_icm_1ghz CHECK_DIR=$(GRADE_CHECK_DIR) \
+  FLAT_TOP_SDC=$(GRADE_TOP_SDC) UTILIZATION_CEILING=55 \
+  xprop_files="$(GRADE_TOP_FILES) $(wildcard rtl/macros/*.sv) $(GRADE_SRC)/tb/icm_xprop_tb.sv"
+
+# sign-off of the grade, beside the other states in make signoff
+.PHONY: signoff-run-shard-1ghz signoff-run-top-1ghz own-checks-1ghz
+signoff-run-shard-1ghz:
+	@$(MAKE) --no-print-directory grade-shard grade-shard-equiv
+	$(call signoff_run,icm_shard_1ghz)
+signoff-run-top-1ghz: signoff-run-shard-1ghz
+	@$(MAKE) --no-print-directory grade-top grade-top-equiv
+	$(call signoff_run,eurydome_icm_1ghz)
+own-checks-1ghz: signoff-run-top-1ghz
+	$(call signoff_step,own-checks-1ghz,own-checks $(grade_check_words))

@@ -48,7 +48,8 @@ def channel(first, second):
 
 
 def spoil(source, target, drop):
-    """A copy without every second logic cell, or with the named instance 20 um further north."""
+    """A copy without every second logic cell ('cells'), with every logic cell twice ('more-cells'),
+    or with the named instance 20 um further north."""
     count = 0
     inside = False
     with open(source) as original, open(target, "w") as copy:
@@ -63,6 +64,8 @@ def spoil(source, target, drop):
                     count += 1
                     if count % 2:
                         continue
+                elif drop == "more-cells" and "_ASAP7_75t_" in words[2] and not PHYSICAL.match(words[2]):
+                    copy.write(line.replace(f"- {words[1]} ", f"- {words[1]}_copy ", 1))
                 elif words[1] == drop and "(" in words:
                     at = words.index("(")
                     y = int(words[at + 2])
@@ -77,10 +80,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, default=52.0)
     parser.add_argument("--tolerance", type=float, default=2.0, help="points either side of the target")
+    parser.add_argument("--max", type=float, help="a ceiling in place of the band around the target")
     parser.add_argument("--pair", nargs=2, action="append", default=[], metavar=("SOUTH", "NORTH"))
     parser.add_argument("--channel-max", type=float, default=10.0, help="um")
     parser.add_argument("--spoil", nargs=3, metavar=("DEF", "COPY", "WHAT"),
-                        help="WHAT is 'cells' or an instance to move")
+                        help="WHAT is 'cells', 'more-cells' or an instance to move")
     args = parser.parse_args()
 
     if args.spoil:
@@ -97,10 +101,14 @@ def main():
             failures.append(f"utilization  {args.def_file} has no rows or masters without LEF: {unknown[:3]}")
         else:
             percent, core_area, cells, cell_area, macros, macro_area = utilization(design, sizes)
+            goal = f"at most {args.max:g}%" if args.max is not None else f"{args.target:g} +- {args.tolerance:g}%"
             print(f"partition: {percent:.2f}% of a {core_area:.0f} um2 core, {cells} cells of {cell_area:.0f} um2, "
-                  f"{macros} macros of {macro_area:.0f} um2 (target {args.target:g} +- {args.tolerance:g}%)")
-            if abs(percent - args.target) > args.tolerance:
-                failures.append(f"utilization  {percent:.1f}% against {args.target:g} +- {args.tolerance:g}%")
+                  f"{macros} macros of {macro_area:.0f} um2 ({goal})")
+            if args.max is not None:
+                if percent > args.max:
+                    failures.append(f"utilization  {percent:.1f}% against {goal}")
+            elif abs(percent - args.target) > args.tolerance:
+                failures.append(f"utilization  {percent:.1f}% against {goal}")
 
     if args.top_def:
         design = read_def(args.top_def)

@@ -26,6 +26,7 @@ expect_failure = if $(1); then echo "$(2) passed, so the check is broken"; exit 
 # every instance, each level with its own extracted parasitics.
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
+FLAT_TOP_SDC = constraints/eurydome_icm.sdc
 INSERTION_MAX_PS = 595
 SKEW_MAX_PS = 100
 flat_libs = $(foreach vt,RVT LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -36,9 +37,9 @@ flat_netlists = $(TOP_OUT)/layout/final.v $(SHARD_OUT)/layout/final.v
 # $(1) mode, $(2) corner, $(3) the partition's parasitics
 flat_variables = FLAT_LIBS="$(strip $(call flat_libs,$(2)))" FLAT_NETLISTS="$(flat_netlists)" \
   FLAT_TOP=eurydome_icm FLAT_INSTANCES="$(PARTITION_INSTANCES)" FLAT_TOP_SPEF=$(TOP_OUT)/parasitics/$(2).spef \
-  FLAT_PARTITION_SPEF=$(3) FLAT_SDC=constraints/eurydome_icm.sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK=clk \
+  FLAT_PARTITION_SPEF=$(3) FLAT_SDC=$(FLAT_TOP_SDC) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK=clk \
   FLAT_TYPICAL_ONLY="fakeram_256x128 fakeregfile_64x64"
-flat_inputs = $(flat_netlists) constraints/eurydome_icm.sdc scripts/flat_timing.tcl
+flat_inputs = $(flat_netlists) $(FLAT_TOP_SDC) scripts/flat_timing.tcl
 
 define flat_rule
 $(CHECK_DIR)/flat/$(1)_$(2).txt: $(flat_inputs) $(TOP_OUT)/parasitics/$(2).spef $(SHARD_OUT)/parasitics/$(2).spef
@@ -87,19 +88,23 @@ UTILIZATION_TOLERANCE = 2
 CHANNEL_MAX_UM = 10
 layout_lefs = $(foreach vt,R L SL,$(asap7_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(asap7_dir)/lef/fakeram_256x128.lef $(asap7_dir)/lef/fakeregfile_64x64.lef
+# UTILIZATION_CEILING, when set, replaces the band around the target with a ceiling.
+UTILIZATION_CEILING =
 check_utilization = $(PYTHON) scripts/check_utilization.py --target $(UTILIZATION_TARGET) \
-  --tolerance $(UTILIZATION_TOLERANCE) --channel-max $(CHANNEL_MAX_UM) \
+  --tolerance $(UTILIZATION_TOLERANCE) $(if $(UTILIZATION_CEILING),--max $(UTILIZATION_CEILING)) --channel-max $(CHANNEL_MAX_UM) \
   --pair u_shard0 u_shard1 --pair u_shard2 u_shard3
 
 check-utilization:
 	$(check_utilization) --lef $(layout_lefs) $(SHARD_LEF) --def $(SHARD_FINAL_DEF) --top-def $(TOP_FINAL_DEF)
 
+# Under a ceiling the spoiled partition has every cell twice, else half its cells.
 check-utilization-bad:
 	mkdir -p $(CHECK_DIR)/utilization_bad
-	$(check_utilization) --lef $(layout_lefs) --spoil $(SHARD_FINAL_DEF) $(CHECK_DIR)/utilization_bad/icm_shard.def cells
+	$(check_utilization) --lef $(layout_lefs) --spoil $(SHARD_FINAL_DEF) $(CHECK_DIR)/utilization_bad/icm_shard.def \
+	  $(if $(UTILIZATION_CEILING),more-cells,cells)
 	$(check_utilization) --lef $(layout_lefs) --spoil $(TOP_FINAL_DEF) $(CHECK_DIR)/utilization_bad/eurydome_icm.def u_shard1
 	@$(call expect_failure,$(check_utilization) --lef $(layout_lefs) $(SHARD_LEF) \
-	  --def $(CHECK_DIR)/utilization_bad/icm_shard.def,a partition with half its cells)
+	  --def $(CHECK_DIR)/utilization_bad/icm_shard.def,a partition with $(if $(UTILIZATION_CEILING),every cell twice,half its cells))
 	@$(call expect_failure,$(check_utilization) --lef $(layout_lefs) $(SHARD_LEF) \
 	  --top-def $(CHECK_DIR)/utilization_bad/eurydome_icm.def,a top with u_shard1 20 um further north)
 
@@ -164,10 +169,11 @@ check-xprop-bad: $(xprop_files)
 	@$(call expect_failure,$(call four_state_sim,icm_xprop_tb,$(subst rtl/icm_skid_buffer.sv,$(CHECK_DIR)/xprop_bad/icm_skid_buffer.sv,$(xprop_files)),$(CHECK_DIR)/xprop_bad/sim.log),an output valid without reset)
 
 # full sign-off
-# Every level is rebuilt and judged in each state (1.0 frozen, after the late change, release 1.1),
-# then every check of the project's own runs on each state. The runs go three at a time, as far as their inputs allow: the
-# top's run reads its partition's, and the own checks read both levels' extractions. A step that fails
-# is listed and the rest still run, so one pass shows all the work that is left.
+# Every level is rebuilt and judged in each state (1.0 frozen, after the late change, release 1.1, the
+# 1 GHz grade), then every check of the project's own runs on each state. The runs go three at a time,
+# as far as their inputs allow: the top's run reads its partition's, and the own checks read both
+# levels' extractions. A step that fails is listed and the rest still run, so one pass shows all the
+# work that is left.
 SIGNOFF_JOBS = 5
 # A closing run may write its figures to runs/signoff.csv with SIGNOFF_RECORD=--record.
 SIGNOFF_RECORD =
@@ -238,14 +244,15 @@ own-checks-ring: signoff-run-top-ring
 	$(call signoff_step,own-checks-ring,own-checks ring-compare ring-compare-bad ring-top-compare $(ring_check_words))
 
 signoff_steps = signoff-run-shard signoff-run-top signoff-run-shard-eco signoff-run-top-eco signoff-run-shard-ring \
-  signoff-run-top-ring own-checks-frozen own-checks-eco own-checks-ring
+  signoff-run-top-ring signoff-run-shard-1ghz signoff-run-top-1ghz own-checks-frozen own-checks-eco own-checks-ring \
+  own-checks-1ghz
 signoff_results = icm_shard eurydome_icm icm_shard_eco eurydome_icm_eco icm_shard_ring eurydome_icm_ring \
-  own-checks-frozen own-checks-eco own-checks-ring
+  icm_shard_1ghz eurydome_icm_1ghz own-checks-frozen own-checks-eco own-checks-ring own-checks-1ghz
 
 signoff-levels: $(signoff_steps)
 
 signoff:
-	@rm -rf $(CHECK_DIR) $(ECO_CHECK_DIR) $(RING_CHECK_DIR) $(SIGNOFF_LOGS)
+	@rm -rf $(CHECK_DIR) $(ECO_CHECK_DIR) $(RING_CHECK_DIR) $(GRADE_CHECK_DIR) $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory -k -j 3 signoff-levels || true
 	@failed=""; \
 	for result in $(signoff_results); do \
