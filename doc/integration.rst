@@ -253,9 +253,10 @@ gated register shifts while ``scan_en`` is 1.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels in each of the three states (release 1.0 as signed
-off, after the late change, and release 1.1), each into a folder of its own under ``build/handoff``.
-``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-ring`` write one state, and
+``make handoff`` writes the views of both levels in each of the four states (release 1.0 as signed
+off, after the late change, release 1.1 and the 1 GHz grade), each into a folder of its own under
+``build/handoff``. ``make handoff-frozen``, ``make handoff-eco``, ``make handoff-ring`` and
+``make handoff-1ghz`` write one state, and
 ``make handoff-shard-STATE`` and ``make handoff-top-STATE`` one folder. The top's timing models of a
 state are written with the partition's views of the same state.
 
@@ -276,6 +277,10 @@ state are written with the partition's views of the same state.
      - the partition of release 1.1, ``build/ring/pnr/icm_shard``
    * - ``eurydome_icm/ring``
      - the top of release 1.1, ``build/ring/pnr/eurydome_icm``
+   * - ``icm_shard/1ghz``
+     - the partition of the 1 GHz grade, ``build/1ghz/pnr/icm_shard``
+   * - ``eurydome_icm/1ghz``
+     - the top of the 1 GHz grade, ``build/1ghz/pnr/eurydome_icm``
 
 Every folder holds the files below, named after its level (``NAME``), and ``MANIFEST.txt``, which names
 the make target and the script that wrote each file.
@@ -371,6 +376,59 @@ Ring software written for release 1.0 sees 0x08 only where it used to see a not_
 true. It should then poll ``late`` at the same station until bit 3 clears, and read bits 2:0 as it would
 the status byte, before it sends the next core-register frame to that station. The interface
 specification gives the rules under Outstanding ring accesses.
+
+1 GHz grade at the ports
+------------------------
+
+The 1 GHz grade (release 2.0) is release 1.1 laid out again for a 1.0 ns core clock. Its pins, pin
+order, outline, memories, supply pins, bump sites, scan chains, ring and every behaviour at the ports
+are those of release 1.1, so a chip floorplan made for release 1.1 takes it unchanged. Every cycle
+count of the interface specification holds, so latencies in nanoseconds shrink by a tenth. What
+differs is the timing, the budgets and the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - 1 GHz grade
+   * - ``clk`` period
+     - 1.111 ns
+     - 1.000 ns
+   * - input delay of ``req_ins_valid``, ``req_ins_data``
+     - 400 ps
+     - 360 ps
+   * - input delay of ``req_cmp_``, ``req_evt_``, ready inputs
+     - 555 ps
+     - 500 ps
+   * - output delay of ``rsp_`` valid and data, ready outputs
+     - 500 ps
+     - 450 ps
+   * - output delay of ``exp_valid``, ``exp_data``
+     - 450 ps
+     - 405 ps
+   * - ``ring_`` ports, shift mode
+     - 1.6 ns, 4.0 ns
+     - the same
+   * - partition pin budgets
+     - 722 ps outside every ``clk`` pin
+     - by pin group, from 300 ps (ready inputs) to 800 ps (``req_ready``), as the plan derives them
+   * - timing views and constraints
+     - ``build/handoff/*/ring``
+     - ``build/handoff/*/1ghz``, constraints/icm_shard_1ghz.sdc and constraints/eurydome_icm_1ghz.sdc
+   * - macro power in the IR analysis
+     - 5 mW per 256x128, 2 mW per 64x64
+     - 5.56 mW and 2.23 mW
+   * - partition power, sustained workload
+     - 63.2 mW, run closing-4
+     - 70.1 mW, run grade-1
+   * - partition IR drop (worst rail)
+     - 0.72%
+     - 0.80%, run grade-1
+
+The grade's timing views must be used with its own constraints. Its partition views carry a clock
+insertion and pin arcs of a different layout, so they do not stand in for release 1.1's, and the
+reverse.
 
 Estimates
 ---------

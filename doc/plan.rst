@@ -954,3 +954,142 @@ cells changed, and the earlier states stay buildable as they were.
 Before the change the plan's sentence on the crossing's core half after a ring reset held only while
 ``clk`` ran. With ``clk`` stopped the core half kept its state from before the reset, and the ring half
 could take a stale acknowledge for the next frame's answer (DR-23 and DR-24 in the design review).
+
+Speed grade 1 GHz
+-----------------
+
+Release 2.0 is the same block with the core clock at 1 GHz: the release 1.1 function, memories, pins
+and outlines, laid out anew at both levels. Every cycle count of the interface specification stays as
+it is, so a lookup answers within 12 cycles (12 ns) and an expiry leaves within 128 cycles of its
+deadline tick. The block still completes two operations per cycle with keys spread evenly, which the
+sustained workload measures as at least 1,990 operations per 1,000 cycles. Release 1.1 and its
+figures stay beside it, and the targets below are those of the speed grade alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1 GHz grade
+     - release 1.1
+   * - core clock ``clk``
+     - 1.000 ns
+     - 1.111 ns
+   * - setup uncertainty, hold uncertainty
+     - 30 ps, 10 ps
+     - 30 ps, 10 ps
+   * - ``ring_clk``, shift clocks
+     - 4.0 ns, 10 ns
+     - 4.0 ns, 10 ns
+   * - corners
+     - SS 0.63 V 100 C with 5% OCV, hold also at FF
+     - the same
+   * - flat timing of both levels
+     - no negative slack in ``func`` and ``shift``
+     - the same
+   * - clock insertion, skew (flat)
+     - at most 595 ps, 100 ps
+     - the same
+   * - SLVT share at each level
+     - at most 28%
+     - the same
+   * - static IR drop per rail
+     - 1.0% partition, 2.0% top
+     - the same
+   * - macro power for IR drop
+     - 5.56 mW per 256x128, 2.23 mW per 64x64
+     - 5 mW, 2 mW
+   * - partition outline, utilization
+     - 129.384 x 154.71 um, at most 55%
+     - 129.384 x 154.71 um, 52%
+   * - top outline
+     - 293.328 x 330.48 um
+     - the same
+   * - cells as placed, planned
+     - 22,000 partition, 13,000 top
+     - the same
+
+The macros' power scales with the clock, so 5 mW and 2 mW at 900 MHz become 5 x 1.111 = 5.56 mW and
+2 x 1.111 = 2.23 mW, each rounded up. The partition may fill its release 1.1 outline up to 55%, three
+points above the plan's 52%, so that the faster partition drops into the same top floorplan with its
+pins on the spine edge, the macros in their orientations, the mirrored pairs and channels of at most
+10 um.
+
+The top's port budgets keep the share of the period that they have at 900 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share of the period
+     - input delay
+     - output delay
+   * - ``req_ins_valid``, ``req_ins_data``
+     - 36%
+     - 360 ps
+     -
+   * - ``req_cmp_``, ``req_evt_`` valid and data, ready inputs
+     - 50%
+     - 500 ps
+     -
+   * - ``rsp_`` valid and data, ready outputs
+     - 45%
+     -
+     - 450 ps
+   * - ``exp_valid``, ``exp_data``
+     - 40.5%
+     -
+     - 405 ps
+   * - ``ring_in``, ``ring_out``
+     - 40% of ``ring_clk``
+     - 1.6 ns
+     - 1.6 ns
+
+The partition's pin budgets are derived again from the spine's delays. At 900 MHz every pin had 65% of
+the period outside, which at 1.0 ns would leave 320 ps inside after uncertainty and starve the ready
+inputs into the egress clock gates. The release 1.1 layout of both levels was timed flat at 1.0 ns,
+and the delay outside each pin of ``u_shard0`` was read from the mean clock arrival at that
+partition's registers: for an input the arrival at the first cell inside, for an output the time left
+after the last cell inside, less the path's slack and the 30 ps uncertainty. Each group's budget is
+that delay with room for the new top layout, so that flat timing, not the budget, decides the real
+paths. The ring ports and the scan ports keep 65% of their periods, and every port takes 65% of the
+10 ns period in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition pins
+     - spine delay measured
+     - budget
+     - left inside before uncertainty
+   * - ``req_valid``, ``req_src``, ``req_data``, ``scan_en`` (in)
+     - 206 ps
+     - 350 ps
+     - 650 ps
+   * - ``tick`` (in)
+     - 377 ps
+     - 500 ps
+     - 500 ps
+   * - ``rsp_ready``, ``exp_ready``, ``exp_ack`` (in)
+     - 144 ps
+     - 300 ps
+     - 700 ps
+   * - ``req_ready`` (out)
+     - 762 ps
+     - 800 ps
+     - 200 ps
+   * - ``rsp_valid`` (out)
+     - 584 ps
+     - 700 ps
+     - 300 ps
+   * - ``rsp_dst``, ``rsp_data``, ``exp_valid``, ``exp_data`` (out)
+     - 322 ps
+     - 450 ps
+     - 550 ps
+   * - ``scan_in``, ``scan_out`` on ``clk``
+     - not used in ``func``
+     - 650 ps
+     - 350 ps
+
+``req_ready`` and ``rsp_valid`` carry most of the spine's delay, because the top's queue and response
+arbiter decide on them in the same cycle, so the partition drives them straight from a register. The
+clock tree keeps the plan's split of 230 ps to a partition's clock pin and 320 ps inside it.
