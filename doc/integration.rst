@@ -191,9 +191,8 @@ Power
 The block has one supply (``VDD``) and one ground (``VSS``), which enter from bump sites. Each rail has
 a bump every 50 um in both directions, with VSS half a pitch off VDD in both directions and a VSS bump at
 the die's center. A bump pad is 16 um wide and feeds the rail as three points 6 um apart along every M9
-strap of its net under the pad. The frozen top has 35 VSS sites (273 feed points) and 36 VDD sites
-(288 feed points), and the feed points are listed as the power sources of the top's sign-off
-configuration.
+strap of its net under the pad. Each rail has 252 feed points (signoff/eurydome_icm.feeds.toml), which
+are the power sources of every sign-off configuration of the top.
 
 Straps of both rails run on M7, M8 and M9 across the whole die at a 6.4 um pitch. The M7 straps join
 the spine's M6 rails and each partition's M6 supply straps, which run east to west every 5.4 um,
