@@ -762,7 +762,9 @@ the check rejects it.
        answered
 
 The utilization band of two points either side of 52% keeps the outline's room for the late change, and
-still catches a core sized from a wrong cell area.
+still catches a core sized from a wrong cell area. On the 1 GHz grade the band gives way to a ceiling of
+55%, and its spoiled copy holds every cell twice. The grade's own checks run on its layouts and its own
+constraints, in build/checks-1ghz.
 
 Mutants without a catching test
 -------------------------------

@@ -324,3 +324,39 @@ landings names the landing that followed it, and its record says how its scripts
      - 24,183 and 15,559
      - 3,521 and 2,258
      - closing-4.rst
+   * - grade-gap
+     - b0a35f6
+     - both levels and flat, release 1.1 timed at 1.0 ns
+     - routed release 1.1 databases, no new layout
+     - -51.3 partition, -24.7 top, -51.3 flat
+     - -1,702.6 flat
+     - not run
+     - not run
+     - not run
+     - 24,183 and 15,559
+     - 3,521 and 2,258
+     - grade-gap.rst
+   * - grade-1
+     - af954ed
+     - icm_shard at 1.0 ns
+     - synthesized at 1.0 ns, routed, repair stage on the routed database, GDS and views
+     - +31.4 (flow), +52.4 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 13 tracks at global route, 0 after detailed route
+     - 0 (router)
+     - 22,227
+     - 3,438
+     - grade-1.rst
+   * - grade-top-1
+     - af954ed
+     - eurydome_icm at 1.0 ns
+     - synthesized at 1.0 ns, routed, GDS
+     - +58.6 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0 (router)
+     - 14,598
+     - 2,184
+     - grade-1.rst
