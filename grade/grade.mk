@@ -161,12 +161,16 @@ grade_check_words = SHARD_FINAL_DEF=$(GRADE_RESULTS_DIR)/final.def TOP_FINAL_DEF
   xprop_files="$(GRADE_TOP_FILES) $(wildcard rtl/macros/*.sv) $(GRADE_SRC)/tb/icm_xprop_tb.sv"
 
 # sign-off of the grade, beside the other states in make signoff
+# The equivalence of a layout is a make of its own after the layout's, because this make has no rule
+# for the layout folders' files.
 .PHONY: signoff-run-shard-1ghz signoff-run-top-1ghz own-checks-1ghz
 signoff-run-shard-1ghz:
-	@$(MAKE) --no-print-directory grade-shard grade-shard-equiv
+	@$(MAKE) --no-print-directory grade-shard
+	@$(MAKE) --no-print-directory grade-shard-equiv
 	$(call signoff_run,icm_shard_1ghz)
 signoff-run-top-1ghz: signoff-run-shard-1ghz
-	@$(MAKE) --no-print-directory grade-top grade-top-equiv
+	@$(MAKE) --no-print-directory grade-top
+	@$(MAKE) --no-print-directory grade-top-equiv
 	$(call signoff_run,eurydome_icm_1ghz)
 own-checks-1ghz: signoff-run-top-1ghz
 	$(call signoff_step,own-checks-1ghz,own-checks $(grade_check_words))
