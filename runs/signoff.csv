@@ -93,6 +93,32 @@ icm_shard,setup_slack_ns,0.02096
 icm_shard,synth_cells,20126
 icm_shard,timed_endpoints,20626
 icm_shard,wire_length_um,176255
+icm_shard_1ghz,bench_cycles,30729
+icm_shard_1ghz,bench_eco_first_full_live,335
+icm_shard_1ghz,bench_eco_first_full_live_shard0,355
+icm_shard_1ghz,bench_eco_first_full_live_shard1,339
+icm_shard_1ghz,bench_eco_first_full_live_shard2,335
+icm_shard_1ghz,bench_eco_first_full_live_shard3,357
+icm_shard_1ghz,bench_first_table_full_occupancy,1024
+icm_shard_1ghz,bench_occupancy,770
+icm_shard_1ghz,bench_ops_per_kcycle,2000
+icm_shard_1ghz,bench_random_ops_per_kcycle,1706
+icm_shard_1ghz,bench_stash_max,6
+icm_shard_1ghz,bench_steady_end_ns,25395
+icm_shard_1ghz,bench_steady_start_ns,5395
+icm_shard_1ghz,cell_area_um2,3438.43
+icm_shard_1ghz,core_area_um2,19408
+icm_shard_1ghz,die_area_um2,20017
+icm_shard_1ghz,excepted_endpoints,276
+icm_shard_1ghz,exceptions,9
+icm_shard_1ghz,hold_slack_ns,0.011522
+icm_shard_1ghz,max_delays_ns,15
+icm_shard_1ghz,period_ns,1
+icm_shard_1ghz,power_mw,70.0973
+icm_shard_1ghz,setup_slack_ns,0.052439
+icm_shard_1ghz,synth_cells,19569
+icm_shard_1ghz,timed_endpoints,20650
+icm_shard_1ghz,wire_length_um,186505
 icm_shard_eco,bench_cycles,30565
 icm_shard_eco,bench_eco_first_full_live,315
 icm_shard_eco,bench_eco_first_full_live_shard0,319
