@@ -20,6 +20,32 @@ eurydome_icm,setup_slack_ns,0.038181
 eurydome_icm,synth_cells,9715
 eurydome_icm,timed_endpoints,13482
 eurydome_icm,wire_length_um,178646
+eurydome_icm_1ghz,bench_cycles,30729
+eurydome_icm_1ghz,bench_eco_first_full_live,335
+eurydome_icm_1ghz,bench_eco_first_full_live_shard0,355
+eurydome_icm_1ghz,bench_eco_first_full_live_shard1,339
+eurydome_icm_1ghz,bench_eco_first_full_live_shard2,335
+eurydome_icm_1ghz,bench_eco_first_full_live_shard3,357
+eurydome_icm_1ghz,bench_first_table_full_occupancy,1024
+eurydome_icm_1ghz,bench_occupancy,770
+eurydome_icm_1ghz,bench_ops_per_kcycle,2000
+eurydome_icm_1ghz,bench_random_ops_per_kcycle,1706
+eurydome_icm_1ghz,bench_stash_max,6
+eurydome_icm_1ghz,bench_steady_end_ns,25395
+eurydome_icm_1ghz,bench_steady_start_ns,5395
+eurydome_icm_1ghz,cell_area_um2,2183.85
+eurydome_icm_1ghz,core_area_um2,95596.3
+eurydome_icm_1ghz,die_area_um2,96939
+eurydome_icm_1ghz,excepted_endpoints,304
+eurydome_icm_1ghz,exceptions,9
+eurydome_icm_1ghz,hold_slack_ns,0.013318
+eurydome_icm_1ghz,max_delays_ns,15
+eurydome_icm_1ghz,period_ns,1
+eurydome_icm_1ghz,power_mw,287.64
+eurydome_icm_1ghz,setup_slack_ns,0.05859
+eurydome_icm_1ghz,synth_cells,9307
+eurydome_icm_1ghz,timed_endpoints,13508
+eurydome_icm_1ghz,wire_length_um,173092
 eurydome_icm_eco,bench_cycles,30565
 eurydome_icm_eco,bench_eco_first_full_live,315
 eurydome_icm_eco,bench_eco_first_full_live_shard0,319
