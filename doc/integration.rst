@@ -418,12 +418,12 @@ differs is the timing, the budgets and the power.
    * - macro power in the IR analysis
      - 5 mW per 256x128, 2 mW per 64x64
      - 5.56 mW and 2.23 mW
-   * - partition power, sustained workload
-     - 63.2 mW, run closing-4
-     - 70.1 mW, run grade-1
-   * - partition IR drop (worst rail)
-     - 0.72%
-     - 0.80%, run grade-1
+   * - power, sustained workload
+     - partition 63.2 mW, block 259.6 mW, run closing-4
+     - partition 70.1 mW, block 287.6 mW, run closing-5
+   * - IR drop, worst rail
+     - partition 0.72%, top 1.11%, run closing-4
+     - partition 0.80%, top 1.23%, run closing-5
 
 The grade's timing views must be used with its own constraints. Its partition views carry a clock
 insertion and pin arcs of a different layout, so they do not stand in for release 1.1's, and the
