@@ -360,3 +360,15 @@ landings names the landing that followed it, and its record says how its scripts
      - 14,598
      - 2,184
      - grade-1.rst
+   * - closing-5
+     - 5592180
+     - both levels, four states (1.0, after the late change, release 1.1, the 1 GHz grade)
+     - make signoff from a clean checkout: SIGNOFF PASS on all eight configurations, every own check passes
+     - +52.4 partition, +58.6 top at 1.0 ns; flat +45.1
+     - 0
+     - +11.5 partition, +13.3 top; flat +11.5
+     - 0
+     - 0
+     - 22,227 and 14,598
+     - 3,438 and 2,184
+     - closing-5.rst
