@@ -117,9 +117,7 @@ sums were compared), and compared their figures with runs/signoff.csv:
 ::
 
   SIGNOFF PASS icm_shard_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The release run of ``eurydome_icm_1ghz`` started after the partition's and had not ended when this
-record was written.
+  SIGNOFF PASS eurydome_icm_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Hand-off
 --------

@@ -39,8 +39,8 @@ levels in the release 1.1 outlines, with the same pins, memories and cycle count
 51 ps in four classes of partition paths and on the top's request inputs (runs/grade-gap.rst).
 Synthesis at 1.0 ns at the higher effort and the partition's pin budgets derived from the spine's
 delays closed every class without an RTL change (runs/grade-1.rst), so grade/ holds no patch.
-`signoff run --release` passed on the 1 GHz partition's configuration of closing-5's databases, and the
-top's release run had not ended when this was written (runs/closing-5.rst). The plan gives the grade's
+`signoff run --release` passed on both 1 GHz configurations of closing-5's databases (`icm_shard_1ghz`
+with 29 checks, `eurydome_icm_1ghz` with 30; runs/closing-5.rst). The plan gives the grade's
 targets under Speed grade 1 GHz, and doc/integration.rst what differs for an integrator. `make
 handoff` wrote the views of all four states.
 
