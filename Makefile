@@ -168,3 +168,4 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/ring.mk
 include grade/grade.mk
+include spare/spare.mk

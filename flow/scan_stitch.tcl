@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 4_global_place
+# a layout with spare cells stitches the stage that added them
+set source 4_global_place
+if {[info exists ::env(STITCH_SOURCE)]} {
+  set source $::env(STITCH_SOURCE)
+}
+load_stage $source
 set block [ord::get_db_block]
 
 # clock port behind a register, through clock gates, buffers and inverters
