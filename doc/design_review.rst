@@ -301,3 +301,121 @@ first two were already present in release 1.0.
      - The specification states both exceptions.
      - ``+test=core_reset``
      - stated
+
+Release 2.1 was reviewed in two parts. The job plan (spare cells, ``scan_en`` at the shift rate, the
+metal-only change and its sign-off) was worked through against the requirements, the project at release
+2.0 and the sign-off command's notes on ECOs. The register change was reviewed before its RTL was
+written, by a reviewer given only the plan, the interface specification and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - done
+   * - R21-1
+     - Freeing ``scan_en`` in ``shift`` puts its paths to the ``ring_clk`` chains under the 1,000 ps
+       bound between ``clk`` and ``ring_clk``, with 6,500 ps (partition) or 4,000 ps (top) of input
+       delay: about -5.6 ns and -3.1 ns at SS.
+     - high
+     - ``scan_en`` is an input of every clock that it reaches at the shift period, with a bound of one
+       shift period of its own and its own reason, outside the functional crossing bound.
+     - the ``shift`` slack of icm_shard_spare and eurydome_icm_spare, and the flat ``shift`` check
+     - fixed
+   * - R21-2
+     - The ECO stage of the late change destroys and reroutes every net that gains or loses a pin. In
+       release 1.1 that rewired 252, 96 and 38 nets on M4, M5 and M6, so a change held to M1 to M3
+       fails its frozen layers.
+     - high
+     - Changed nets keep their wiring and get branches, a net that loses a pin loses only the wire on
+       that pin, and every other net is held while the changes route.
+     - the frozen check of icm_shard_metal with every layer above M3 held
+     - fixed
+   * - R21-3
+     - Eight configurations took 3 h 14 min. A second full layout state and a metal state that waits
+       for whole sign-off runs add about three hours, and the release runs one more, near a session's
+       eight hours.
+     - medium
+     - Each level's next step starts when its inputs exist (the top's layout from the partition's
+       views, the metal change from the routed base), independent steps run side by side, and the
+       clean run is timed once before the closing run.
+     - the closing run's record and its duration
+     - fixed
+   * - R21-4
+     - CI ran lock, design and bench on the changed RTL, so a mutant of the clear logic that the bench
+       misses would first fail hours into the closing run, while the base's bench repeats the 1 GHz
+       grade's.
+     - medium
+     - CI runs coverage and mutants on the metal configurations, and lock and design only on the base's.
+     - CI
+     - fixed
+   * - R21-5
+     - A spare flop with a tied clock can't be used once the tree is frozen and clock wires run on M4
+       and above. The kit has no usable 2:1 multiplexer. Spare flops on no chain break the plan's scan
+       rule and the floorplan check's rule that every scan register is on a chain.
+     - medium
+     - Spare flops are balanced sinks of the tree in the base, with their data inputs tied. AO22,
+       AOI22 and OAI22 make the select. The spare flops are stitched into the ``clk`` chains like every
+       register.
+     - the base's clock tree and scan checks, and the spares table in the integration notes
+     - fixed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - done
+   * - R21C-1
+     - Inserts answered TABLE_FULL are in flight while table_full is cleared. The count read afterwards
+       can't be predicted, because no edge was given at which an insert is counted.
+     - medium
+     - The specification gives the counting edge of table_full and check_error, measured back from the
+       response, and a window where the response waits. An event whose window holds the clearing edge
+       may fall on either side.
+     - ``+test=fill`` (a refused insert at each offset from -24 to 0 cycles around the clearing edge,
+       in both phases), ``+test=inject`` (the same for check_error)
+     - stated
+   * - R21C-2
+     - A clearing write with ``clk`` stopped before its access is done, and ``rst_n`` falling in the
+       ``ring_clk`` cycle before the deadline. The release 1.1 rules give outstanding, while the first
+       release 2.1 text gave not_ready.
+     - low
+     - The meeting with a core reset lists every status that the frame can get, and says that the
+       register reads 0 in each case.
+     - ``+test=core_reset`` (a clearing write cut by a core reset after byte 3, at byte 8 and at byte
+       9), ``+test=ring_reset``
+     - stated
+   * - R21C-3
+     - check_error after a clearing write, when a failing slot is read again or both ways fail in one
+       read, was 0, 1 or 2 by rules that were not given.
+     - medium
+     - The specification gives one count for each bucket with a failing slot in a read, counts again at
+       every later read until the slot is taken, and counts the shard's own reads for the stash.
+     - ``+test=inject`` (one error for each lookup of a flipped slot, a clearing write in traffic, and
+       saturation at 0xFFFF)
+     - stated
+   * - R21C-4
+     - "Clear" already named the table clear after a core reset, which the not_ready and ``late``
+       definitions use. A frame near a clearing write could be expected to get not_ready.
+     - low
+     - The post-reset operation is called the table clear throughout, and the new write a clearing
+       write.
+     - ``+test=directed`` (every shard's three registers cleared and read back, answered ack)
+     - fixed
+   * - R21C-5
+     - The plan had no release 2.1 section and named no layout with spare cells, nor whether the change
+       is built on the 900 MHz or the 1 GHz layout.
+     - low
+     - The plan's Release 2.1 section names the base (the 1 GHz grade with spare cells), the spares and
+       the metal-only change.
+     - the equivalence of icm_shard_metal's layout with the patched RTL
+     - fixed

@@ -87,7 +87,7 @@ Ports
 Every request, response and expiry port is a valid/ready stream. A transfer takes place at a rising
 edge of ``clk`` at which valid and ready are both high. A sender keeps valid high and its data stable
 until the transfer. Ready may rise and fall without a transfer in flight, and ``req_*_ready`` is low
-while the logic behind the port is in reset or clearing.
+while the logic behind the port is in reset or in the table clear (see Reset and initialization).
 
 Requests
 --------
@@ -242,8 +242,18 @@ seen in the bench's fill run (``+test=fill``), whose first TABLE_FULL came at 1,
 shard, by exhaustion.
 
 Every slot carries three check bits. A slot that fails them is treated as empty and counted in the
-shard's check-error register. The key that it held is then not found, and its context is not freed until
+shard's check_error register. The key that it held is then not found, and its context is not freed until
 the next core reset.
+
+The shard reads the table for every request except one answered BAD_REQUEST, and in idle cycles for a
+stash entry that it tries to move back. Each read takes the key's two buckets, and check_error adds 1
+for each of them that holds at least one failing slot, so one read adds 0, 1 or 2. A read that adds 2
+does so at two consecutive edges. When the shard writes a bucket back because another of its slots
+changed, a failing slot is written back as it was, so it is counted again at every later read of that
+bucket. That ends when an insert, or an entry moved from the stash, is written into the slot, and each
+takes the lowest slot of the bucket that is empty or failing. An injection that inverts the same bit
+again also ends it. While the stash holds an entry of a bucket with a failing slot, check_error can
+therefore rise without a request.
 
 Deadlines and expiries
 ----------------------
@@ -337,11 +347,12 @@ Reset and initialization
 ------------------------
 
 ``rst_n`` resets the core logic. It may be asserted at any time, asynchronously, and is released
-synchronously inside. During a core reset and while the shards clear their tables afterwards the
-request ports show ready low, and responses and expiries in flight are lost. The request ports show
-ready from the 264th rising edge of ``clk`` after the one at which ``rst_n`` is first sampled high.
-The configuration registers held in the core domain return to their defaults. A ring frame that
-addresses a core register during the core reset or the clear is answered not_ready.
+synchronously inside. During a core reset, and during the table clear that follows it, in which the
+shards empty their tables, the request ports show ready low, and responses and expiries in flight are
+lost. The request ports show ready from the 264th rising edge of ``clk`` after the one at which
+``rst_n`` is first sampled high. The configuration registers held in the core domain return to their
+defaults. A ring frame that addresses a core register during the core reset or the table clear is
+answered not_ready.
 
 ``ring_rst_n`` resets the ring stations and loses any frame in flight. The core logic keeps running and
 the core registers keep their values. The first frame is accepted at ``ring_in`` when its header arrives
@@ -390,9 +401,9 @@ back.
 
 The status byte is 0x01 for ack, 0x02 for not_ready and 0x04 for error. On not_ready or error a read
 returns 0 in bytes 8 and 9. A write leaves bytes 8 and 9 as they came. ack means that the access was
-done. not_ready means that the core logic was in reset or clearing, or
-that the station's crossing was busy, and nothing was done. error means an unknown address or a
-rejected value, and nothing was done.
+done. not_ready means that the core logic was in reset or in the table clear, or that the station's
+crossing was busy, and nothing was done. error means an unknown address or a rejected value, and nothing
+was done.
 
 Registers
 ---------
@@ -439,19 +450,19 @@ Registers
    * - shard
      - 0x11
      - stash
-     - RO, core
+     - read, clear by write, core
      - 0
-     - {largest occupancy since reset[15:8], occupancy[7:0]}
+     - {largest occupancy since reset or clearing write[15:8], occupancy[7:0]}
    * - shard
      - 0x12
      - table_full
-     - RO, core
+     - read, clear by write, core
      - 0
      - inserts answered TABLE_FULL, saturating
    * - shard
      - 0x13
      - check_error
-     - RO, core
+     - read, clear by write, core
      - 0
      - bucket reads in which a slot failed its check bits, saturating
    * - shard
@@ -467,12 +478,16 @@ Registers
      - 0
      - {armed[8], slot[7:6], bit[5:0]}, see below
 
+The access of stash, table_full and check_error is that of release 2.1 (see Clearing the monitoring
+registers). Before release 2.1 they are read-only.
+
 Writes to read-only registers are rejected with error, and so is a write of slot 3 to inject, whose bits
-15:9 are ignored. The inject register tests the check bits. While
-armed, the next bucket word that the shard writes to either table way has bit ``bit`` of slot ``slot``
-inverted, and armed then clears. Slot 0 is bits 39:0 of the word, with the layout {valid, key[23:0],
-index[9:0], check[2:0], reserved[1:0]} from bit 39 down. A new key goes to slot 0 of its way-0 bucket
-when both its buckets are empty.
+15:9 are ignored. The inject register tests the check bits. While armed, the next bucket word that the
+shard writes to either table way has bit ``bit`` of slot ``slot`` inverted, and armed then clears. When
+one operation writes a word to each way, the word of way 0 is the one changed. A ``bit`` above 39
+inverts nothing, and armed still clears. Slot 0 is bits 39:0 of the word, with the layout {valid,
+key[23:0], index[9:0], check[2:0], reserved[1:0]} from bit 39 down. A new key goes to slot 0 of its
+way-0 bucket when both its buckets are empty.
 
 .. list-table::
    :header-rows: 1
@@ -483,9 +498,9 @@ when both its buckets are empty.
      - the frame is lost and core registers keep their values. A write whose data bytes had passed the
        station before the reset may still take effect, exactly once
    * - core reset during a frame that addresses a core register
-     - not_ready and nothing written, and the register is at its default afterwards. A reset in the last two
-       ring cycles before byte 10 leaves the station can still be answered ack, and the register is then
-       at its default
+     - not_ready and nothing written, and the register is at its default afterwards. A reset in the last
+       ``ring_clk`` cycle before byte 10 enters the station leaves the frame answered ack if the answer
+       had returned by then, and the register is then at its default as well
    * - two frames to one register
      - applied in ring order
    * - write of tick_divider
@@ -594,9 +609,9 @@ addresses a core register is answered not_ready and does nothing. Frames for ``i
      - that access was done and rejected with error, so nothing was written
    * - 1
      - not_ready
-     - that access ended without an answer: the core logic was clearing, or a core reset reached the
-       crossing before the answer returned. A write may have been done just before such a reset, which
-       then returned the register to its default
+     - that access ended without an answer: the core logic was in the table clear, or a core reset
+       reached the crossing before the answer returned. A write may have been done just before such a
+       reset, which then returned the register to its default
    * - 0
      - ack
      - that access was done
@@ -634,8 +649,9 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
    * - a core reset in the ``ring_clk`` cycle before the deadline of an access without an answer
      - outstanding, and ``late`` reads 0x0002 from the next ``ring_clk`` edge. A core reset that falls
        earlier in the frame gives not_ready, as in the earlier states
-   * - a core reset after the answer and before byte 10 leaves the station
-     - a write is answered not_ready, as in the earlier states. A read keeps the status that it had when
+   * - a core reset after the answer and before byte 10 enters the station
+     - a write is answered not_ready, as in the earlier states, unless the reset falls in the last
+       ``ring_clk`` cycle, which leaves it ack (see Registers). A read keeps the status that it had when
        byte 8 left the station
    * - a ring reset while an access is outstanding
      - the frame and ``late`` are cleared. If exactly two rising edges of ``clk`` have followed the access
@@ -655,3 +671,80 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
    * - a ``rst_n`` pulse while ``clk`` is stopped
      - the core reset lasts until ``clk`` has run, so every core-register frame is answered not_ready
        until then, and afterwards as after any core reset (see Reset and initialization)
+
+Clearing the monitoring registers (release 2.1)
+-----------------------------------------------
+
+Release 2.1 is the function of release 1.1 with one more change, in the shard's registers. In the
+earlier releases table_full, check_error and the largest occupancy in stash return to 0 only at a core
+reset, which also drops every context. From release 2.1 a write to stash, table_full or check_error
+clears it as the table shows. Such a write is called a clearing write, to keep it apart from the table
+clear that follows a core reset. It is answered ack, and its data bytes are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - effect of a write
+   * - 0x11
+     - stash
+     - bits 15:8 take the current occupancy, and bits 7:0 are unchanged
+   * - 0x12
+     - table_full
+     - cleared to 0
+   * - 0x13
+     - check_error
+     - cleared to 0
+
+Every other register and rule is unchanged. A write to id, live or expiries at a shard, or to id or
+tick at the top, is still rejected with error, and tick_divider, inject and scratch behave as in
+release 1.1.
+
+A clearing write takes effect at the rising edge of ``clk`` at which the core registers do the access
+(see Outstanding ring accesses), the clearing edge. At that edge the largest occupancy takes the
+occupancy that the register samples at the same edge, which bits 7:0 also show from that edge on, so the
+two fields are equal until the occupancy changes. From the next edge the largest occupancy again rises
+with every occupancy above it. table_full and check_error count from 0 the events of every later edge,
+and saturate as before.
+
+Every event is counted at a fixed edge of its operation's pass through the shard. Measured back from the
+edge at which the operation's response first shows valid on its response port, table_full counts an
+insert answered TABLE_FULL two edges earlier, and check_error counts a request's read three edges
+earlier, with the second count of a read that adds 2 at the next edge. These distances hold when the
+response does not wait on its way out, which is the case when the port's ready stays high and no other
+response is waiting for that port. A response that waits shows valid later, and its counting edge is
+then known only to lie between the 7th edge after the request's acceptance (the 6th for the first count
+of check_error) and the distance above. The reads that the shard makes for the stash have no response,
+and the ports do not show when they count.
+
+An event is included in the value read after a clearing write exactly when its counting edge comes after
+the clearing edge. An event whose counting edge is known only within a window that holds the clearing
+edge may fall on either side. In hardware the clearing edge can be one edge later than the count that
+Outstanding ring accesses gives for simulation, so an event counted at the edge after it may also fall
+on either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting of a clearing write
+     - outcome
+   * - an event that table_full or check_error counts at the clearing edge
+     - the clearing write wins. The register reads 0 after the edge, and that event is never counted
+   * - table_full or check_error at its saturated value of 0xFFFF
+     - cleared to 0, and counting starts again
+   * - an occupancy above the largest occupancy at the clearing edge
+     - the largest occupancy takes that occupancy, which the clearing write sets in any case
+   * - a core reset during the frame
+     - the reset wins, the three registers are at their reset values, and the written register reads 0
+       whatever the status. The frame is answered not_ready if ``rst_n`` falls before the last
+       ``ring_clk`` cycle before byte 10 enters the station. If it falls in that cycle, the frame is
+       answered ack when the answer has returned, and outstanding when it has not, with ``late`` as
+       Outstanding ring accesses gives for a core reset in the cycle before the deadline
+
+Under the rules of release 1.1 a clearing write whose answer has not returned by the deadline is
+answered outstanding, like any other core-register write. It is then done or dropped as Outstanding ring
+accesses states, and the meetings above apply at the ``clk`` edge that does it. The largest occupancy
+therefore takes the occupancy of that later edge, and events counted between the frame and that edge
+are cleared as well. ``late`` then ends with ack, where release 1.1 ends such a write with error. A
+clearing write dropped by a core reset leaves the register at 0 all the same.
