@@ -87,7 +87,8 @@ equiv: build/equiv/place_icm_shard/pass
 
 # sign-off
 # Full runs write build/signoff/NAME; the quick runs of CI keep their own folders.
-.PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring signoff-ci-1ghz early early-shard early-top lock
+.PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring signoff-ci-1ghz signoff-ci-spare signoff-ci-metal-shard
+.PHONY: signoff-ci-metal-top early early-shard early-top lock
 lock:
 	$(SIGNOFF) lock
 
@@ -103,6 +104,14 @@ signoff-ci-ring: ring-src
 signoff-ci-1ghz: grade-src
 	$(SIGNOFF) run signoff/icm_shard_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/icm_shard_1ghz
 	$(SIGNOFF) run signoff/eurydome_icm_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/eurydome_icm_1ghz
+# release 2.1: the base with spare cells has the grade's RTL and bench; the metal-only change has its own
+signoff-ci-spare: grade-src
+	$(SIGNOFF) run signoff/icm_shard_spare.toml -j 6 --only lock,design --out build/signoff-ci/icm_shard_spare
+	$(SIGNOFF) run signoff/eurydome_icm_spare.toml -j 6 --only lock,design --out build/signoff-ci/eurydome_icm_spare
+signoff-ci-metal-shard: metal-src
+	$(SIGNOFF) run signoff/icm_shard_metal.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/icm_shard_metal
+signoff-ci-metal-top: metal-src
+	$(SIGNOFF) run signoff/eurydome_icm_metal.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm_metal
 
 # whole sign-off of the partition on its routed layout and hand-off views, one run at a time
 .PHONY: signoff-shard
@@ -118,8 +127,8 @@ early-top: $(TOP_NETLIST)
 
 # continuous integration
 # Every step runs, three at a time, each with its log in build/ci; the run fails if any step fails.
-ci_steps = ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz ci-lock ci-place ci-early-shard ci-equiv \
-  ci-early-top ci-floorplan
+ci_steps = ci-bench-metal-shard ci-bench-metal-top ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz \
+  ci-bench-spare ci-lock ci-place ci-early-shard ci-equiv ci-early-top ci-floorplan
 .PHONY: ci $(ci_steps)
 ci:
 	rm -rf build/ci
@@ -150,6 +159,12 @@ ci-bench-ring:
 	@$(call ci_step,$@,signoff-ci-ring)
 ci-bench-1ghz:
 	@$(call ci_step,$@,signoff-ci-1ghz)
+ci-bench-spare:
+	@$(call ci_step,$@,signoff-ci-spare)
+ci-bench-metal-shard:
+	@$(call ci_step,$@,signoff-ci-metal-shard)
+ci-bench-metal-top:
+	@$(call ci_step,$@,signoff-ci-metal-top)
 ci-synth:
 	@$(call ci_step,$@,synth)
 ci-place: ci-synth
@@ -169,3 +184,4 @@ include eco/eco.mk
 include eco/ring.mk
 include grade/grade.mk
 include spare/spare.mk
+include eco/metal.mk

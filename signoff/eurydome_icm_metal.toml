@@ -1,0 +1,85 @@
+include = ["signoff/eurydome_icm_1ghz.limits.toml", "signoff/eurydome_icm.feeds.toml"]
+design = "designs/eurydome_icm_metal.json"
+patience = 2
+
+# layout folders of both levels after the metal-only change, which a trial run may point elsewhere with -D
+[vars]
+top = "build/metal/pnr/eurydome_icm"
+shard = "build/metal/pnr/icm_shard"
+
+[files]
+synth = "build/1ghz/synth/eurydome_icm/eurydome_icm.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
+
+# The top changes no cell and no wire: it is the base's layout, timed with the changed partition's
+# views.
+[frozen]
+start = "build/spare/pnr/eurydome_icm/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the change is inside the partition, so every layer of the top stays as it was"
+
+# The IR analysis draws each partition at the power of its own sign-off run, at its M6 supply pins.
+[[macro]]
+name = "icm_shard"
+lef = "$shard/icm_shard.lef"
+gds = "$shard/final.gds"
+lib = { slow = "$shard/icm_shard_SS.lib", typical = "$shard/icm_shard_TT.lib", fast = "$shard/icm_shard_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/metal/src/rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/metal/src/rtl/macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eurydome_icm_spare.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eurydome_icm_spare.sdc"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both reset inputs are asserted asynchronously and released through icm_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_n_out*", "u_ring_reset.rst_n_out*", "*u_crossing.u_core_reset_ring.rst_n_out*"]
+reason = "each half of the register crossing is also reset by the other domain's reset, through its own synchronizer"
+
+# register crossing between the top's ring station and its core registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_crossing.request*", "*u_crossing.acknowledge*"]
+gated_by = ["u_core_reset.rst_n_out*", "u_ring_reset.rst_n_out*", "*u_crossing.u_*_reset_*.rst_n_out*"]
+reason = "request and acknowledge toggles, each through icm_sync2 and reset with its half of the crossing"
+
+# release 1.1: the ring half waits for the core half's release from a ring reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_crossing.u_ring_reset_core.rst_n_out*"]
+reason = "the core half's release from the ring reset, taken into ring_clk through icm_sync2 before the ring half takes an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_crossing.hold_*", "*u_crossing.cfg_rdata*", "*u_crossing.cfg_error*", "*u_crossing.cfg_not_ready*"]
+reason = "held stable from the request toggle until the acknowledge returns, and read only when the synchronized toggle differs"
+
+# partition outputs tied low
+[[crossing]]
+scheme = "static"
+from = ["u_shard*.rsp_data[29]", "u_shard*.rsp_data[30]", "u_shard*.rsp_data[31]", "u_shard*.rsp_data[44]", "u_shard*.rsp_data[45]", "u_shard*.rsp_data[46]", "u_shard*.rsp_data[47]"]
+reason = "response bits 31:29 and 47:44 are always 0 and are tied low inside icm_shard, so its timing views give these pins no arc and they look asynchronous"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains"
