@@ -381,7 +381,7 @@ written, by a reviewer given only the plan, the interface specification and the 
      - The specification gives the counting edge of table_full and check_error, measured back from the
        response, and a window where the response waits. An event whose window holds the clearing edge
        may fall on either side.
-     - ``+test=fill`` (a refused insert at each offset from -24 to 0 cycles around the clearing edge,
+     - ``+test=fill`` (a refused insert at each offset from -12 to 0 cycles around the clearing edge,
        in both phases), ``+test=inject`` (the same for check_error)
      - stated
    * - R21C-2

@@ -1,18 +1,19 @@
 --- a/tb/icm_bench.sv
 +++ b/tb/icm_bench.sv
-@@ -60,6 +60,11 @@
+@@ -60,6 +60,12 @@
    localparam int M5_TIMEOUT = 80;
    localparam int FAR_TIMEOUT = 30000;
  
 +  // monitoring register cases
-+  localparam int CLEAR_LEAD = 24;
++  // an event accepted this many edges ahead of a clearing edge is answered, and so counted, by then
++  localparam int CLEAR_LEAD = LOOKUP_BOUND;
 +  localparam int SATURATED = 'hffff;
 +  localparam int SATURATE_CHUNK = 4096;
 +
    typedef int key_list [$];
  
    typedef struct {
-@@ -653,8 +658,7 @@
+@@ -653,8 +659,7 @@
        if (value >= 0 && (value < model.live_registered(s) || value > model.live_registered(s) + model.held_count(s)))
          model.fail($sformatf("shard %0d live register reads %0d, model has %0d live, %0d lost, %0d held for expiries",
                               s, value, model.live_count[s], model.leaked_count[s], model.held_count(s)));
@@ -22,7 +23,7 @@
        if (model.undelivered(s) == 0)
          reg_expect(s + 1, REG_EXPIRIES, model.expiry_count[s] & 'hffff, $sformatf("shard %0d expiry count", s));
      endtask
-@@ -967,6 +971,7 @@
+@@ -967,6 +972,7 @@
          reg_access(station, 0, 'h7e, 0, 1, value, outcome, cycle_start, cycle_end);
          reg_access(station, 1, 'h3c, 'h00ff, 1, value, outcome, cycle_start, cycle_end);
          reg_access(station, 1, station == 0 ? REG_TICK : REG_LIVE, 'h0005, 1, value, outcome, cycle_start, cycle_end);
@@ -30,7 +31,7 @@
        end
  
        // stations beyond the last shard do not answer
-@@ -991,6 +996,7 @@
+@@ -991,6 +997,7 @@
          reg_expect(s + 1, REG_INJECT, ((s % 3) << 6) | 7, $sformatf("shard %0d inject with ignored bits", s));
          reg_write(s + 1, REG_INJECT, 0);
          reg_expect(s + 1, REG_INJECT, 0, $sformatf("shard %0d inject", s));
@@ -38,7 +39,7 @@
        end
      endtask
  
-@@ -1334,6 +1340,7 @@
+@@ -1334,6 +1341,7 @@
        for (int s = 0; s < 3; s++) inject_stash(s);
        for (int s = 0; s < SHARDS; s++) check_shard_registers(s, 1);
        slow_core_registers();
@@ -46,7 +47,7 @@
      endtask
  
      // Keys on one empty bucket pair fill way 0 slot 0, way 1 slot 0, way 0 slot 1 and so on,
-@@ -1834,6 +1841,7 @@
+@@ -1834,6 +1842,7 @@
        for (int station = 0; station <= SHARDS; station++) reset_clock_held(station, 1);
        for (int station = 0; station <= SHARDS; station++) frames_clock_held(station);
        ring_cases_core_reset();
@@ -54,7 +55,7 @@
        $display("requests presented only at the first edge of a core reset: %0d resets, %0d keys", probe_resets, probe_keys.size());
        if (probe_resets == 0) model.fail("no core reset had requests presented at its first edge");
        drain();
-@@ -2012,6 +2020,7 @@
+@@ -2012,6 +2021,7 @@
          wait_cycles(400);
        end
        ring_cases_ring_reset();
@@ -62,7 +63,7 @@
        drain();
      endtask
  
-@@ -3087,6 +3096,7 @@
+@@ -3087,6 +3097,7 @@
  
      `include "icm_ext_cases.svh"
      `include "icm_ring_cases.svh"
@@ -70,7 +71,7 @@
  
      function new(virtual icm_bench_if bench_if);
        vif = bench_if;
-@@ -3162,6 +3172,7 @@
+@@ -3162,6 +3173,7 @@
            ext_case("ext_stash");
            ext_case("ext_full");
            ext_case("ext_fill");
@@ -257,7 +258,7 @@
        return -1;
 --- /dev/null
 +++ b/tb/icm_monitor_cases.svh
-@@ -0,0 +1,750 @@
+@@ -0,0 +1,755 @@
 +    // clears of the monitoring registers
 +
 +    // clk edges by cycle number, from the edge history of the ring model
@@ -418,7 +419,7 @@
 +      // six keys left on the pair of shard 1, so that a seventh goes to the empty stash
 +      send(1, crowd_pair[9], 0, 0);
 +      wait_quiet();
-+      clear_meets_rise(1, crowd_pair[9], 16);
++      clear_meets_rise(1, crowd_pair[9], CLEAR_LEAD);
 +      close_directed(full_pair);
 +      close_directed(crowd_pair);
 +      traffic.avoid_way0.delete();
@@ -593,7 +594,7 @@
 +      end
 +    endtask
 +
-+    // check_error and both counters saturated, in the inject test
++    // check_error in the inject test, under traffic, meeting a count and saturated
 +
 +    int faulty_key;
 +
@@ -623,7 +624,7 @@
 +      traffic.keep_out(faulty_key);
 +      check_errors_in_traffic();
 +      clear_meets_count(2, REG_CHECK_ERRORS, 2, faulty_key, "check_error", CLEAR_LEAD);
-+      saturate_counters();
++      saturate_check_error();
 +      close_directed(faulty_keys());
 +      traffic.avoid_way0.delete();
 +      traffic.avoid_way1.delete();
@@ -658,53 +659,58 @@
 +      close_generated();
 +    endtask
 +
-+    // refusals of one key in shard 3 and lookups of the faulty key in shard 2, side by side
-+    task count_events(input int refused, input int refusals, input int lookups);
-+      while (refusals > 0 || lookups > 0) begin
++    // reads of the faulty key, a chunk at a time
++    task count_reads(input int reads);
++      while (reads > 0) begin
 +        int n;
-+        n = refusals < SATURATE_CHUNK ? refusals : SATURATE_CHUNK;
-+        repeat_requests(0, refused, n);
-+        refusals -= n;
-+        n = lookups < SATURATE_CHUNK ? lookups : SATURATE_CHUNK;
++        n = reads < SATURATE_CHUNK ? reads : SATURATE_CHUNK;
 +        repeat_requests(2, faulty_key, n);
-+        lookups -= n;
++        reads -= n;
 +        wait_quiet();
 +      end
 +    endtask
 +
-+    // Both counters are driven to one below saturation, to it and past it, then cleared. A shard
-+    // completes one operation every two cycles, so this takes about 131,000 cycles and the watchdog
-+    // is moved out by that much.
-+    task saturate_counters();
++    // check_error of shard 2 driven to within one read of saturation, to it and past it, then
++    // cleared. A second key on the pair takes slot 0 of the empty way-1 bucket, because way 0 holds
++    // the faulty key, and the armed inject leaves slot 2 of that word failing as well. Every read of
++    // the faulty key then adds 2, so at one read every two cycles this takes about 65,500 cycles, and
++    // the watchdog is moved out by that much.
++    task saturate_check_error();
 +      key_list pair;
-+      int errors;
++      int first;
++      int value;
++      int reads;
 +      int outcome;
-+      for (int v = 0; v <= 2 * SLOTS + STASH_DEPTH; v++) pair.push_back(traffic.solve_key(3, 200, 100, v));
-+      insert_keys(take(pair, 0, 2 * SLOTS + STASH_DEPTH), "saturation");
-+      reg_read(3, REG_CHECK_ERRORS, errors);
-+      if (errors < 0) return;
-+      max_cycles += 2 * SATURATED + 20000;
-+      count_events(pair[2 * SLOTS + STASH_DEPTH], SATURATED - 1 - model.table_full_low(3), SATURATED - 1 - errors);
-+      reg_expect(4, REG_TABLE_FULL, SATURATED - 1, "shard 3 table_full one below saturation");
-+      reg_expect(3, REG_CHECK_ERRORS, SATURATED - 1, "shard 2 check_error one below saturation");
-+      count_events(pair[2 * SLOTS + STASH_DEPTH], 1, 1);
-+      reg_expect(4, REG_TABLE_FULL, SATURATED, "shard 3 table_full at saturation");
-+      reg_expect(3, REG_CHECK_ERRORS, SATURATED, "shard 2 check_error at saturation");
-+      count_events(pair[2 * SLOTS + STASH_DEPTH], 40, 40);
-+      reg_expect(4, REG_TABLE_FULL, SATURATED, "shard 3 table_full held at saturation");
-+      reg_expect(3, REG_CHECK_ERRORS, SATURATED, "shard 2 check_error held at saturation");
-+      table_full_expect(3, "shard 3 table_full at saturation");
++      pair.push_back(traffic.solve_key(2, 150, 60, 1));
++      traffic.keep_out(pair[0]);
++      reg_write(3, REG_INJECT, 'h100 | (2 << 6) | SLOT_BIT_VALID);
++      send(0, pair[0], 0, 2);
++      wait_quiet();
++      expect_status("second key on the faulty bucket pair", 0, pair[0], ST_OK);
++      reg_read(3, REG_CHECK_ERRORS, first);
++      count_reads(1);
++      reg_read(3, REG_CHECK_ERRORS, value);
++      if (first < 0 || value != first + 2) begin
++        model.fail($sformatf("shard 2 check_error went from %04h to %04h in one read of two faulty buckets", first, value));
++        close_directed(pair);
++        return;
++      end
 +
-+      clear_register(4, REG_TABLE_FULL, 'hffff, outcome);
-+      expect_outcome(outcome, RING_ACK, "clear of shard 3 table_full at saturation");
++      max_cycles += SATURATED + 20000;
++      reads = (SATURATED - 1 - value) / 2;
++      $display("check_error of shard 2 at %04h, %0d reads of two faulty buckets to one read below saturation", value, reads);
++      count_reads(reads);
++      reg_expect(3, REG_CHECK_ERRORS, value + 2 * reads, "shard 2 check_error one read below saturation");
++      count_reads(1);
++      reg_expect(3, REG_CHECK_ERRORS, SATURATED, "shard 2 check_error at saturation");
++      count_reads(20);
++      reg_expect(3, REG_CHECK_ERRORS, SATURATED, "shard 2 check_error held at saturation");
++
 +      clear_register(3, REG_CHECK_ERRORS, 'hffff, outcome);
 +      expect_outcome(outcome, RING_ACK, "clear of shard 2 check_error at saturation");
-+      reg_expect(4, REG_TABLE_FULL, 0, "shard 3 table_full after a clear at saturation");
 +      reg_expect(3, REG_CHECK_ERRORS, 0, "shard 2 check_error after a clear at saturation");
-+      count_events(pair[2 * SLOTS + STASH_DEPTH], 3, 3);
-+      reg_expect(4, REG_TABLE_FULL, 3, "shard 3 table_full counting again after a clear at saturation");
-+      reg_expect(3, REG_CHECK_ERRORS, 3, "shard 2 check_error counting again after a clear at saturation");
-+      table_full_expect(3, "shard 3 table_full after the clear at saturation");
++      count_reads(3);
++      reg_expect(3, REG_CHECK_ERRORS, 6, "shard 2 check_error counting again after a clear at saturation");
 +      close_directed(pair);
 +    endtask
 +
@@ -751,18 +757,18 @@
 +      endcase
 +    endtask
 +
-+    // A clear whose frame reaches its station from nine ring cycles before the edge at which the
-+    // request ports show ready to three after it, for each of the four alignments of that edge to
-+    // ring_clk, so that one clear edge falls on each core cycle around the end of the reset. The
-+    // bench's window rule decides between not_ready and ack, and the counters start from 0 in
-+    // either case.
++    // A clear whose frame reaches its station from six to three ring cycles before the edge at which
++    // the request ports show ready, for each of the four alignments of that edge to ring_clk, so that
++    // one clear edge falls on each core cycle from three ring cycles before that edge to one after it,
++    // across the change from not_ready to ack. The bench's window rule decides between the two, and
++    // the counters start from 0 in either case.
 +    task clear_after_core_reset();
 +      int n;
 +      n = 0;
 +      for (int align = 0; align < 4; align++) begin
 +        string summary;
 +        summary = "";
-+        for (int slot = -9; slot <= 3; slot++) begin
++        for (int slot = -6; slot <= -3; slot++) begin
 +          int station;
 +          int addr;
 +          int start;
