@@ -76,3 +76,36 @@ $(SPARE_DIR)/equiv/eurydome_icm/pass: $(call stamp,eq_spare_eurydome_icm) $(SPAR
 spare-shard-equiv: $(SPARE_DIR)/equiv/icm_shard/pass
 spare-top-equiv: $(SPARE_DIR)/equiv/eurydome_icm/pass
 spare-equiv: spare-shard-equiv spare-top-equiv
+
+# own checks on the base's layouts and its sign-off runs
+# The spare flops are on the chains, so the scan check counts them like every register.
+SPARE_CHECK_DIR = build/checks-spare
+spare_check_words = SHARD_FINAL_DEF=$(SPARE_RESULTS_DIR)/final.def TOP_FINAL_DEF=$(SPARE_TOP_RESULTS_DIR)/final.def \
+  SHARD_FINAL_ODB=$(SPARE_RESULTS_DIR)/final.odb TOP_FINAL_ODB=$(SPARE_TOP_RESULTS_DIR)/final.odb \
+  SHARD_LEF=$(SPARE_RESULTS_DIR)/icm_shard.lef SCAN_CHAINS=$(SPARE_RESULTS_DIR)/7_cts.chains \
+  TOP_SCAN_CHAINS=$(SPARE_TOP_RESULTS_DIR)/scan_stitch.chains \
+  SHARD_OUT=$(SIGNOFF_DIR)/icm_shard_spare TOP_OUT=$(SIGNOFF_DIR)/eurydome_icm_spare CHECK_DIR=$(SPARE_CHECK_DIR) \
+  FLAT_TOP_SDC=$(SPARE_TOP_SDC) UTILIZATION_CEILING=55 \
+  xprop_files="$(GRADE_TOP_FILES) $(wildcard rtl/macros/*.sv) $(GRADE_SRC)/tb/icm_xprop_tb.sv"
+
+# sign-off of the base, beside the other states in make signoff
+# The top's layout starts as soon as the partition's views exist, while the partition's sign-off runs.
+.PHONY: spare-shard-views signoff-run-shard-spare signoff-run-top-spare own-checks-spare
+spare-shard-views:
+	@$(MAKE) --no-print-directory spare-shard
+
+# Both the grade's and the base's layouts start from the grade's netlists, so this make writes them
+# once before either sub-make starts.
+signoff-run-shard-1ghz spare-shard-views: grade-synth
+signoff-run-shard-spare: spare-shard-views
+	@$(MAKE) --no-print-directory spare-shard-equiv
+	$(call signoff_run,icm_shard_spare)
+signoff-run-top-spare: spare-shard-views
+	@$(MAKE) --no-print-directory spare-top
+	@$(MAKE) --no-print-directory spare-top-equiv
+	$(call signoff_run,eurydome_icm_spare)
+own-checks-spare: signoff-run-shard-spare signoff-run-top-spare
+	$(call signoff_step,own-checks-spare,own-checks $(spare_check_words))
+
+signoff-levels: signoff-run-shard-spare signoff-run-top-spare own-checks-spare
+signoff_results += icm_shard_spare eurydome_icm_spare own-checks-spare
