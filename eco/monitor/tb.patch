@@ -258,7 +258,7 @@
        return -1;
 --- /dev/null
 +++ b/tb/icm_monitor_cases.svh
-@@ -0,0 +1,755 @@
+@@ -0,0 +1,757 @@
 +    // clears of the monitoring registers
 +
 +    // clk edges by cycle number, from the edge history of the ring model
@@ -445,7 +445,10 @@
 +      traffic.mode[1] = MODE_ROTATE;
 +      traffic.mode[2] = MODE_ROTATE;
 +
-+      // fourteen keys of shard 0 go in and ten are refused, among inserts into shards 2 and 3
++      // Fourteen keys of shard 0 go in and ten are refused, among inserts into shards 2 and 3. The
++      // keys are kept out before they are sent, because an answered insert puts its key among the
++      // live keys that generated completions and events take.
++      for (int i = 0; i < 2 * SLOTS + STASH_DEPTH; i++) traffic.keep_out(full_pair[i]);
 +      for (int i = 0; i < 24; i++) begin
 +        send(0, full_pair[i], 0, i);
 +        issue(0, traffic.fresh_key(2 + i % 2), 0, 0, i);
@@ -453,7 +456,6 @@
 +      wait_port(0);
 +      for (int i = 0; i < 24; i++)
 +        expect_status("shard 0 bucket pair under traffic", 0, full_pair[i], i < 2 * SLOTS + STASH_DEPTH ? ST_OK : ST_TABLE_FULL);
-+      for (int i = 0; i < 2 * SLOTS + STASH_DEPTH; i++) traffic.keep_out(full_pair[i]);
 +      table_full_expect(0, "shard 0 table_full under traffic");
 +
 +      // the clear, with inserts into the other shards in flight
@@ -476,13 +478,13 @@
 +      stash_exact(1, 0, 0, "shard 1 stash after a clear under traffic");
 +      table_full_expect(1, "shard 1 table_full after a clear of the stash");
 +      reg_expect(2, REG_CHECK_ERRORS, 0, "shard 1 check_error after a clear of the stash");
++      traffic.keep_out(crowd_pair[14]);
++      traffic.keep_out(crowd_pair[15]);
 +      send(0, crowd_pair[14], 0, 14);
 +      send(0, crowd_pair[15], 0, 15);
 +      wait_port(0);
 +      expect_status("shard 1 seventh key on the pair", 0, crowd_pair[14], ST_OK);
 +      expect_status("shard 1 eighth key on the pair", 0, crowd_pair[15], ST_OK);
-+      traffic.keep_out(crowd_pair[14]);
-+      traffic.keep_out(crowd_pair[15]);
 +      stash_exact(1, 2, 2, "shard 1 stash with two keys in it after a clear");
 +      send(1, crowd_pair[8], 0, 0);
 +      wait_port(1);
