@@ -129,7 +129,7 @@ early-top: $(TOP_NETLIST)
 # Every step runs, three at a time, each with its log in build/ci; the run fails if any step fails.
 ci_steps = ci-bench-metal-shard ci-bench-metal-top ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz \
   ci-bench-spare ci-lock ci-place ci-early-shard ci-equiv ci-early-top ci-floorplan
-.PHONY: ci $(ci_steps)
+.PHONY: ci ci-sources $(ci_steps)
 ci:
 	rm -rf build/ci
 	mkdir -p build/ci
@@ -148,6 +148,13 @@ ci_step = if [ -n "$(strip $(3))" ] && ! ls $(foreach step,$(3),build/ci/$(step)
   else \
     echo "failed: $(1)"; tail -15 build/ci/$(1).log; \
   fi
+
+# The patched copies of the sources are written once, before the steps that read them run side by
+# side, since two sub-makes would each empty and patch the same folder.
+ci-sources:
+	@$(MAKE) --no-print-directory ring-src grade-src metal-src > build/ci/ci-sources.log 2>&1 || \
+	  { echo "failed: patched sources"; tail -15 build/ci/ci-sources.log; }
+ci-bench-ring ci-bench-1ghz ci-bench-spare ci-bench-metal-shard ci-bench-metal-top: ci-sources
 
 ci-lock:
 	@$(call ci_step,$@,lock)
