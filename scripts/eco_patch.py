@@ -6,6 +6,7 @@ import fnmatch
 import functools
 import gzip
 import hashlib
+import json
 import os
 import random
 import re
@@ -599,7 +600,10 @@ class Patch:
     def __init__(self, args):
         self.args = args
         self.cells = read_liberty(args.liberty)
-        self.layout = Netlist(self.cells).read(args.layout).index()
+        self.layout = Netlist(self.cells).read(args.layout)
+        if args.leave_cells:
+            self.leave(self.layout, args.leave_cells)
+        self.layout.index()
         self.target = Netlist(self.cells).read(args.patched).index()
         self.held = {}
         for item in args.hold:
@@ -623,6 +627,15 @@ class Patch:
         self.inverted_start = {}    # (register, layout pin): patched pin of the complement
         self.insertions = []        # (peer, registers, inverter, next scan input, start chain)
         self.chain_rewired = []     # ((instance, pin), old net, new net)
+        self.local = []             # (endpoint, form, layout nets of the form)
+        self.cex = []               # start point values that told a form apart from the patched net
+
+    @staticmethod
+    def leave(netlist, patterns):
+        """Layout instances kept out of the comparison and the patch, such as spare cells."""
+        for name in [name for name in netlist.order if any(fnmatch.fnmatchcase(name, p) for p in patterns)]:
+            del netlist.instances[name]
+        netlist.order = [name for name in netlist.order if name in netlist.instances]
 
     def state_instances(self, netlist):
         return {name for name in netlist.order if netlist.is_state(name)}
@@ -978,6 +991,198 @@ class Patch:
                     memo[output_net] = layout_net
         return memo[net]
 
+    # patches around the old data net
+
+    def cone_nets(self, net, limit):
+        """Nets in the fan-in of a patched net, nearest first, down to the start points."""
+        found = {net}
+        order = [net]
+        index = 0
+        while index < len(order) and len(order) <= limit:
+            current = order[index]
+            index += 1
+            driver = self.target.driver.get(current)
+            if driver is None or self.target.is_state(driver[0]):
+                continue
+            cell, pins = self.target.instances[driver[0]]
+            for pin, other in pins.items():
+                if self.target.direction(cell, pin) == "input" and other not in found and not other.startswith("1'b"):
+                    found.add(other)
+                    order.append(other)
+        return order[1:limit + 1]
+
+    def cex_words(self):
+        """Words of the counterexamples, one bit each, as start point values for cone_word."""
+        starts = defaultdict(int)
+        for bit, values in enumerate(self.cex):
+            for key, value in values.items():
+                if value:
+                    starts[key] |= 1 << bit
+        return starts, (1 << len(self.cex)) - 1
+
+    def local_words(self, nets, target_net, layout_net):
+        """Words of each net on both random vector sets and the counterexamples, in one tuple."""
+        starts, mask = self.cex_words()
+        target_memo, layout_memo = {}, {}
+
+        def target_word(net):
+            return (self.target_a[net], self.target_b[net], self.cone_word(self.target, net, starts, mask, target_memo))
+
+        words = {net: target_word(net) for net in nets}
+        return words, target_word(target_net), (self.layout_a[layout_net], self.layout_b[layout_net],
+                                                self.cone_word(self.layout, layout_net, starts, mask, layout_memo))
+
+    def masks(self):
+        starts, mask = self.cex_words()
+        return (self.first.mask, self.second.mask, mask)
+
+    def fits(self, form, target, layout, words, masks):
+        """Whether a form of the old net and the given words gives the patched net on every vector."""
+        for index, mask in enumerate(masks):
+            t, l = target[index], layout[index]
+            if form == "and":
+                value = l & words[0][index]
+            elif form == "or":
+                value = l | words[0][index]
+            else:
+                select = words[0][index]
+                value = (select & words[1][index]) | (~select & mask & l)
+            if value != t:
+                return False
+        return True
+
+    def local_check(self, form, target_net, layout_net, literals):
+        """None if the form equals the patched net on all values of the start points, else a
+        counterexample from the solver."""
+        formula = Formula()
+        target = self.encode(formula, self.target, "target", target_net)
+        layout = self.encode(formula, self.layout, "layout", layout_net)
+        inputs = [self.encode(formula, self.target, "target", net) * (-1 if invert else 1) for net, invert in literals]
+        if form == "and":
+            value = formula.conjunction([layout, inputs[0]])
+        elif form == "or":
+            value = formula.disjunction([layout, inputs[0]])
+        else:
+            value = formula.disjunction([formula.conjunction(inputs), formula.conjunction([-inputs[0], layout])])
+        difference = formula.xor(target, value)
+        if difference == -formula.true:
+            return None
+        with tempfile.TemporaryDirectory() as folder:
+            cnf = f"{folder}/local.cnf"
+            formula.write(cnf, [[difference]])
+            result = subprocess.run(self.args.sat_command.split() + [cnf, os.devnull],
+                                    capture_output=True, text=True, timeout=self.args.sat_wall)
+        if result.returncode == 20:
+            return None
+        if result.returncode != 10:
+            raise SystemExit(f"the solver ended with {result.returncode}: {result.stderr[-400:]}")
+        model = {int(word) for line in result.stdout.splitlines() if line.startswith("v ")
+                 for word in line.split()[1:]}
+        return {key: int(variable in model) for key, variable in formula.starts.items()}
+
+    def saved(self, memo, copies):
+        return (len(self.added), len(self.new_nets), len(self.connections), dict(self.reused), self.count,
+                dict(memo), dict(copies))
+
+    def restore(self, state, memo, copies):
+        added, nets, connections, reused, count, old_memo, old_copies = state
+        del self.added[added:], self.new_nets[nets:], self.connections[connections:]
+        self.reused, self.count = reused, count
+        memo.clear()
+        memo.update(old_memo)
+        copies.clear()
+        copies.update(old_copies)
+
+    def literal(self, net, invert, memo, copies):
+        """A layout net of a patched net or of its complement, with an inverter only where the layout
+        has no complement of its own."""
+        if invert:
+            if net not in memo and not self.degenerate(self.target_a[net], self.first):
+                match = self.candidate(net, True)
+                if match is not None:
+                    return match
+            key = f"~{net}"
+            if key not in memo:
+                inverter = self.instantiate(self.args.inverter, f"complement of {net}")
+                memo[key] = self.new_net()
+                self.connections.append((inverter, "A", self.resolve(net, memo, copies)))
+                self.connections.append((inverter, "Y", memo[key]))
+            return memo[key]
+        return self.resolve(net, memo, copies)
+
+    def cost(self, literals, memo, copies):
+        state = self.saved(memo, copies)
+        try:
+            for net, invert in literals:
+                self.literal(net, invert, memo, copies)
+        except SystemExit:
+            self.restore(state, memo, copies)
+            return None
+        cost = len(self.added) - state[0]
+        self.restore(state, memo, copies)
+        return cost
+
+    def local_patch(self, point, memo, copies):
+        """The patched net of an endpoint as its old layout net gated by one new net (and, or) or
+        replaced under one (a select), where the solver proves it. The gating nets come from the
+        patched net's own fan-in and are resolved as any other patched net, so that endpoints that
+        change alike share them. None where no such form holds."""
+        target_net, layout_net = self.net_at(self.target, point), self.net_at(self.layout, point)
+        nets = self.cone_nets(target_net, self.args.local_cone)
+        for round in range(self.args.local_rounds):
+            words, target, layout = self.local_words(nets, target_net, layout_net)
+            masks = self.masks()
+            flip = {net: tuple(m ^ w for m, w in zip(masks, word)) for net, word in words.items()}
+            options = []
+            for form in ("and", "or"):
+                for net in nets:
+                    for invert in (False, True):
+                        if self.fits(form, target, layout, [flip[net] if invert else words[net]], masks):
+                            options.append((form, [(net, invert)]))
+            if not options:
+                selects = [(net, invert) for net in nets for invert in (False, True)]
+                for select, invert in selects:
+                    select_words = flip[select] if invert else words[select]
+                    for net in nets:
+                        for value_invert in (False, True):
+                            value_words = flip[net] if value_invert else words[net]
+                            if self.fits("select", target, layout, [select_words, value_words], masks):
+                                options.append(("select", [(select, invert), (net, value_invert)]))
+                    if len(options) >= 4 * self.args.local_tries:
+                        break
+            priced = []
+            for form, literals in options:
+                cost = self.cost(literals, memo, copies)
+                if cost is not None:
+                    priced.append((cost, form != "and", len(priced), form, literals))
+            priced.sort()
+            if not priced:
+                return None
+            for _, _, _, form, literals in priced[:self.args.local_tries]:
+                example = self.local_check(form, target_net, layout_net, literals)
+                if example is None:
+                    return self.local_gate(point, form, layout_net, literals, memo, copies)
+                self.cex.append(example)
+                break
+        return None
+
+    def local_gate(self, point, form, layout_net, literals, memo, copies):
+        inputs = [self.literal(net, invert, memo, copies) for net, invert in literals]
+        output = self.new_net()
+        if form == "select":
+            select = self.literal(literals[0][0], not literals[0][1], memo, copies)
+            cell = self.instantiate(self.args.select_cell, f"select at {point[0]}/{point[1]}")
+            pins = {"A1": inputs[0], "A2": inputs[1], "B1": select, "B2": layout_net}
+        else:
+            master = self.args.and_cell if form == "and" else self.args.or_cell
+            cell = self.instantiate(master, f"{form} at {point[0]}/{point[1]}")
+            pins = {"A": layout_net, "B": inputs[0]}
+        for pin, net in pins.items():
+            self.connections.append((cell, pin, net))
+        self.connections.append((cell, "Y", output))
+        self.local.append((point, form, [layout_net] + inputs))
+        return output
+
     # scan chains
 
     def gate_kind(self, cell):
@@ -1208,7 +1413,11 @@ class Patch:
                 self.rewired.append(((name, "D"), pins["D"], self.constant(value)))
         self.add_registers()
         for point in changed:
-            new = self.resolve(self.net_at(self.target, point), memo, copies)
+            new = None
+            if self.args.local_patches and point[0] is not None:
+                new = self.local_patch(point, memo, copies)
+            if new is None:
+                new = self.resolve(self.net_at(self.target, point), memo, copies)
             self.rewired.append((point, self.net_at(self.layout, point), new))
         if self.new_registers:
             self.connect_registers(memo, copies)
@@ -1317,7 +1526,8 @@ class Patch:
 
     # output
 
-    def write_tcl(self, path):
+    def edit_nets(self):
+        """Nets that the removed cells leave without pins, and every other net that the edits touch."""
         removed_nets = set()
         edited = self.edited()
         for name in self.removed:
@@ -1333,6 +1543,27 @@ class Patch:
         for name in self.removed:
             touched.update(self.layout.instances[name][1].values())
         touched -= removed_nets
+        return removed_nets, touched
+
+    def write_json(self, path):
+        removed_nets, touched = self.edit_nets()
+        patch = {
+            "added": [{"name": name, "cell": cell, "origin": origin} for name, cell, origin in self.added],
+            "new_nets": self.new_nets,
+            "connections": [[name, pin, net] for name, pin, net in self.connections],
+            "rewired": [[name, pin, old, new] for (name, pin), old, new in self.rewired + self.chain_rewired],
+            "removed": [{"name": name, "cell": self.layout.instances[name][0]} for name in self.removed],
+            "removed_nets": sorted(removed_nets),
+            "touched_nets": sorted(touched),
+            "local": [{"endpoint": f"{name}/{pin}", "form": form, "nets": nets}
+                      for (name, pin), form, nets in self.local],
+        }
+        with open(path, "w") as handle:
+            json.dump(patch, handle, indent=1)
+            handle.write("\n")
+
+    def write_tcl(self, path):
+        removed_nets, touched = self.edit_nets()
 
         lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "", "# new cells"]
         for name, cell, _ in self.added:
@@ -1378,6 +1609,9 @@ class Patch:
             lines.append(f"matches rejected for other start points in their fan-in {len(self.unlike)}")
         if self.args.prove_support:
             lines.append(f"matches rejected by the exhaustive comparison {len(self.unproved)}")
+        if self.args.local_patches:
+            lines.append(f"endpoints patched around their old net {len(self.local)}")
+            lines.append(f"counterexamples from the solver {len(self.cex)}")
         lines.append(f"endpoints wrong after the edit {len(wrong)}")
         if self.new_registers:
             lines += [f"registers added {len(self.new_registers)}",
@@ -1407,6 +1641,10 @@ class Patch:
                 lines.append(f"  {name}/{pin}  {old} -> {new}")
             if faults:
                 lines += ["", "scan chain faults"] + [f"  {fault}" for fault in faults]
+        if self.local:
+            lines += ["", "endpoints patched around their old net (form, old net, new nets)"]
+            for (name, pin), form, nets in self.local:
+                lines.append(f"  {name}/{pin}  {form}  {' '.join(nets)}")
         lines += ["", "added cells"]
         for name, cell, origin in self.added:
             lines.append(f"  {name}  {cell}  from {origin}")
@@ -1469,7 +1707,22 @@ def main():
                         help="register name of a synchronizer's first stage, which stays off the chains")
     parser.add_argument("--chains", help="chain order file of the start, for new registers")
     parser.add_argument("--chains-out", help="the same with the new registers in their chains")
+    parser.add_argument("--leave-cells", nargs="*", default=[], metavar="PATTERN",
+                        help="layout instances left out of the comparison and the patch, such as spare cells")
+    parser.add_argument("--local-patches", action="store_true",
+                        help="patch a changed register input around its old net (and, or, select) where the "
+                             "solver proves it, before copying its cone; needs --sat-command")
+    parser.add_argument("--local-cone", type=int, default=400, help="patched nets searched for a local form")
+    parser.add_argument("--local-rounds", type=int, default=24, help="solver calls for each endpoint")
+    parser.add_argument("--local-tries", type=int, default=8, help="forms priced for each solver call")
+    parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_R")
+    parser.add_argument("--select-cell", default="AO22x1_ASAP7_75t_R",
+                        help="cell of A1 A2 + B1 B2 for a select")
+    parser.add_argument("--json", help="the edits as JSON, for tools that map them further")
     args = parser.parse_args()
+    if args.local_patches and not args.sat_command:
+        raise SystemExit("--local-patches needs --sat-command")
 
     patch = Patch(args)
     patch.build()
@@ -1477,6 +1730,8 @@ def main():
     faults = patch.check_chains()
     patch.write_tcl(args.tcl)
     patch.write_report(args.report, wrong, faults)
+    if args.json:
+        patch.write_json(args.json)
     if args.chains_out:
         if not args.chains:
             raise SystemExit("--chains-out needs the start's order file in --chains")
