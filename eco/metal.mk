@@ -195,8 +195,17 @@ $(METAL_TOP_RESULTS_DIR)/final.gds: scripts/merge_gds.py $(METAL_TOP_RESULTS_DIR
 	  --gds $(GDS_FILES) $(METAL_RESULTS_DIR)/final.gds \
 	  --out $@ > $(METAL_TOP_RESULTS_DIR)/final_gds.log 2>&1 || { tail -20 $(METAL_TOP_RESULTS_DIR)/final_gds.log; exit 1; }
 
-.PHONY: metal-top
-metal-top: $(METAL_TOP_RESULTS_DIR)/final.gds
+# The top's layout comes out as its start went in, and the sign-off's [frozen] refuses a start that
+# is the final layout itself, so it freezes the top against the start's netlist, and the layout
+# compare below holds every layer.
+$(METAL_TOP_RESULTS_DIR)/start.v: $(call stamp,metal_top_start)
+	$(call layout_netlist,$(metal_top_start)/final.odb,$@)
+
+.PHONY: metal-top metal-top-compare
+metal-top: $(METAL_TOP_RESULTS_DIR)/final.gds $(METAL_TOP_RESULTS_DIR)/start.v
+
+metal-top-compare: $(METAL_TOP_RESULTS_DIR)/final.def $(call stamp,metal_top_start)
+	$(compare_layout) --layers --start $(metal_top_start)/final.def --eco $(METAL_TOP_RESULTS_DIR)/final.def
 
 # equivalence of each level's layout with the patched RTL, the top's with the partition as a black box
 $(eval $(call content_stamp,$(call stamp,eq_metal_icm_shard),$(METAL_SHARD_FILES) $(METAL_SHARD_NETLIST) \
@@ -243,7 +252,7 @@ signoff-run-top-metal: metal-shard-views signoff-run-shard-metal
 	@$(MAKE) --no-print-directory metal-top metal-top-equiv
 	$(call signoff_run,eurydome_icm_metal)
 own-checks-metal: signoff-run-shard-metal signoff-run-top-metal
-	$(call signoff_step,own-checks-metal,own-checks $(metal_check_words))
+	$(call signoff_step,own-checks-metal,own-checks metal-top-compare $(metal_check_words))
 
 signoff-levels: signoff-run-shard-metal signoff-run-top-metal own-checks-metal
 signoff_results += icm_shard_metal eurydome_icm_metal own-checks-metal

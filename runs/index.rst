@@ -372,3 +372,39 @@ landings names the landing that followed it, and its record says how its scripts
      - 22,227 and 14,598
      - 3,438 and 2,184
      - closing-5.rst
+   * - spare-1
+     - 4833700
+     - both levels, release 2.1 base with spare cells
+     - routed and extracted, sign-off run without ``--record``
+     - +68.6 partition, +51 top (flow, at 1.0 ns)
+     - 0
+     - +10.3 partition, +15 top (flow, FF)
+     - partition 1 track; top 65 tracks on 46 edges after repair, at the south pin strip
+     - 0 (router)
+     - 22,580 and 15,232
+     - 3,491 and 2,270
+     - spare-route.rst
+   * - metal-1
+     - 80cc7a3
+     - icm_shard, release 2.1 metal change, nearest spares
+     - routed, extracted by the flow
+     - -203.0
+     - -1,837.8
+     - +10.3 (FF)
+     - not run (held-wire routing)
+     - 0 (router)
+     - 22,580
+     - 3,491
+     - metal-1.rst
+   * - metal-2
+     - 80cc7a3
+     - icm_shard, release 2.1 metal change, spare buffers on nets of many readers
+     - routed, extracted by the flow
+     - -192.7
+     - -1,884.2
+     - +10.4 (FF)
+     - not run (held-wire routing)
+     - 1 (router, M2 minimum area)
+     - 22,580
+     - 3,491
+     - metal-1.rst

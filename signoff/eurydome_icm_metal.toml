@@ -13,12 +13,12 @@ def = "$top/final.def"
 gds = "$top/final.gds"
 
 # The top changes no cell and no wire: it is the base's layout, timed with the changed partition's
-# views.
+# views. Its DEF is the base's byte for byte, which [frozen] refuses as a start, so the start is the
+# base's netlist and the project's layout compare holds every layer.
 [frozen]
-start = "build/spare/pnr/eurydome_icm/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the change is inside the partition, so every layer of the top stays as it was"
+start = "build/metal/pnr/eurydome_icm/start.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+reason = "the change is inside the partition, so the top's netlist, logic and clock tree stay as they were"
 
 # The IR analysis draws each partition at the power of its own sign-off run, at its M6 supply pins.
 [[macro]]
