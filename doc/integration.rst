@@ -429,6 +429,64 @@ The grade's timing views must be used with its own constraints. Its partition vi
 insertion and pin arcs of a different layout, so they do not stand in for release 1.1's, and the
 reverse.
 
+Release 2.1 at the ports
+------------------------
+
+Release 2.1 is the 1 GHz grade with spare cells at both levels (the base) and, on it, the first change
+made in metal alone (the metal revision). Pins, pin order, outlines, memories, supply pins, bump sites,
+clocks, port budgets and scan ports are the 1 GHz grade's, so a chip floorplan made for release 2.0
+takes either state unchanged. The base behaves at the ports exactly as release 2.0. The metal revision
+changes only the shard registers stash, table_full and check_error, which a ring write now clears (the
+interface specification, Clearing the monitoring registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - each partition
+     - top
+   * - INVx1
+     - 70
+     - 60
+   * - BUFx2
+     - 35
+     - 30
+   * - NAND2x1, NOR2x1, OR2x2
+     - 35 each
+     - 30 each
+   * - AND2x2
+     - 70
+     - 60
+   * - AO22x1, AOI22x1, OAI22x1
+     - 35 each
+     - 30 each
+   * - SDFHx1 (a sink of the clock tree, on a ``clk`` scan chain)
+     - 35
+     - 30
+   * - all spares, and their share of the level's cells
+     - 420 in 35 groups, 1.9% of 22,580
+     - 360 in 30 groups, 2.4% of 15,232
+   * - tie cells (TIELOx1, one a group)
+     - 35
+     - 30
+
+Spares are named ``spare_gNN_KIND``, so a query finds them, and every register lies within 16 um of a
+group. The spare flops lengthen the ``clk`` chains that pass them, so the scan patterns of release 2.0
+do not apply to release 2.1: they must be generated again from the chain lists of the hand-off.
+
+Both states use their own constraints, constraints/icm_shard_spare.sdc and
+constraints/eurydome_icm_spare.sdc. They differ from the grade's in ``shift`` only, where ``scan_en`` is
+no longer held at 1 by case analysis: it is an input of ``clk`` and ``ring_clk`` at the 10 ns shift
+period, 6.5 ns (partition) or 4.0 ns (top) of which lie outside. A tester must keep that budget when it
+changes ``scan_en`` between the last shift and the capture edge.
+
+The metal revision differs from the base only in the partition's M1 to M3 wiring and their vias, and
+in which spares are wired. Its masks above M3 and the top's masks are those of the base, and its cells
+lie where they did. Its timing views are written again from its own layout. Hand-off views are in
+``build/handoff/*/spare`` and ``build/handoff/*/metal``. The metal revision is not signed off: its
+partition misses setup on the new clear paths at the slow corner, so its views must not be used for
+timing closure of a chip until it is.
+
 Estimates
 ---------
 

@@ -1095,3 +1095,107 @@ paths. The ring ports and the scan ports keep 65% of their periods, and every po
 ``req_ready`` and ``rsp_valid`` carry most of the spine's delay, because the top's queue and response
 arbiter decide on them in the same cycle, so the partition drives them straight from a register. The
 clock tree keeps the plan's split of 230 ps to a partition's clock pin and 320 ps inside it.
+
+Release 2.1
+-----------
+
+Release 2.1 gives the 1 GHz grade spare cells at both levels, so that later fixes can be made in metal
+alone, and makes the first such change on it: a ring write clears the shard's monitoring registers
+(the interface specification, Clearing the monitoring registers). It has two layout states. The base
+is the 1 GHz grade laid out again from release 2.0's netlists, constraints, floorplan and flow, with
+spare cells added after global placement. The metal state is the base with the change wired through
+its spares: no cell is added, removed, moved or resized, fill included. Release 2.0 and the states
+before it stay buildable as they are.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix follows the fixes that this design can need after its layout is frozen. Most of its logic is
+registers with enables, synchronous resets and selects. A missed enable or clear of a multi-bit register
+takes one two-input gate a bit and an inverter for the control's polarity. A wrong source of a register
+or an output takes a 2:1 select, which the kit builds from AO22, AOI22 or OAI22, since it has no
+multiplexer cell among the usable ones. A decode of a new address or state takes NAND2, NOR2 and OR2, a
+new register takes a scan flop of the design's own type, and hold or a long wire takes a buffer. One
+group therefore holds twelve spares and a tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - for
+   * - INVx1
+     - 2
+     - polarity of a control, inverted select
+   * - BUFx2
+     - 1
+     - hold, a long wire, slew
+   * - NAND2x1, NOR2x1, OR2x2
+     - 1 each
+     - decode of an address or state
+   * - AND2x2
+     - 2
+     - enable or clear, one bit each
+   * - AO22x1, AOI22x1, OAI22x1
+     - 1 each
+     - 2:1 select, plain and inverting
+   * - SDFHx1
+     - 1
+     - a new register
+   * - TIELOx1
+     - 1
+     - holds every spare input low
+
+The core is cut into squares of 20 um. Each square that holds registers gets one group, at the register
+nearest the mean place of that square's registers, so that groups stand among the logic, in the top
+along the spine, and never on a macro. A register farther than 25 um from every group would get a group
+of its own. With 20 um squares no register is farther than the square's diagonal from its group, about
+14 um, which leaves a fix within about 25 um of every register with room for a second group. The stage
+(flow/spare_cells.tcl) runs after global placement, before the scan chains are stitched, and finds
+registers, groups and ports by query.
+
+Spare gates are dont_touch, so that repair neither removes nor resizes them. Their inputs are tied low
+through the group's tie cell and their outputs are open. The spare flop's clock pin is on the core
+clock port's net before the tree is built, so the tree balances it like every register, since a metal
+change may not add a clock sink. Its data input is tied low and its scan enable is ``scan_en``. The
+spare flops are stitched into the ``clk`` chains by place like every scan flop, so the scan rule holds
+without an exception and a used spare flop stays on its chain. A used flop gets its reset as every
+register of this design does, through its data logic (an AND2 with the synchronous reset), because no
+scan flop of the kit has an asynchronous reset.
+
+``scan_en`` at the shift rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until release 2.0 the sign-off modes held ``scan_en`` by case analysis, 0 in ``func`` and 1 in
+``shift``, and the flow timed it against the core clock at 1 GHz, where the top read -227 ps on it. So
+its change between the last shift and the capture edge was timed nowhere. In the new states ``shift``
+leaves ``scan_en`` free. It is an input of both clocks, ``ring_clk`` included, at the 10 ns shift period,
+with the shift budget of each level outside (65% in the partition, 40% at the top). Its paths to the
+``ring_clk`` chain cross from ``clk``, where the 1,000 ps bound between the clocks is meant for
+functional data that a synchronizer takes, so ``scan_en`` gets its own bound of one shift period with
+its own reason. Hold against each clock stays. The flow reads the same lines, so repair no longer adds
+or upsizes cells for a 1 GHz setup check on ``scan_en`` that no mode has, while hold repair on its paths
+stays.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change is made on the routed base partition by a scripted stage (eco/metal.mk). The patched RTL is
+synthesized as the base was, the patch generator of the late change lists the logic that differs from
+the base's routed netlist (register names match), and that logic is mapped onto the spare kinds and
+given to the nearest free spares, with wire weighted by the depth of the gate chain. A mapped output
+with more than four readers is split among spare buffers, each nearest the middle of its share of the
+readers. Spare inputs leave their tie net. Nets that gain a pin keep their wiring and get a branch, a
+net that loses a pin loses only the piece of wire on that pin, and every other net is held while the
+changes route, on M1 to M3 and their vias. A tie net lies within its group, so one that loses inputs is
+routed again whole when all its wire is on M1 to M3, because stubs left on the lost inputs would shut
+their new nets out. Cells that the patch leaves without loads stay in place, and no spare flop is used,
+so the chains are the base's. The top changes no cell: its metal state is the base's routed database
+timed with the changed partition's views. Its DEF is then the base's byte for byte, which the sign-off's
+[frozen] table does not take as a start, so the top is frozen against the base's netlist and the
+project's layout compare holds every layer.
+
+The change uses 108 of the partition's 420 spares (run metal-2) and changes shapes only on M1, V1, M2,
+V2 and M3. Its clear paths miss setup by 192.7 ps at the slow corner, because the address decode and the
+enable run through seven levels of x1 and x2 spares in groups 20 to 40 um apart (runs/metal-1.rst), so
+the metal state is not signed off.

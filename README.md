@@ -5,8 +5,9 @@ It keeps up to 4,096 command contexts found by a key, answers inserts, completio
 three 64-bit request ports, and reports every command that outlives its deadline on an expiry port. It
 is built in ASAP7 as a top level, `eurydome_icm`, around four copies of one hardened partition,
 `icm_shard`, each with four 256x128 SRAMs and four 64x64 register files, in two speed grades of one
-function: release 1.1 with a 900 MHz core clock and release 2.0 with a 1 GHz core clock. An 8-bit ring
-on its own 250 MHz clock carries configuration and status.
+function: release 1.1 with a 900 MHz core clock and release 2.0 with a 1 GHz core clock. Release 2.1,
+in progress, is the 1 GHz part with spare cells at both levels and a first change made in metal alone.
+An 8-bit ring on its own 250 MHz clock carries configuration and status.
 
 ![eurydome_icm after routing](doc/figures/eurydome_icm_layout.png)
 
@@ -43,6 +44,17 @@ delays closed every class without an RTL change (runs/grade-1.rst), so grade/ ho
 with 29 checks, `eurydome_icm_1ghz` with 30; runs/closing-5.rst). The plan gives the grade's
 targets under Speed grade 1 GHz, and doc/integration.rst what differs for an integrator. `make
 handoff` wrote the views of all four states.
+
+**Release 2.1, 1 GHz with spare cells (not signed off).** Its base lays both levels of the 1 GHz
+grade out again with 35 spare groups in each partition and 30 at the top (420 and 360 spares, 1.9%
+and 2.4% of the cells), and times `scan_en` at the shift rate in `shift` (doc/plan.rst, Release 2.1).
+Its metal state lets a ring write clear the shard's monitoring registers (the interface
+specification, Clearing the monitoring registers), wired through 108 of the partition's spares on M1
+to M3 alone (runs/metal-1.rst). Configurations: `icm_shard_spare`, `eurydome_icm_spare`,
+`icm_shard_metal`, `eurydome_icm_metal`. At commit 676a9e6 the base meets the 1 GHz targets in the
+flow's and the sign-off runs made so far, which were made without `--record`, and the metal state
+misses setup by 192.7 ps on the new clear paths. signoff/pending lists what is open. No closing run of
+release 2.1 has been made, so the table below has no column for it yet.
 
 Figures that rest on the memories' typical-only views (timing through them, power, IR drop) are
 estimates. The bench rows are from the bench runs of the sign-off command.
@@ -81,22 +93,27 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on
-the release 1.1 top, its lock, design and bench checks on both 1 GHz configurations, synthesis of both
+the release 1.1 top, its lock, design and bench checks on both 1 GHz configurations, lock and design
+checks of both release 2.1 base configurations, lock, design, bench, coverage and mutant checks of both
+release 2.1 metal configurations on the patched bench, synthesis of both
 levels, the partition's flow through placement, an equivalence
 proof of the placed netlist against the RTL, the early constraint checks of both levels and the
 floorplan and scan check, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS in all four states, the late change,
-release 1.1 and the 1 GHz grade included, runs the sign-off command on the eight configurations
-(signoff/icm_shard.toml, eurydome_icm.toml, icm_shard_eco.toml, eurydome_icm_eco.toml,
-icm_shard_ring.toml, eurydome_icm_ring.toml, icm_shard_1ghz.toml, eurydome_icm_1ghz.toml), then the
+`make signoff` rebuilds every level from a clean checkout to GDS in all six states, the late change,
+release 1.1, the 1 GHz grade and both release 2.1 states included, runs the sign-off command on the
+twelve configurations (signoff/icm_shard.toml, eurydome_icm.toml, icm_shard_eco.toml,
+eurydome_icm_eco.toml, icm_shard_ring.toml, eurydome_icm_ring.toml, icm_shard_1ghz.toml,
+eurydome_icm_1ghz.toml, icm_shard_spare.toml, eurydome_icm_spare.toml, icm_shard_metal.toml,
+eurydome_icm_metal.toml), then the
 project's own checks on each state: flat timing and clock insertion
 across both levels, SLVT share, utilization and channels, scan shift through every chain, four-state
 outputs after reset and the ECOs' layout compares, each beside a spoiled input that it must reject.
 Only SIGNOFF PASS counts, and the run ends with one line per configuration and check. `make handoff`
 writes the hand-off views of both levels in each state into build/handoff (doc/integration.rst lists
-them). `make model` runs the Murphi models (outside CI). `make eco-*`, `make ring-*` and `make grade-*`
-run the steps of the late change, of release 1.1 and of the 1 GHz grade one by one, and `make
+them). `make model` runs the Murphi models (outside CI). `make eco-*`, `make ring-*`, `make grade-*`,
+`make spare-*` and `make metal-*` run the steps of the late change, of release 1.1, of the 1 GHz grade
+and of release 2.1's two states one by one, and `make
 grade-gap` times the release 1.1 layouts at 1.0 ns.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS is the only sign-off, the
@@ -115,8 +132,9 @@ may be a link to a cache folder.
 | constraints/ | SDC of both levels, by mode (`func`, `shift`), at 900 MHz and at 1 GHz |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages of both levels |
 | scripts/ | GDS merge, floorplan and scan check, the ECO's netlist comparison and layout compare, own checks |
-| eco/ | RTL and testbench patches and make rules of the late change and, in eco/ring/, of release 1.1 |
+| eco/ | RTL and testbench patches and make rules of the late change, of release 1.1 (eco/ring/) and of release 2.1's metal change (eco/monitor/, eco/metal.mk) |
 | grade/ | make rules of the 1 GHz grade, which runs the same flows on its own folders, and its gap classes |
+| spare/ | make rules of release 2.1's base with spare cells |
 | tools/ | synthesis script, tool commands and their versions |
 | designs/, signoff/ | sign-off configurations of both levels in each state, with the specification's limits |
 | doc/ | plan, interface specification, design review, integration notes |
@@ -124,7 +142,13 @@ may be a link to a cache folder.
 
 ## Open items
 
-signoff/pending is empty, and no target is left open. Points noted and not changed:
+Releases 1.0 to 2.0 are signed off, and their targets are closed. Release 2.1 is open, and
+signoff/pending holds its rows: the metal partition's setup miss and one minimum-area marker, the
+top's [frozen] start (a fault of the command's, with the project's layout compare standing in), and
+the base's unrecorded figures. Global routing of the base partition leaves one track of overflow in
+the table channel after four attempts (runs/spare-route.rst), and the base top leaves 65 tracks on 46
+gcell edges at the south pin strip, which was not worked on. Detailed routing of both ended with no
+violation. Points noted and not changed:
 
 - After a ring reset that cuts an outstanding access, the ring does not show whether the access was
   done (it was if two core clock edges had followed its access edge). The host reads the register
