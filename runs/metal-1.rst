@@ -40,8 +40,20 @@ slow corner on the new clear paths, so the metal state is not signed off.
      - +10.4
 
 The figures are the stage's own timing on its extraction (flow/metal_final.tcl), read the same way for
-the start. Signoff runs of icm_shard_metal and eurydome_icm_metal on metal-2 were started but had not
-ended when this record was written.
+the start. Sign-off runs of icm_shard_metal and eurydome_icm_metal on metal-2, made without
+``--record``, read:
+
+::
+
+  icm_shard_metal     PASS  frozen       12 of 12 items passed
+  icm_shard_metal     FAIL  slack        setup/func/SS: -0.13632 ns, u_regs.u_crossing.hold_addr[7]$_DFFE_PP_/QN
+                                         to u_regs.stash_max[4]$_SDFFE_PP0P_/D; 16 of 10262 endpoints miss
+  icm_shard_metal     FAIL  electrical   slew/func/SS: 2 pins over; worst spare_g18_buf0/A 0.3323 ns (at most 0.32)
+  eurydome_icm_metal  FAIL  slack        min_period/func/SS: -0.16931 ns, u_shard0/clk; 4 of 4 endpoints miss
+
+The partition's [frozen] table, which holds its pins, outline, base layers, clock tree and every layer
+from M4 up, passed. The top misses only through the partition view's minimum period. Checks that had not
+ended when this record was written are not listed.
 
 Routing
 -------
@@ -80,10 +92,14 @@ AO22x1 after it took 346 ps. Splitting the readers among buffers cut that stage,
 in groups 20 to 40 um from the readers they serve, so the gain was 10 ps. The new logic has seven levels of
 x1 and x2 spares in four groups that stand 20 to 40 um apart.
 
+A mapping for delay instead of area (ABC's ``&nf`` without ``-a``) gave the same 96 gates, since the
+decode of the register address, request, write and clearing state needs about five levels of
+two-input spares in either mode. It was not routed.
+
 Not done
 --------
 
 A third attempt would bind by arrival time rather than wire length, keep the decode within one or two
 groups beside ``u_regs`` and take the register's own enable net where the base has one. It was not run.
-No sign-off figure of the metal state exists yet, and the top's metal state was timed only by its stage
-(func setup +84.4 ps at SS, hold +4.2 ps at FF with the changed partition's views).
+The top's own paths were timed by its stage with the changed partition's views (func setup +84.4 ps
+at SS, hold +4.2 ps at FF).
