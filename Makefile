@@ -133,6 +133,7 @@ ci_steps = ci-bench-metal-shard ci-bench-metal-top ci-bench-shard ci-synth ci-be
 ci:
 	rm -rf build/ci
 	mkdir -p build/ci
+	$(MAKE) --no-print-directory ci-sources
 	$(MAKE) --no-print-directory -k -j 3 $(ci_steps) || true
 	passed=$$(ls build/ci/*.pass 2>/dev/null | wc -l); \
 	failed=$$(( $(words $(ci_steps)) - passed )); \
@@ -150,7 +151,8 @@ ci_step = if [ -n "$(strip $(3))" ] && ! ls $(foreach step,$(3),build/ci/$(step)
   fi
 
 # The patched copies of the sources are written once, before the steps that read them run side by
-# side, since two sub-makes would each empty and patch the same folder.
+# side, since two sub-makes would each empty and patch the same folder. Writing them first also lets
+# the two longest steps, the metal benches, start at once.
 ci-sources:
 	@$(MAKE) --no-print-directory ring-src grade-src metal-src > build/ci/ci-sources.log 2>&1 || \
 	  { echo "failed: patched sources"; tail -15 build/ci/ci-sources.log; }
