@@ -51,10 +51,20 @@ and 2.4% of the cells), and times `scan_en` at the shift rate in `shift` (doc/pl
 Its metal state lets a ring write clear the shard's monitoring registers (the interface
 specification, Clearing the monitoring registers), wired through 108 of the partition's spares on M1
 to M3 alone (runs/metal-1.rst). Configurations: `icm_shard_spare`, `eurydome_icm_spare`,
-`icm_shard_metal`, `eurydome_icm_metal`. At commit 676a9e6 the base meets the 1 GHz targets in the
-flow's and the sign-off runs made so far, which were made without `--record`, and the metal state
-misses setup by 192.7 ps on the new clear paths. signoff/pending lists what is open. No closing run of
-release 2.1 has been made, so the table below has no column for it yet.
+`icm_shard_metal`, `eurydome_icm_metal`. No closing run of release 2.1 has been made, so the table
+below has no column for it yet. The figures here come from sign-off runs without `--record` and the
+project's own checks on layouts built from the scripts of commit 90bb8ce (runs spare-1 and metal-2,
+runs/index.rst).
+
+| release 2.1 | base (spare-1) | metal state (metal-2) |
+|---|---|---|
+| `icm_shard` sign-off | 28 of 29 checks pass, all but record; setup +96.7 ps (SS), hold +10.2 ps (FF), power 70.3 mW, IR drop 0.80% | fails slack (setup -136.3 ps at SS on 16 clear endpoints), electrical (two spare buffer inputs at 0.332 and 0.322 ns slew against 0.32 ns) and routing (one M2 minimum-area marker); frozen passes |
+| `eurydome_icm` sign-off | see the open items | fails slack through the partition view's minimum period (-169.3 ps) |
+| flat timing, both levels | setup +80.8 ps (func SS), hold +6.8 ps (SS), +10.2 ps (FF) | setup -137.1 ps (func SS) on the partition's clear paths, hold +8.7 ps (SS) |
+| clock insertion, skew (flat) | 421.2 ps, 57.6 ps | 421.3 ps, 57.7 ps |
+| SLVT share | partition 2.8%, top 2.4% | no cell changed |
+| utilization, scan | 51.76%, 29 chains (longest 894) all shift | the same; every chain shifts, and the top's layout compare finds no cell or layer changed |
+| spares | partition 420 in 35 groups (1.9% of 22,580 cells), top 360 in 30 groups (2.4% of 15,232) | 108 partition spares used, none at the top; shapes changed on M1, V1, M2, V2 and M3 only |
 
 Figures that rest on the memories' typical-only views (timing through them, power, IR drop) are
 estimates. The bench rows are from the bench runs of the sign-off command.
@@ -143,7 +153,8 @@ may be a link to a cache folder.
 ## Open items
 
 Releases 1.0 to 2.0 are signed off, and their targets are closed. Release 2.1 is open, and
-signoff/pending holds its rows: the metal partition's setup miss and one minimum-area marker, the
+signoff/pending holds its rows: the metal partition's setup miss, which flat timing also shows, two
+slew misses and one minimum-area marker, the
 top's [frozen] start (a fault of the command's, with the project's layout compare standing in), and
 the base's unrecorded figures. Global routing of the base partition leaves one track of overflow in
 the table channel after four attempts (runs/spare-route.rst), and the base top leaves 65 tracks on 46
