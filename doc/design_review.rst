@@ -333,7 +333,7 @@ written, by a reviewer given only the plan, the interface specification and the 
      - high
      - Changed nets keep their wiring and get branches, a net that loses a pin loses only the wire on
        that pin, and every other net is held while the changes route.
-     - the frozen check of icm_shard_metal with every layer above M3 held
+     - the frozen check of icm_shard_metal with every layer above M3 held (passed, run metal-2)
      - fixed
    * - R21-3
      - Eight configurations took 3 h 14 min. A second full layout state and a metal state that waits
@@ -344,7 +344,7 @@ written, by a reviewer given only the plan, the interface specification and the 
        views, the metal change from the routed base), independent steps run side by side, and the
        clean run is timed once before the closing run.
      - the closing run's record and its duration
-     - fixed
+     - open: make signoff starts the steps so, and the clean run has not been timed
    * - R21-4
      - CI ran lock, design and bench on the changed RTL, so a mutant of the clear logic that the bench
        misses would first fail hours into the closing run, while the base's bench repeats the 1 GHz
