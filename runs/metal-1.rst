@@ -49,7 +49,13 @@ the start. Sign-off runs of icm_shard_metal and eurydome_icm_metal on metal-2, m
   icm_shard_metal     FAIL  slack        setup/func/SS: -0.13632 ns, u_regs.u_crossing.hold_addr[7]$_DFFE_PP_/QN
                                          to u_regs.stash_max[4]$_SDFFE_PP0P_/D; 16 of 10262 endpoints miss
   icm_shard_metal     FAIL  electrical   slew/func/SS: 2 pins over; worst spare_g18_buf0/A 0.3323 ns (at most 0.32)
+  icm_shard_metal     FAIL  routing      rules/Min_Area/M2: 1 ... spare_g13_low at 73.737 66.465 um
+  icm_shard_metal     FAIL  drc          rule/V1.M2.EN.2: 1 of 'enclosure of V1 by M2 on one side : 5nm' at (73.74, 66.47)
+  icm_shard_metal     SIGNOFF FAIL (not signed off): 25 passed; failed: routing, drc, slack, electrical, record
   eurydome_icm_metal  FAIL  slack        min_period/func/SS: -0.16931 ns, u_shard0/clk; 4 of 4 endpoints miss
+
+The partition's bench, coverage, mutants, equivalence and LVS passed. Flat timing of both levels reads
+-137.1 ps setup in func at SS (hold +8.7 ps), and insertion 421.3 ps with 57.7 ps of skew.
 
 The partition's [frozen] table, which holds its pins, outline, base layers, clock tree and every layer
 from M4 up, passed. The top misses only through the partition view's minimum period. Checks that had not
