@@ -59,7 +59,7 @@ runs/index.rst).
 | release 2.1 | base (spare-1) | metal state (metal-2) |
 |---|---|---|
 | `icm_shard` sign-off | 28 of 29 checks pass, all but record; setup +96.7 ps (SS), hold +10.2 ps (FF), power 70.3 mW, IR drop 0.80% | 25 pass, frozen and equivalence among them; fails slack (setup -136.3 ps at SS on 16 clear endpoints), electrical (two spare buffer inputs at 0.332 and 0.322 ns slew against 0.32 ns), routing and drc (one M2 marker of a tie net) and record |
-| `eurydome_icm` sign-off | see the open items | fails slack through the partition view's minimum period (-169.3 ps) |
+| `eurydome_icm` sign-off | 28 of 30 checks pass; setup +89.0 ps (SS), hold +4.1 ps (FF), IR drop 0.42%; levels fails because the partition's run was made in another folder than its configuration's, and record because neither run was recorded | fails slack through the partition view's minimum period (-169.3 ps) |
 | flat timing, both levels | setup +80.8 ps (func SS), hold +6.8 ps (SS), +10.2 ps (FF) | setup -137.1 ps (func SS) on the partition's clear paths, hold +8.7 ps (SS) |
 | clock insertion, skew (flat) | 421.2 ps, 57.6 ps | 421.3 ps, 57.7 ps |
 | SLVT share | partition 2.8%, top 2.4% | no cell changed |
