@@ -1181,21 +1181,26 @@ Metal-only change
 ~~~~~~~~~~~~~~~~~
 
 The change is made on the routed base partition by a scripted stage (eco/metal.mk). The patched RTL is
-synthesized as the base was, the patch generator of the late change lists the logic that differs from
-the base's routed netlist (register names match), and that logic is mapped onto the spare kinds and
-given to the nearest free spares, with wire weighted by the depth of the gate chain. A mapped output
-with more than four readers is split among spare buffers, each nearest the middle of its share of the
-readers. Spare inputs leave their tie net. Nets that gain a pin keep their wiring and get a branch, a
-net that loses a pin loses only the piece of wire on that pin, and every other net is held while the
-changes route, on M1 to M3 and their vias. A tie net lies within its group, so one that loses inputs is
-routed again whole when all its wire is on M1 to M3, because stubs left on the lost inputs would shut
-their new nets out. Cells that the patch leaves without loads stay in place, and no spare flop is used,
-so the chains are the base's. The top changes no cell: its metal state is the base's routed database
-timed with the changed partition's views. Its DEF is then the base's byte for byte, which the sign-off's
-[frozen] table does not take as a start, so the top is frozen against the base's netlist and the
-project's layout compare holds every layer.
+synthesized as the base was, with each clear kept as a net of its own, and the patch generator of the
+late change lists the logic that differs from the base's routed netlist (register names match). A
+counter bit whose patch is its old data ANDed with the inverted clear takes the clear instead on an
+input of its own last gate that forces the output low, which is the bit's synchronous reset: one spare
+AND gate of reset and clear serves up to four such inputs, and the bit's data path stays as it was. The
+rest of the patch is mapped onto the spare kinds and bound to free spares by the estimated delay of the
+slowest path to a changed register. The estimate takes the start layout's arrival at each existing net
+that the change reads, each spare's own delay and the wire that it drives, and the wire that a branch
+adds to an existing net, counted from that net's driver. A mapped output with more than four readers is
+split among spare buffers, each nearest the middle of its share of the readers. Spare inputs leave their
+tie net. Nets that gain a pin keep their wiring and get a branch, a net that loses a pin gives back the
+wire on M1 to M3 that led only to that pin, and every other net is held while the changes route, on M1
+to M3 and their vias. A tie net lies within its group, so one that loses inputs is routed again whole
+when all its wire is on M1 to M3. Cells that the patch leaves without loads stay in place, and no spare
+flop is used, so the chains are the base's. The top changes no cell: its metal state is the base's
+routed database timed with the changed partition's views. Its DEF is then the base's byte for byte,
+which the sign-off's [frozen] table does not take as a start, so the top is frozen against the base's
+netlist and the project's layout compare holds every layer.
 
-The change uses 108 of the partition's 420 spares (run metal-2) and changes shapes only on M1, V1, M2,
-V2 and M3. Its clear paths miss setup by 192.7 ps at the slow corner, because the address decode and the
-enable run through seven levels of x1 and x2 spares in groups 20 to 40 um apart (runs/metal-1.rst), so
-the metal state is not signed off.
+The change uses 69 of the partition's 420 spares (run metal-3) and changes shapes only on M1, V1, M2,
+V2 and M3. By the stage's own timing one clear path misses setup by 22.6 ps at the slow corner, and the
+router leaves 25 markers beside the reset inputs that the clears take over (runs/metal-3.rst), so the
+metal state is not signed off.

@@ -44,6 +44,7 @@ metal-synth: $(METAL_SHARD_NETLIST)
 METAL_START_DIR = $(SPARE_RESULTS_DIR)
 METAL_START = $(METAL_START_DIR)/final.odb
 METAL_START_DEF = $(METAL_START_DIR)/final.def
+METAL_SDC = $(SPARE_SHARD_SDC)
 METAL_PATCH_DIR = $(METAL_DIR)/patch
 METAL_EDITS = $(METAL_PATCH_DIR)/edits.json
 METAL_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -68,13 +69,29 @@ $(METAL_PATCH_DIR)/patch.json: $(call stamp,metal_patch)
 METAL_AVOID_SPARES = 'spare_g*_oai22_0' spare_g19_and2_1
 # A mapped gate's output with more readers than this is split among spare buffers.
 METAL_MAX_FANOUT = 4
+# A counter bit cleared by the change takes the clear on its own last gate's reset input, which
+# spares one gate for every bit and keeps the bit's data path as it was.
+METAL_MAP_OPTIONS = --gate-inputs --timing-rounds 10
 $(eval $(call content_stamp,$(call stamp,metal_map),scripts/spare_map.py scripts/metal_def.py \
-  $(METAL_PATCH_DIR)/patch.json $(call stamp,metal_start),$(METAL_AVOID_SPARES) $(METAL_MAX_FANOUT)))
+  $(METAL_PATCH_DIR)/patch.json $(call stamp,metal_start),$(METAL_AVOID_SPARES) $(METAL_MAX_FANOUT) $(METAL_MAP_OPTIONS)))
 
-$(METAL_EDITS): $(call stamp,metal_map)
-	$(PYTHON) scripts/spare_map.py --patch $(METAL_PATCH_DIR)/patch.json --liberty $(LIB_FILES) \
-	  --lef $(METAL_LEFS) --def $(METAL_START_DEF) --work $(@D)/map --avoid $(METAL_AVOID_SPARES) \
-	  --max-fanout $(METAL_MAX_FANOUT) --edits $@ --report $(@D)/spares.txt
+spare_map = $(PYTHON) scripts/spare_map.py --patch $(METAL_PATCH_DIR)/patch.json --liberty $(LIB_FILES) \
+  --lef $(METAL_LEFS) --def $(METAL_START_DEF) --work $(METAL_PATCH_DIR)/map --avoid $(METAL_AVOID_SPARES) \
+  --max-fanout $(METAL_MAX_FANOUT) $(METAL_MAP_OPTIONS) --edits $(METAL_EDITS) --report $(METAL_PATCH_DIR)/spares.txt
+
+# The binding weighs each path by the start layout's arrival at the existing nets that the change reads.
+$(METAL_PATCH_DIR)/drivers.txt: $(call stamp,metal_map)
+	$(spare_map) --write-drivers $@
+
+$(METAL_PATCH_DIR)/arrivals.rpt: private RESULTS_DIR = $(METAL_PATCH_DIR)
+$(METAL_PATCH_DIR)/arrivals.rpt: private SDC_FILE = $(METAL_SDC)
+$(METAL_PATCH_DIR)/arrivals.rpt: private pnr_env += METAL_DEF=$(METAL_START_DEF) METAL_SPEF=$(METAL_START_DIR)/final.spef \
+  METAL_DRIVERS=$(METAL_PATCH_DIR)/drivers.txt METAL_ARRIVALS=$(METAL_PATCH_DIR)/arrivals.rpt
+$(METAL_PATCH_DIR)/arrivals.rpt: $(METAL_PATCH_DIR)/drivers.txt flow/metal_arrivals.tcl flow/load.tcl $(METAL_SDC)
+	$(call pnr_stage,metal_arrivals,metal_arrivals)
+
+$(METAL_EDITS): $(METAL_PATCH_DIR)/arrivals.rpt
+	$(spare_map) --arrivals $<
 
 .PHONY: metal-patch
 metal-patch: $(METAL_EDITS)
@@ -83,11 +100,11 @@ metal-patch: $(METAL_EDITS)
 # Every net that keeps its wiring is fixed in a scratch layout, and only the new nets and the
 # branches of nets that gain pins are routed, on M1 to M3. A tie net that loses inputs lies within
 # its group, so it is routed again whole when all its wire is on M1 to M3, since stubs left on the
-# lost inputs shut their new nets out.
+# lost inputs shut their new nets out. Any other net that loses an input gives back the wire on M1 to M3
+# that led only to it, for the same reason.
 METAL_ROUTE_DIR = $(METAL_DIR)/route
 METAL_RESULTS_DIR = $(METAL_DIR)/pnr/icm_shard
-METAL_SDC = $(SPARE_SHARD_SDC)
-metal_route_words = --prune-cells 'spare_g*' --route-whole 'spare_g*_low' --attempts 3
+metal_route_words = --prune-cells '*' --route-whole 'spare_g*_low' --attempts 3
 metal_route_env = METAL_SCRATCH=$(METAL_ROUTE_DIR)/scratch.def METAL_ROUTED=$(METAL_ROUTE_DIR)/routed.def \
   METAL_DIR=$(METAL_ROUTE_DIR) METAL_BOTTOM_LAYER=M1 METAL_TOP_LAYER=M3
 $(eval $(call content_stamp,$(call stamp,metal_route),flow/metal_route.tcl scripts/metal_wires.py scripts/metal_def.py \
@@ -247,9 +264,11 @@ metal-shard-views: spare-shard-views
 signoff-run-shard-metal: metal-shard-views
 	@$(MAKE) --no-print-directory metal-shard-equiv
 	$(call signoff_run,icm_shard_metal)
-signoff-run-top-metal: metal-shard-views signoff-run-shard-metal
-	@$(MAKE) --no-print-directory spare-top
+# The top's layout goes ahead of the partition's run, and its own run follows that run.
+.PHONY: metal-top-layout
+metal-top-layout: metal-shard-views spare-top-layout
 	@$(MAKE) --no-print-directory metal-top metal-top-equiv
+signoff-run-top-metal: metal-top-layout signoff-run-shard-metal
 	$(call signoff_run,eurydome_icm_metal)
 own-checks-metal: signoff-run-shard-metal signoff-run-top-metal
 	$(call signoff_step,own-checks-metal,own-checks metal-top-compare $(metal_check_words))

@@ -65,6 +65,7 @@ if {$tag eq "final"} {
     }
   }
   set report $::env(RESULTS_DIR)/final_spare_paths.rpt
+  file delete -force $report
   set pins [get_pins $outputs]
   foreach corner $corners {
     report_checks -path_delay max -corner $corner -through $pins -group_path_count 3 -digits 1 >> $report

@@ -42,6 +42,18 @@ FORMS = {
 }
 SUFFIX = "_ASAP7_75t_R"
 
+# Delay estimate of the timing binding at the slow corner, in ps: each master's own delay, the delay
+# of each um of wire that it drives on M2 and M3, and of each reader's pin, read off the change's
+# first routed paths.
+GATE_DELAY = {"INVx1": 25, "BUFx2": 35, "NAND2x1": 30, "NOR2x1": 35, "AND2x2": 40, "OR2x2": 45,
+              "AO22x1": 50, "AOI22x1": 40, "OAI22x1": 40}
+WIRE_DELAY = {"INVx1": 3.5, "BUFx2": 2.5, "NAND2x1": 3.5, "NOR2x1": 4.0, "AND2x2": 2.5, "OR2x2": 2.5,
+              "AO22x1": 3.0, "AOI22x1": 4.0, "OAI22x1": 4.0, "input": 2.0}
+PIN_DELAY = 4
+# the same for the wire that a change adds to an existing net, by its driver's drive strength
+DRIVER_WIRE_DELAY = {1: 4.0, 2: 2.5, 3: 2.0, 4: 1.5}
+SUBSTITUTE_DELAY = 5
+
 
 def verilog_function(text, inputs):
     """A liberty function as a Verilog expression of the named inputs."""
@@ -153,6 +165,23 @@ def feasible(kinds, free):
     return True
 
 
+def truth_table(library):
+    """Output of a single-output cell for every input value, keyed by the input values in pin order."""
+    names = library.inputs()
+    expression = verilog_function(library.functions[library.outputs()[0]], {name: name for name in names})
+    expression = expression.replace("1'b0", "0").replace("1'b1", "1").replace("~", "1^")
+    table = {}
+    for value in range(1 << len(names)):
+        inputs = tuple((value >> i) & 1 for i in range(len(names)))
+        table[inputs] = eval(expression, {}, dict(zip(names, inputs))) & 1
+    return table
+
+
+def is_and2(library):
+    return library.combinational and len(library.inputs()) == 2 and len(library.outputs()) == 1 and \
+        all(output == (inputs[0] & inputs[1]) for inputs, output in truth_table(library).items())
+
+
 class Mapping:
     def __init__(self, args):
         self.args = args
@@ -165,6 +194,101 @@ class Mapping:
             for instance, pin in net.pins:
                 self.pins_of[(instance, pin)] = net.name
         self.net_pins = {net.name: net.pins for net in self.design.nets}
+
+    # gates moved onto a controlling input of each endpoint's own last gate
+
+    def controlling_inputs(self, instance):
+        """Inputs of a layout gate that force its output low when low, with their nets."""
+        master = self.design.components[instance][0]
+        library = self.cells.get(master)
+        if library is None or not library.combinational or len(library.outputs()) != 1:
+            return []
+        names = library.inputs()
+        found = []
+        table = truth_table(library)
+        for position, pin in enumerate(names):
+            if not any(output for inputs, output in table.items() if not inputs[position]):
+                net = self.pins_of.get((instance, pin))
+                if net is not None:
+                    found.append((pin, net))
+        return found
+
+    def gate_inputs(self):
+        """An endpoint patched as the AND of its old data net and a select can take the select on an
+        input of the old net's driver that forces the output low, such as the synchronous reset: that
+        input's net is ANDed with the select once for every few endpoints, in place of one gate for
+        each endpoint, and the endpoint keeps its old net. Returns the groups as (select, net, pins)."""
+        added = {cell["name"]: cell for cell in self.patch["added"]}
+        outputs_of = defaultdict(list)
+        for name, pin, net in self.patch["connections"]:
+            outputs_of[name].append((pin, net))
+        rewired = {(name, pin): (old, new) for name, pin, old, new in self.patch["rewired"]}
+        touched = set(self.patch.get("touched_nets", [])) | set(self.patch.get("removed_nets", []))
+        choices = {}
+        for item in self.patch.get("local", []):
+            if item["form"] != "and":
+                continue
+            name, pin = item["endpoint"].rsplit("/", 1)
+            old, select = item["nets"]
+            if (name, pin) not in rewired or rewired[(name, pin)][0] != old:
+                continue
+            new = rewired[(name, pin)][1]
+            cell = next((cell for cell, connections in outputs_of.items() if cell in added
+                         and sorted(net for _, net in connections) == sorted([old, select, new])
+                         and is_and2(self.cells[added[cell]["cell"]])), None)
+            if cell is None:
+                continue
+            pins = self.net_pins.get(escape(old), [])
+            drivers = [(instance, p) for instance, p in pins if instance != "PIN"
+                       and self.cells.get(self.design.components[instance][0]) is not None
+                       and self.cells[self.design.components[instance][0]].pins.get(p) == "output"]
+            readers = [item for item in pins if item not in drivers]
+            if len(drivers) != 1 or readers != [(escape(name), pin)]:
+                continue
+            driver = drivers[0][0]
+            if SPARE.match(unescape(driver)) or any(unescape(driver) == cell["name"] for cell in self.patch["removed"]):
+                continue
+            candidates = [(p, net) for p, net in self.controlling_inputs(driver)
+                          if unescape(net) not in touched and unescape(net) != old and not unescape(net).startswith("spare_")]
+            if candidates:
+                choices[(name, pin)] = (cell, select, driver, candidates)
+        # each endpoint takes the input net that most endpoints of its select share
+        counts = defaultdict(int)
+        for cell, select, driver, candidates in choices.values():
+            for p, net in {net: (p, net) for p, net in candidates}.values():
+                counts[(select, net)] += 1
+        groups = defaultdict(list)
+        for key, (cell, select, driver, candidates) in sorted(choices.items()):
+            p, net = max(candidates, key=lambda item: (counts[(select, item[1])], item[1]))
+            if counts[(select, net)] < 2:
+                continue
+            groups[(select, unescape(net))].append((key, cell, unescape(driver), p))
+        # the per-endpoint gates leave the patch
+        gone = {cell for members in groups.values() for _, cell, _, _ in members}
+        ends = {key for members in groups.values() for key, _, _, _ in members}
+        self.patch["added"] = [cell for cell in self.patch["added"] if cell["name"] not in gone]
+        self.patch["connections"] = [item for item in self.patch["connections"] if item[0] not in gone]
+        self.patch["rewired"] = [item for item in self.patch["rewired"] if (item[0], item[1]) not in ends]
+        print(f"endpoints that take their select on their own gate: {len(ends)} in {len(groups)} groups")
+        return [(select, net, [(driver, p) for _, _, driver, p in members])
+                for (select, net), members in sorted(groups.items())]
+
+    def gated(self, groups, joins):
+        """The groups' AND gates, each on a share of at most max-fanout pins, nearest first."""
+        gates = []
+        endpoints = {}
+        limit = self.args.max_fanout
+        for number, (select, net, pins) in enumerate(groups):
+            select = joins.get(select, select)
+            places = sorted(pins, key=lambda item: self.center(escape(item[0])))
+            shares = -(-len(places) // limit)
+            size = -(-len(places) // shares)
+            for start in range(0, len(places), size):
+                output = f"{self.args.prefix}gate_{number + 1}_{start // size + 1}"
+                gates.append({"kind": "and2", "inputs": [net, select], "output": output})
+                for driver, p in places[start:start + size]:
+                    endpoints[(driver, p)] = output
+        return gates, endpoints
 
     # the patch's logic
 
@@ -452,7 +576,167 @@ class Mapping:
                         place[index], choice[index], place[partner], choice[partner] = old
             if not moved:
                 break
+        if self.args.timing_rounds:
+            self.time_bind(gates, spares, place, choice, anchors, fixed, driver, readers, depth, rank)
         return [(gate, *choice[index]) for index, gate in enumerate(gates)], spares
+
+    def net_delay(self, master, where, points):
+        """Delay estimate of a net from its driver to the last reader. A net of more readers than the
+        fanout limit is split among spare buffers after the binding, which the estimate follows."""
+        x, y = where
+        limit = self.args.max_fanout
+        if len(points) <= limit:
+            length = sum(abs(x - u) + abs(y - v) for u, v in points) / 1000
+            return WIRE_DELAY[master] * length + PIN_DELAY * len(points)
+        xs = [u for u, _ in points]
+        ys = [v for _, v in points]
+        axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+        points = sorted(points, key=lambda point: point[axis])
+        shares = -(-len(points) // limit)
+        size = -(-len(points) // shares)
+        first, second = 0.0, 0.0
+        for start in range(0, len(points), size):
+            share = points[start:start + size]
+            middle = (sum(u for u, _ in share) / len(share), sum(v for _, v in share) / len(share))
+            first += abs(x - middle[0]) + abs(y - middle[1])
+            second = max(second, sum(abs(middle[0] - u) + abs(middle[1] - v) for u, v in share))
+        return WIRE_DELAY[master] * first / 1000 + PIN_DELAY * shares + GATE_DELAY["BUFx2"] + \
+            WIRE_DELAY["BUFx2"] * second / 1000 + PIN_DELAY * size
+
+    def time_bind(self, gates, spares, place, choice, anchors, fixed, driver, readers, depth, rank):
+        """Moves and swaps that shorten the slowest path to a changed endpoint, by a delay estimate
+        of each spare's own delay and the wire it drives to every reader. The wire-length binding
+        above leaves chains of x1 and x2 spares across groups 20 to 40 um apart."""
+        order = sorted(range(len(gates)), key=lambda index: depth[index])
+        outputs = {gate["output"]: index for index, gate in enumerate(gates)}
+        # A branch adds its wire to the whole existing net, so its delay counts from the net's driver.
+        sources = {}
+        for net in anchors:
+            found = self.driver(net)
+            if found:
+                sources[net] = self.center(found[0])
+            elif anchors[net]:
+                sources[net] = anchors[net][0]
+        ends = [net for net in fixed if net in outputs]
+
+        def arrivals():
+            arrival = {}
+            for index in order:
+                gate = gates[index]
+                x, y = place[index]
+                start = 0.0
+                for net in gate["inputs"]:
+                    if net in driver:
+                        start = max(start, arrival[driver[net]])
+                    elif net in sources:
+                        u, v = sources[net]
+                        start = max(start, self.arrival.get(net, 0.0) + self.drive.get(net, WIRE_DELAY["input"]) *
+                                    (abs(x - u) + abs(y - v)) / 1000)
+                points = [place[i] for i in readers[gate["output"]]] + fixed.get(gate["output"], [])
+                master = spares[choice[index][0]][0]
+                arrival[index] = start + GATE_DELAY[master] + self.net_delay(master, (x, y), points)
+            return arrival
+
+        def cost():
+            arrival = arrivals()
+            times = [arrival[outputs[net]] for net in ends]
+            substitutes = sum(rank(index, choice[index][0]) for index in range(len(gates)))
+            return max(times) * 10 + sum(times) / len(times) + substitutes * SUBSTITUTE_DELAY
+
+        # Placed again gate by gate from the inputs on: each takes the free spare with the earliest
+        # estimated output, counting the wire still to go to the changed endpoints that it reaches.
+        targets = {}
+        for index in reversed(order):
+            net = gates[index]["output"]
+            points = list(fixed.get(net, []))
+            for reader in readers[net]:
+                points += targets[reader]
+            targets[index] = points
+        taken = set()
+        arrival = {}
+        for index in order:
+            gate = gates[index]
+            best = None
+            for master, template in FORMS[gate["kind"]]:
+                for spare, (base, _, where) in spares.items():
+                    if base != master or spare in taken:
+                        continue
+                    x, y = where
+                    start = 0.0
+                    for net in gate["inputs"]:
+                        if net in driver:
+                            u, v = place[driver[net]]
+                            start = max(start, arrival[driver[net]] + WIRE_DELAY[spares[choice[driver[net]][0]][0]] *
+                                        (abs(x - u) + abs(y - v)) / 1000)
+                        elif net in sources:
+                            u, v = sources[net]
+                            start = max(start, self.arrival.get(net, 0.0) + self.drive.get(net, WIRE_DELAY["input"]) *
+                                        (abs(x - u) + abs(y - v)) / 1000)
+                    ahead = targets[index]
+                    rest = sum(abs(x - u) + abs(y - v) for u, v in ahead) / max(len(ahead), 1) / 1000
+                    value = start + GATE_DELAY[master] + WIRE_DELAY[master] * rest
+                    if best is None or value < best[0]:
+                        best = (value, spare, template, where, start + GATE_DELAY[master])
+            _, spare, template, where, output = best
+            place[index], choice[index] = where, (spare, template)
+            arrival[index] = output
+            taken.add(spare)
+
+        by_spare = {choice[index][0]: index for index in choice}
+        current = cost()
+        arrival = arrivals()
+        print(f"estimated slowest change path before the timing rounds: "
+              f"{max(arrival[outputs[net]] for net in ends):.0f} ps")
+        reach = self.args.timing_reach * 1000
+        for _ in range(self.args.timing_rounds):
+            moved = 0
+            arrival = arrivals()
+            for index in sorted(order, key=lambda index: -arrival[index]):
+                spare, template = choice[index]
+                x, y = place[index]
+                for master, other_template in FORMS[gates[index]["kind"]]:
+                    for other, (base, _, where) in spares.items():
+                        if base != master or other == spare or abs(where[0] - x) + abs(where[1] - y) > reach:
+                            continue
+                        partner = by_spare.get(other)
+                        partner_template = None
+                        if partner is not None:
+                            partner_template = next((t for m, t in FORMS[gates[partner]["kind"]]
+                                                     if m == spares[spare][0]), None)
+                            if partner_template is None:
+                                continue
+                        old = (place[index], choice[index])
+                        place[index], choice[index] = where, (other, other_template)
+                        if partner is not None:
+                            old_partner = (place[partner], choice[partner])
+                            place[partner], choice[partner] = spares[spare][2], (spare, partner_template)
+                        trial = cost()
+                        if trial < current - 0.5:
+                            current = trial
+                            by_spare.pop(spare, None)
+                            by_spare[other] = index
+                            if partner is not None:
+                                by_spare[spare] = partner
+                            spare, template = other, other_template
+                            x, y = where
+                            moved += 1
+                        else:
+                            place[index], choice[index] = old
+                            if partner is not None:
+                                place[partner], choice[partner] = old_partner
+            if not moved:
+                break
+        arrival = arrivals()
+        print(f"estimated slowest change path: {max(arrival[outputs[net]] for net in ends):.0f} ps")
+        self.slowest = []
+        for net in sorted(ends, key=lambda net: -arrival[outputs[net]])[:3]:
+            index = outputs[net]
+            chain = []
+            while index is not None:
+                chain.append(f"{unescape(choice[index][0])} {arrival[index]:.0f}")
+                before = [driver[n] for n in gates[index]["inputs"] if n in driver]
+                index = max(before, key=lambda i: arrival[i]) if before else None
+            self.slowest.append(f"  {net}: " + ", ".join(reversed(chain)))
 
     def buffer(self, bound, spares, endpoints):
         """A gate's output net with more readers than the limit is split among spare buffers, each
@@ -507,8 +791,57 @@ class Mapping:
 
     # output
 
+    def driver(self, net):
+        """The driving pin of a layout net, or None for a port or an undriven net."""
+        for instance, pin in self.net_pins.get(escape(net), []):
+            if instance == "PIN":
+                continue
+            library = self.cells.get(self.design.components[instance][0])
+            if library is not None and library.pins.get(pin) == "output":
+                return instance, pin
+        return None
+
+    def read_arrivals(self, path):
+        """Arrival at each driver pin on its worst path, counted from the clock at the start point, so
+        that paths from both clocks and through the crossing's bound compare alike."""
+        arrivals = {}
+        name = None
+        first = None
+        for line in open(path):
+            if line.startswith("driver "):
+                name, first = line.split(None, 1)[1].strip(), None
+                continue
+            match = re.match(r"\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s", line)
+            if not match or name is None:
+                continue
+            if first is None:
+                first = float(match[2])
+            if match[3] == name and name not in arrivals:
+                arrivals[name] = float(match[2]) - first
+        return arrivals
+
     def run(self):
+        groups = self.gate_inputs() if self.args.gate_inputs else []
         added, pins, driven, inputs, outputs = self.logic()
+        outputs = sorted(set(outputs) | {select for select, _, _ in groups})
+        read = sorted(set(inputs) | {net for _, net, _ in groups})
+        if self.args.write_drivers:
+            with open(self.args.write_drivers, "w") as handle:
+                for net in read:
+                    found = self.driver(net)
+                    if found:
+                        handle.write(f"{unescape(found[0])}/{found[1]}\n")
+            return
+        self.arrival = {}
+        self.drive = {}
+        if self.args.arrivals:
+            arrivals = self.read_arrivals(self.args.arrivals)
+            for net in read:
+                found = self.driver(net)
+                if found:
+                    self.arrival[net] = arrivals.get(f"{unescape(found[0])}/{found[1]}", 0.0)
+                    size = re.search(r"x(\d+)", self.design.components[found[0]][0])
+                    self.drive[net] = DRIVER_WIRE_DELAY.get(int(size[1]) if size else 1, 1.0)
         spares = self.free_spares()
         free = defaultdict(int)
         for base, group, where in spares.values():
@@ -521,6 +854,9 @@ class Mapping:
         endpoints = {}
         for name, pin, old, new in self.patch["rewired"]:
             endpoints[(name, pin)] = joins.get(new, new)
+        extra, pins_gated = self.gated(groups, joins)
+        gates += extra
+        endpoints.update(pins_gated)
         bound, spares = self.bind(gates, endpoints)
         bound = self.buffer(bound, spares, endpoints)
 
@@ -556,6 +892,8 @@ class Mapping:
         lines = [f"patch cells {len(added)}", f"mapped gates {len(gates)}", f"mappings tried {self.attempts}",
                  f"spares used {len(used)}",
                  f"endpoints {len(endpoints)}", "", "patch cells by master"]
+        if getattr(self, "slowest", None):
+            lines[5:5] = ["", "slowest paths by the binding's estimate (spare and ps at its output)"] + self.slowest
         lines += [f"  {master}  {count}" for master, count in sorted(masters.items())]
         kinds = defaultdict(int)
         for gate in gates:
@@ -595,6 +933,16 @@ def main():
     parser.add_argument("--attempts", type=int, default=12, help="mappings tried with dearer masters")
     parser.add_argument("--max-fanout", type=int, default=4,
                         help="readers of a mapped gate's output above which it is split among spare buffers")
+    parser.add_argument("--timing-rounds", type=int, default=0,
+                        help="rounds of moves and swaps against the delay estimate after the wire-length binding")
+    parser.add_argument("--timing-reach", type=float, default=60.0,
+                        help="um from a gate's place within which the timing rounds look for spares")
+    parser.add_argument("--write-drivers", metavar="FILE",
+                        help="write the driver pins of the existing nets that the patch reads, and stop")
+    parser.add_argument("--arrivals", metavar="REPORT",
+                        help="worst paths through those driver pins in the start layout, for the timing rounds")
+    parser.add_argument("--gate-inputs", action="store_true",
+                        help="take the select of AND patches on a controlling input of each endpoint's old gate")
     parser.add_argument("--avoid", nargs="*", default=[], metavar="PATTERN",
                         help="spares left unused, such as those whose pins the router found no clean way into")
     args = parser.parse_args()

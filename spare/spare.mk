@@ -100,9 +100,12 @@ signoff-run-shard-1ghz spare-shard-views: grade-synth
 signoff-run-shard-spare: spare-shard-views
 	@$(MAKE) --no-print-directory spare-shard-equiv
 	$(call signoff_run,icm_shard_spare)
-signoff-run-top-spare: spare-shard-views
+# The top's level check reads the partition's finished run, so only the top's layout goes ahead of it.
+.PHONY: spare-top-layout
+spare-top-layout: spare-shard-views
 	@$(MAKE) --no-print-directory spare-top
 	@$(MAKE) --no-print-directory spare-top-equiv
+signoff-run-top-spare: spare-top-layout signoff-run-shard-spare
 	$(call signoff_run,eurydome_icm_spare)
 own-checks-spare: signoff-run-shard-spare signoff-run-top-spare
 	$(call signoff_step,own-checks-spare,own-checks $(spare_check_words))

@@ -1,13 +1,15 @@
 --- a/rtl/icm_shard_regs.sv
 +++ b/rtl/icm_shard_regs.sv
-@@ -67,6 +67,15 @@
+@@ -67,6 +67,17 @@
      .reg_not_ready (clearing)
    );
  
 +  // clears by ring write
-+  logic stash_clear;
-+  logic table_full_clear;
-+  logic check_error_clear;
++  // Each clear is kept as a net of its own, so that the metal change can take it where synthesis
++  // would fold it into the counters' enables.
++  (* keep *) logic stash_clear;
++  (* keep *) logic table_full_clear;
++  (* keep *) logic check_error_clear;
 +
 +  assign stash_clear = reg_valid & reg_write & (reg_addr == ADDR_STASH) & ~clearing;
 +  assign table_full_clear = reg_valid & reg_write & (reg_addr == ADDR_TABLE_FULL) & ~clearing;
@@ -16,7 +18,7 @@
    // counters
    logic [5:0]  stash_now;
    logic [5:0]  stash_max;
-@@ -79,35 +88,53 @@
+@@ -79,35 +90,53 @@
      if (!rst_n) begin
        stash_now <= '0;
        stash_max <= '0;
