@@ -71,7 +71,10 @@ METAL_AVOID_SPARES = 'spare_g*_oai22_0' spare_g19_and2_1
 METAL_MAX_FANOUT = 4
 # A counter bit cleared by the change takes the clear on its own last gate's reset input, which
 # spares one gate for every bit and keeps the bit's data path as it was.
-METAL_MAP_OPTIONS = --gate-inputs --timing-rounds 10
+METAL_MAP_OPTIONS = --gate-inputs --timing-rounds 10 --avoid-inputs $(METAL_AVOID_INPUTS)
+# At these two reset inputs the router found no way in that keeps clear of the neighbouring data
+# net's line end (run metal-3), so their bits take the clear at the register's input.
+METAL_AVOID_INPUTS = _22749_/B _22763_/B
 $(eval $(call content_stamp,$(call stamp,metal_map),scripts/spare_map.py scripts/metal_def.py \
   $(METAL_PATCH_DIR)/patch.json $(call stamp,metal_start),$(METAL_AVOID_SPARES) $(METAL_MAX_FANOUT) $(METAL_MAP_OPTIONS)))
 
@@ -104,7 +107,9 @@ metal-patch: $(METAL_EDITS)
 # that led only to it, for the same reason.
 METAL_ROUTE_DIR = $(METAL_DIR)/route
 METAL_RESULTS_DIR = $(METAL_DIR)/pnr/icm_shard
-metal_route_words = --prune-cells '*' --route-whole 'spare_g*_low' --attempts 3
+# The branch of _07631_ from its driver's pin ended beside that net's own line end (run metal-4), so
+# it starts from another of the net's pins.
+metal_route_words = --prune-cells '*' --route-whole 'spare_g*_low' --attempts 3 --avoid _22689_/Y
 metal_route_env = METAL_SCRATCH=$(METAL_ROUTE_DIR)/scratch.def METAL_ROUTED=$(METAL_ROUTE_DIR)/routed.def \
   METAL_DIR=$(METAL_ROUTE_DIR) METAL_BOTTOM_LAYER=M1 METAL_TOP_LAYER=M3
 $(eval $(call content_stamp,$(call stamp,metal_route),flow/metal_route.tcl scripts/metal_wires.py scripts/metal_def.py \

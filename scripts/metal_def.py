@@ -13,6 +13,7 @@ class Lef:
         self.dbu = dbu
         self.layers = {}        # name: (type, width)
         self.order = []         # layer names from the bottom up
+        self.areas = {}         # routing layer name: minimum area in square database units
         self.vias = {}          # name: [(layer, (x1, y1, x2, y2))]
         self.macros = {}        # name: {"size": (w, h), "pins": {pin: [(layer, rect)]}}
         for path in paths:
@@ -30,7 +31,7 @@ class Lef:
             if not words:
                 continue
             if words[0] == "LAYER" and len(words) == 2:
-                name, kind, width = words[1], None, 0
+                name, kind, width, area = words[1], None, 0, 0
                 while index < len(lines):
                     inner = lines[index]
                     index += 1
@@ -40,9 +41,12 @@ class Lef:
                         kind = inner[1]
                     elif inner[:1] == ["WIDTH"]:
                         width = self.units(inner[1])
+                    elif inner[:1] == ["AREA"]:
+                        area = int(round(float(inner[1]) * self.dbu * self.dbu))
                 if name not in self.layers:
                     self.order.append(name)
                 self.layers[name] = (kind, width)
+                self.areas[name] = area
             elif words[0] == "VIA" and len(words) >= 2:
                 name, shapes, layer = words[1], [], None
                 while index < len(lines):

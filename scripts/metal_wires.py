@@ -209,7 +209,53 @@ def lost_pieces(design, lef, vias, net, pins, prune=(), neighbours=None, reach=4
                 seeds += [element] + floating
                 left = [other for other in trial if other not in floating]
                 changed = True
+    # A via whose landing lost the wire beside it gets a patch to the layer's minimum area.
+    for via in [element for element in left if element.via]:
+        for layer, rect in shapes[id(via)]:
+            if layer not in LOWER or not lef.areas.get(layer):
+                continue
+            piece = [other_rect for other in left for other_layer, other_rect in shapes[id(other)]
+                     if other_layer == layer and touches(other_rect, rect)]
+            if union_area(piece) >= lef.areas[layer]:
+                continue
+            x, y = via.points[-1]
+            length = -(-lef.areas[layer] // lef.width(layer)) + 2
+            # toward the wire that was taken away, where no other net's metal can stand
+            toward = [point for element in removed if not element.via and element.layer == layer
+                      and touches(shapes[id(element)][0][1], rect)
+                      for point in (element.points[0], element.points[-1]) if point != (x, y)]
+            if not toward:
+                continue
+            # from the landing's far edge, so that the patch reaches no further than the lost wire did
+            x1, y1, x2, y2 = (value - origin for value, origin in zip(rect, (x, y, x, y)))
+            (u, v) = toward[0]
+            if u == x:
+                box = (x1, y2 - length, x2, y2) if v < y else (x1, y1, x2, y1 + length)
+            else:
+                box = (x2 - length, y1, x2, y2) if u < x else (x1, y1, x1 + length, y2)
+            patch = Element(f"{layer} ( {x} {y} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} )")
+            shapes[id(patch)] = patch.shapes(lef, vias)
+            pads.append(patch)
+            left.append(patch)
     return [element for element in removed if element not in pads], [pad for pad in pads if pad in left]
+
+
+def union_area(rects):
+    """Area covered by a few rectangles."""
+    xs = sorted({x for x1, _, x2, _ in rects for x in (x1, x2)})
+    total = 0
+    for left_x, right_x in zip(xs, xs[1:]):
+        spans = sorted((y1, y2) for x1, y1, x2, y2 in rects if x1 <= left_x and x2 >= right_x)
+        covered, top = 0, None
+        for y1, y2 in spans:
+            if top is None or y1 > top:
+                covered += y2 - y1
+                top = y2
+            elif y2 > top:
+                covered += y2 - top
+                top = y2
+        total += covered * (right_x - left_x)
+    return total
 
 
 def replace_nets(design, texts, added):

@@ -249,7 +249,8 @@ class Mapping:
             if SPARE.match(unescape(driver)) or any(unescape(driver) == cell["name"] for cell in self.patch["removed"]):
                 continue
             candidates = [(p, net) for p, net in self.controlling_inputs(driver)
-                          if unescape(net) not in touched and unescape(net) != old and not unescape(net).startswith("spare_")]
+                          if unescape(net) not in touched and unescape(net) != old and not unescape(net).startswith("spare_")
+                          and f"{unescape(driver)}/{p}" not in self.args.avoid_inputs]
             if candidates:
                 choices[(name, pin)] = (cell, select, driver, candidates)
         # each endpoint takes the input net that most endpoints of its select share
@@ -941,6 +942,8 @@ def main():
                         help="write the driver pins of the existing nets that the patch reads, and stop")
     parser.add_argument("--arrivals", metavar="REPORT",
                         help="worst paths through those driver pins in the start layout, for the timing rounds")
+    parser.add_argument("--avoid-inputs", nargs="*", default=[], metavar="INSTANCE/PIN",
+                        help="gate inputs that --gate-inputs leaves on their nets")
     parser.add_argument("--gate-inputs", action="store_true",
                         help="take the select of AND patches on a controlling input of each endpoint's old gate")
     parser.add_argument("--avoid", nargs="*", default=[], metavar="PATTERN",
