@@ -344,7 +344,7 @@ written, by a reviewer given only the plan, the interface specification and the 
        views, the metal change from the routed base), independent steps run side by side, and the
        clean run is timed once before the closing run.
      - the closing run's record and its duration
-     - open: make signoff starts the steps so, and the clean run has not been timed
+     - closed: the clean run of the twelve configurations took 2 h 4 min (runs/closing-6.rst)
    * - R21-4
      - CI ran lock, design and bench on the changed RTL, so a mutant of the clear logic that the bench
        misses would first fail hours into the closing run, while the base's bench repeats the 1 GHz

@@ -484,9 +484,9 @@ The metal revision differs from the base only in the partition's M1 to M3 wiring
 in which spares are wired. Its masks above M3 and the top's masks are those of the base, and its cells
 lie where they did. Its timing views are written again from its own layout. Hand-off views are in
 ``build/handoff/*/spare`` and ``build/handoff/*/metal``. The metal revision is not signed off: its
-partition misses setup on one clear path at the slow corner and its layout holds router markers beside
-the reset inputs that the clears take over, so its views must not be used for timing closure or mask
-making of a chip until it is.
+partition meets setup and hold and is free of DRC markers, but nine pins of one net exceed the slew
+limit of 0.32 ns at the slow corner (up to 0.369 ns), so its views must not be used for timing closure
+or mask making of a chip until it is.
 
 Estimates
 ---------

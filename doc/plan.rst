@@ -1200,7 +1200,10 @@ routed database timed with the changed partition's views. Its DEF is then the ba
 which the sign-off's [frozen] table does not take as a start, so the top is frozen against the base's
 netlist and the project's layout compare holds every layer.
 
-The change uses 69 of the partition's 420 spares (run metal-3) and changes shapes only on M1, V1, M2,
-V2 and M3. By the stage's own timing one clear path misses setup by 22.6 ps at the slow corner, and the
-router leaves 25 markers beside the reset inputs that the clears take over (runs/metal-3.rst), so the
-metal state is not signed off.
+Where cutting back a net's wire leaves a via's landing below the layer's minimum area, the landing
+gets a patch laid toward the wire taken away. Two reset inputs whose new nets found no clean way in, and
+one branch start beside its own net's line end, are named in eco/metal.mk and left out.
+
+The change uses 69 of the partition's 420 spares (run metal-4) and changes shapes only on M1, V1, M2,
+V2 and M3, with no router marker. It meets setup and hold at sign-off, but nine pins of one x1 net that
+its branches load stay over the slew limit (runs/metal-4.rst), so the metal state is not signed off.

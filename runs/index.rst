@@ -408,3 +408,75 @@ landings names the landing that followed it, and its record says how its scripts
      - 22,580
      - 3,491
      - metal-1.rst
+   * - closing-6
+     - c62e6ca
+     - both levels, six states (the four of closing-5, release 2.1's base and metal state)
+     - make signoff from a clean checkout in 2 h 4 min: SIGNOFF PASS on the eight earlier configurations; the base's two passed when judged again after a4d8d67; metal state as metal-2
+     - base +96.7 partition, +89.0 top (sign-off, func SS); flat +80.8
+     - 0
+     - base +10.2 partition, +4.1 top (sign-off, FF); flat +6.8 (SS)
+     - base partition 1 track
+     - 0 (sign-off)
+     - 22,580 and 15,232
+     - 3,491 and 2,270
+     - closing-6.rst
+   * - metal-3
+     - 055b9c3
+     - icm_shard, release 2.1 metal change, clears on each bit's reset input, binding by arrival time
+     - routed, extracted by the flow; sign-off runs of both levels
+     - -22.6 (flow); +35.5 (sign-off)
+     - -22.6 (flow)
+     - +10.3 (flow, FF); +10.2 (sign-off)
+     - not run (held-wire routing)
+     - 25 (router); 30 and 2 judged (sign-off)
+     - 22,580
+     - 3,491
+     - metal-3.rst
+   * - metal-4
+     - 7189348
+     - icm_shard, release 2.1 metal change, minimum-area patches on cut-back landings
+     - routed, extracted by the flow; sign-off runs of both levels
+     - +11.6 (flow); +67.4 (sign-off)
+     - 0
+     - +10.3 (flow, FF); +10.2 (sign-off)
+     - not run (held-wire routing)
+     - 0 (router and sign-off)
+     - 22,580
+     - 3,491
+     - metal-4.rst
+   * - metal-5
+     - 7189348
+     - icm_shard, metal-4 with branch wire on x1 nets bounded at 40 um
+     - routed, extracted by the flow
+     - -56.4
+     - -202.2
+     - +10.3 (FF)
+     - not run (held-wire routing)
+     - 2 (router)
+     - 22,580
+     - 3,491
+     - metal-4.rst
+   * - metal-6
+     - 7189348
+     - icm_shard, metal-4 with branch wire on x1 nets bounded at 80 um
+     - routed, extracted by the flow
+     - -14.2
+     - -27.4
+     - +10.3 (FF)
+     - not run (held-wire routing)
+     - 2 (router)
+     - 22,580
+     - 3,491
+     - metal-4.rst
+   * - metal-7
+     - 7189348
+     - icm_shard, metal-6 with cut-backs kept clear of the net's own metal
+     - routed, extracted by the flow
+     - -12.5
+     - -24.9
+     - +10.3 (FF)
+     - not run (held-wire routing)
+     - 2 (router)
+     - 22,580
+     - 3,491
+     - metal-4.rst

@@ -93,8 +93,13 @@ once and then taken back:
    * - the 13 reset inputs beside markers left on their reset nets, their bits patched at the register
      - three markers, but -462.5 ps, because 13 more gates stand 30 to 60 um from their registers
 
-Not done
+Sign-off
 --------
 
-No sign-off run judged this layout when the record was written. Extending the cut-back reset access
-to the minimum area, or choosing the controlling input by its free access, was not tried.
+Sign-off runs of icm_shard_metal and eurydome_icm_metal judged this layout. The stage's timing was
+pessimistic: the partition meets setup by +35.5 ps and hold by +10.2 ps, and flat timing across both
+levels reads +35.8 ps setup (func SS) and +5.2 ps hold (SS), with 421.2 ps of insertion and 57.6 ps of
+skew. The partition fails routing (30 router markers, those above), drc (V1.S.3 at the input
+``_22749_/B`` and the old V1.M2.EN.2 of ``spare_g13_low``) and electrical (three pins up to 0.331 ns of
+slew against 0.32 ns). The top fails drc on the same V1.S.3 marker inside a partition, and its level
+check on the partition's run. Run metal-4 clears the markers.

@@ -68,3 +68,35 @@ The sign-off figures of metal-4 are from ``signoff run --only routing,electrical
 folder of its own. All nine pins over the slew limit of 0.32 ns are on one net, the output of
 ``_21999_``, the base's INVx1 after ``hold_addr[0]``: the binding put three of its readers in groups 13,
 27 and 32, and the branches add about 120 um of wire to an x1 inverter with eight readers.
+
+Slew on the inverter's net
+--------------------------
+
+Three runs then bounded the branch wire that each existing net may gain, by its driver's drive
+strength, as a cost in the binding's moves and swaps. Each was routed once and taken back, since each
+lost the clean routing or the setup margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from metal-4
+     - stage setup WNS, SS (ps)
+     - router DRC
+   * - metal-5
+     - at most 40 um of branches on a net with an x1 driver
+     - -56.4
+     - 2
+   * - metal-6
+     - at most 80 um (about 100 um keeps that net under 0.32 ns)
+     - -14.2
+     - 2 (end of line on ``net1027``)
+   * - metal-7
+     - metal-6, and wire is not cut back where the net's own metal stands near the new end
+     - -12.5
+     - 2 (the same)
+
+The bound moves the decode's readers of the inverter's net nearer its driver, which pushes other
+gates of the decode and of the reset groups into farther groups. The layout of metal-4 stands, with
+the slew miss listed in signoff/pending. Tapping a weak net through a spare buffer placed beside its
+driver was not tried.
