@@ -100,3 +100,20 @@ The bound moves the decode's readers of the inverter's net nearer its driver, wh
 gates of the decode and of the reset groups into farther groups. The layout of metal-4 stands, with
 the slew miss listed in signoff/pending. Tapping a weak net through a spare buffer placed beside its
 driver was not tried.
+
+Sign-off
+--------
+
+Full sign-off runs with ``--record`` then judged the layout of metal-4 at both levels, and the own checks
+of the metal state ran on them:
+
+::
+
+  SIGNOFF OPEN icm_shard_metal (not signed off): 28 passed; open: electrical
+  SIGNOFF OPEN eurydome_icm_metal (not signed off): 29 passed; open: levels
+  own-checks-metal: exit 0
+
+The partition meets setup by +67.4 ps and hold by +10.2 ps, its [frozen] table (pins, outline, base
+layers, clock tree and every layer from M4 up), equivalence with the patched RTL, LVS, routing and DRC
+pass, and mutants catch 93.3%. Flat timing across both levels reads +67.5 ps setup and +7.3 ps hold
+at SS in func and shift, +10.2 ps hold at FF, with 421.2 ps of insertion and 57.6 ps of skew.

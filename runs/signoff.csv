@@ -72,6 +72,32 @@ eurydome_icm_eco,setup_slack_ns,0.038181
 eurydome_icm_eco,synth_cells,9715
 eurydome_icm_eco,timed_endpoints,13482
 eurydome_icm_eco,wire_length_um,178646
+eurydome_icm_metal,bench_cycles,30729
+eurydome_icm_metal,bench_eco_first_full_live,335
+eurydome_icm_metal,bench_eco_first_full_live_shard0,355
+eurydome_icm_metal,bench_eco_first_full_live_shard1,339
+eurydome_icm_metal,bench_eco_first_full_live_shard2,335
+eurydome_icm_metal,bench_eco_first_full_live_shard3,357
+eurydome_icm_metal,bench_first_table_full_occupancy,1024
+eurydome_icm_metal,bench_occupancy,770
+eurydome_icm_metal,bench_ops_per_kcycle,2000
+eurydome_icm_metal,bench_random_ops_per_kcycle,1706
+eurydome_icm_metal,bench_stash_max,6
+eurydome_icm_metal,bench_steady_end_ns,25395
+eurydome_icm_metal,bench_steady_start_ns,5395
+eurydome_icm_metal,cell_area_um2,2269.87
+eurydome_icm_metal,core_area_um2,95596.3
+eurydome_icm_metal,die_area_um2,96939
+eurydome_icm_metal,excepted_endpoints,9642
+eurydome_icm_metal,exceptions,9
+eurydome_icm_metal,hold_slack_ns,0.004099
+eurydome_icm_metal,max_delays_ns,15
+eurydome_icm_metal,period_ns,1
+eurydome_icm_metal,power_mw,288.501
+eurydome_icm_metal,setup_slack_ns,0.088972
+eurydome_icm_metal,synth_cells,9307
+eurydome_icm_metal,timed_endpoints,16678
+eurydome_icm_metal,wire_length_um,176774
 eurydome_icm_ring,bench_cycles,30565
 eurydome_icm_ring,bench_eco_first_full_live,315
 eurydome_icm_ring,bench_eco_first_full_live_shard0,319
@@ -172,6 +198,32 @@ icm_shard_eco,setup_slack_ns,0.02117
 icm_shard_eco,synth_cells,20091
 icm_shard_eco,timed_endpoints,20624
 icm_shard_eco,wire_length_um,176466
+icm_shard_metal,bench_cycles,30729
+icm_shard_metal,bench_eco_first_full_live,335
+icm_shard_metal,bench_eco_first_full_live_shard0,355
+icm_shard_metal,bench_eco_first_full_live_shard1,339
+icm_shard_metal,bench_eco_first_full_live_shard2,335
+icm_shard_metal,bench_eco_first_full_live_shard3,357
+icm_shard_metal,bench_first_table_full_occupancy,1024
+icm_shard_metal,bench_occupancy,770
+icm_shard_metal,bench_ops_per_kcycle,2000
+icm_shard_metal,bench_random_ops_per_kcycle,1706
+icm_shard_metal,bench_stash_max,6
+icm_shard_metal,bench_steady_end_ns,25395
+icm_shard_metal,bench_steady_start_ns,5395
+icm_shard_metal,cell_area_um2,3490.69
+icm_shard_metal,core_area_um2,19408
+icm_shard_metal,die_area_um2,20017
+icm_shard_metal,excepted_endpoints,14321
+icm_shard_metal,exceptions,9
+icm_shard_metal,hold_slack_ns,0.010195
+icm_shard_metal,max_delays_ns,15
+icm_shard_metal,period_ns,1
+icm_shard_metal,power_mw,70.2902
+icm_shard_metal,setup_slack_ns,0.067421
+icm_shard_metal,synth_cells,20179
+icm_shard_metal,timed_endpoints,25351
+icm_shard_metal,wire_length_um,189104
 icm_shard_ring,bench_cycles,30565
 icm_shard_ring,bench_eco_first_full_live,315
 icm_shard_ring,bench_eco_first_full_live_shard0,319
@@ -199,3 +251,55 @@ icm_shard_ring,setup_slack_ns,0.020041
 icm_shard_ring,synth_cells,20182
 icm_shard_ring,timed_endpoints,20650
 icm_shard_ring,wire_length_um,177087
+eurydome_icm_spare,bench_cycles,30729
+eurydome_icm_spare,bench_eco_first_full_live,335
+eurydome_icm_spare,bench_eco_first_full_live_shard0,355
+eurydome_icm_spare,bench_eco_first_full_live_shard1,339
+eurydome_icm_spare,bench_eco_first_full_live_shard2,335
+eurydome_icm_spare,bench_eco_first_full_live_shard3,357
+eurydome_icm_spare,bench_first_table_full_occupancy,1024
+eurydome_icm_spare,bench_occupancy,770
+eurydome_icm_spare,bench_ops_per_kcycle,2000
+eurydome_icm_spare,bench_random_ops_per_kcycle,1706
+eurydome_icm_spare,bench_stash_max,6
+eurydome_icm_spare,bench_steady_end_ns,25395
+eurydome_icm_spare,bench_steady_start_ns,5395
+eurydome_icm_spare,cell_area_um2,2269.87
+eurydome_icm_spare,core_area_um2,95596.3
+eurydome_icm_spare,die_area_um2,96939
+eurydome_icm_spare,excepted_endpoints,9642
+eurydome_icm_spare,exceptions,9
+eurydome_icm_spare,hold_slack_ns,0.004099
+eurydome_icm_spare,max_delays_ns,15
+eurydome_icm_spare,period_ns,1
+eurydome_icm_spare,power_mw,288.477
+eurydome_icm_spare,setup_slack_ns,0.088972
+eurydome_icm_spare,synth_cells,9307
+eurydome_icm_spare,timed_endpoints,16678
+eurydome_icm_spare,wire_length_um,176774
+icm_shard_spare,bench_cycles,30729
+icm_shard_spare,bench_eco_first_full_live,335
+icm_shard_spare,bench_eco_first_full_live_shard0,355
+icm_shard_spare,bench_eco_first_full_live_shard1,339
+icm_shard_spare,bench_eco_first_full_live_shard2,335
+icm_shard_spare,bench_eco_first_full_live_shard3,357
+icm_shard_spare,bench_first_table_full_occupancy,1024
+icm_shard_spare,bench_occupancy,770
+icm_shard_spare,bench_ops_per_kcycle,2000
+icm_shard_spare,bench_random_ops_per_kcycle,1706
+icm_shard_spare,bench_stash_max,6
+icm_shard_spare,bench_steady_end_ns,25395
+icm_shard_spare,bench_steady_start_ns,5395
+icm_shard_spare,cell_area_um2,3490.69
+icm_shard_spare,core_area_um2,19408
+icm_shard_spare,die_area_um2,20017
+icm_shard_spare,excepted_endpoints,14169
+icm_shard_spare,exceptions,9
+icm_shard_spare,hold_slack_ns,0.010193
+icm_shard_spare,max_delays_ns,15
+icm_shard_spare,period_ns,1
+icm_shard_spare,power_mw,70.2841
+icm_shard_spare,setup_slack_ns,0.096674
+icm_shard_spare,synth_cells,19569
+icm_shard_spare,timed_endpoints,25351
+icm_shard_spare,wire_length_um,184627

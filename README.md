@@ -5,8 +5,9 @@ It keeps up to 4,096 command contexts found by a key, answers inserts, completio
 three 64-bit request ports, and reports every command that outlives its deadline on an expiry port. It
 is built in ASAP7 as a top level, `eurydome_icm`, around four copies of one hardened partition,
 `icm_shard`, each with four 256x128 SRAMs and four 64x64 register files, in two speed grades of one
-function: release 1.1 with a 900 MHz core clock and release 2.0 with a 1 GHz core clock. Release 2.1,
-in progress, is the 1 GHz part with spare cells at both levels and a first change made in metal alone.
+function: release 1.1 with a 900 MHz core clock and release 2.0 with a 1 GHz core clock. Release 2.1
+is the 1 GHz part with spare cells at both levels, signed off, and a first change made in metal alone,
+not yet signed off.
 An 8-bit ring on its own 250 MHz clock carries configuration and status.
 
 ![eurydome_icm after routing](doc/figures/eurydome_icm_layout.png)
@@ -19,11 +20,11 @@ is placed and routed anew at both levels.
 
 ## Status
 
-Both parts stand at commit 5592180, and every figure below comes from run closing-5, one `make
-signoff` from a clean checkout of that commit with an empty build folder, unless the table names
-another run. That run rebuilt all four states (release 1.0, after the late change, release 1.1 and the
-1 GHz grade) and gave **SIGNOFF PASS** on all eight configurations, and every check of the project's
-own passed on each state. signoff/pending is empty.
+Releases 1.0 to 2.0 stand at commit 5592180 and were rebuilt byte for byte by run closing-6, one `make
+signoff` of all six states from a clean checkout of commit c62e6ca, which gave **SIGNOFF PASS** on their
+eight configurations, and every check of the project's own passed on each of their states. Their
+figures below are those of closing-5 (runs/closing-5.rst), which closing-6 repeated. closing-6 took
+2 hours 4 minutes for the twelve configurations (runs/closing-6.rst).
 
 **Release 1.1, 900 MHz.** Release 1.0 after the late change, plus one functional ECO on both levels:
 a core-register access on the configuration ring that has no answer by its deadline (the core clock
@@ -45,56 +46,63 @@ with 29 checks, `eurydome_icm_1ghz` with 30; runs/closing-5.rst). The plan gives
 targets under Speed grade 1 GHz, and doc/integration.rst what differs for an integrator. `make
 handoff` wrote the views of all four states.
 
-**Release 2.1, 1 GHz with spare cells (not signed off).** Its base lays both levels of the 1 GHz
-grade out again with 35 spare groups in each partition and 30 at the top (420 and 360 spares, 1.9%
-and 2.4% of the cells), and times `scan_en` at the shift rate in `shift` (doc/plan.rst, Release 2.1).
-Its metal state lets a ring write clear the shard's monitoring registers (the interface
-specification, Clearing the monitoring registers), wired through 108 of the partition's spares on M1
-to M3 alone (runs/metal-1.rst). Configurations: `icm_shard_spare`, `eurydome_icm_spare`,
-`icm_shard_metal`, `eurydome_icm_metal`. No closing run of release 2.1 has been made, so the table
-below has no column for it yet. The figures here come from sign-off runs without `--record` and the
-project's own checks on layouts built from the scripts of commit 90bb8ce (runs spare-1 and metal-2,
-runs/index.rst).
+**Release 2.1, 1 GHz with spare cells.** Its base lays both levels of the 1 GHz grade out again with
+35 spare groups in each partition and 30 at the top (420 and 360 spares, 1.9% and 2.4% of the cells),
+and times `scan_en` at the shift rate in `shift` (doc/plan.rst, Release 2.1). The base is signed off:
+**SIGNOFF PASS** on `icm_shard_spare` and `eurydome_icm_spare`, judged on closing-6's layouts after
+commit a4d8d67 removed two stale pending rows and commit 055b9c3 made the top's run wait for the
+partition's, and every own check of the base passed in closing-6.
 
-| release 2.1 | base (spare-1) | metal state (metal-2) |
+Its metal state lets a ring write clear the shard's monitoring registers (the interface
+specification, Clearing the monitoring registers), wired through 69 of the partition's spares on M1 to
+M3 alone (runs/metal-3.rst, runs/metal-4.rst). It is **not signed off**: it meets setup and hold, routes
+and passes DRC and LVS, but nine pins of one net exceed the slew limit, so `icm_shard_metal` is open on
+electrical and `eurydome_icm_metal` on its level check, which reads the partition's run (SIGNOFF OPEN at
+both levels), and every own check of the metal state passes. signoff/pending lists
+both. Its figures come from sign-off runs with `--record` and the own checks on the layouts of commit
+7189348 (run metal-4), made on a base whose DEF at both levels equals closing-6's byte for byte.
+`signoff run --release` was not run on the metal configurations, which are open.
+
+| release 2.1 | base (closing-6) | metal state (metal-4) |
 |---|---|---|
-| `icm_shard` sign-off | 28 of 29 checks pass, all but record; setup +96.7 ps (SS), hold +10.2 ps (FF), power 70.3 mW, IR drop 0.80% | 25 pass, frozen and equivalence among them; fails slack (setup -136.3 ps at SS on 16 clear endpoints), electrical (two spare buffer inputs at 0.332 and 0.322 ns slew against 0.32 ns), routing and drc (one M2 marker of a tie net) and record |
-| `eurydome_icm` sign-off | 28 of 30 checks pass; setup +89.0 ps (SS), hold +4.1 ps (FF), IR drop 0.42%; levels fails because the partition's run was made in another folder than its configuration's, and record because neither run was recorded | fails slack through the partition view's minimum period (-169.3 ps) |
-| flat timing, both levels | setup +80.8 ps (func SS), hold +6.8 ps (SS), +10.2 ps (FF) | setup -137.1 ps (func SS) on the partition's clear paths, hold +8.7 ps (SS) |
-| clock insertion, skew (flat) | 421.2 ps, 57.6 ps | 421.3 ps, 57.7 ps |
+| `icm_shard` sign-off | SIGNOFF PASS, 28 checks; setup +96.7 ps (SS), hold +10.2 ps (FF), power 70.3 mW, IR drop 0.80% | SIGNOFF OPEN, 28 checks pass (frozen, equivalence, LVS, routing and DRC among them); setup +67.4 ps (SS), hold +10.2 ps (FF), power 70.3 mW, IR drop 0.80%; electrical open: slew up to 0.369 ns on nine pins of one net against 0.32 ns |
+| `eurydome_icm` sign-off | SIGNOFF PASS, 29 checks; setup +89.0 ps (SS), hold +4.1 ps (FF), block power 288.5 mW, IR drop 1.23% | SIGNOFF OPEN, 29 checks pass; setup +89.0 ps (SS), hold +4.1 ps (FF), block power 288.5 mW, IR drop 1.23%; the level check stays open on the partition's run |
+| flat timing, both levels | setup +80.8 ps (func SS), hold +6.8 ps (SS), +10.2 ps (FF) | setup +67.5 ps (func SS), hold +7.3 ps (SS), +10.2 ps (FF) |
+| clock insertion, skew (flat) | 421.2 ps, 57.6 ps | 421.2 ps, 57.6 ps |
 | SLVT share | partition 2.8%, top 2.4% | no cell changed |
 | utilization, scan | 51.76%, 29 chains (longest 894) all shift | the same; every chain shifts, and the top's layout compare finds no cell or layer changed |
-| spares | partition 420 in 35 groups (1.9% of 22,580 cells), top 360 in 30 groups (2.4% of 15,232) | 108 partition spares used, none at the top; shapes changed on M1, V1, M2, V2 and M3 only |
+| spares | partition 420 in 35 groups (1.9% of 22,580 cells), top 360 in 30 groups (2.4% of 15,232) | 69 partition spares used (351 left), none at the top; 128 nets changed; shapes changed on M1, V1, M2, V2 and M3 only |
 
 Figures that rest on the memories' typical-only views (timing through them, power, IR drop) are
 estimates. The bench rows are from the bench runs of the sign-off command.
 
-| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | from |
-|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | sign-off, both levels |
-| hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | sign-off, both levels |
-| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | the same | sign-off, both levels |
-| flat timing across both levels | no negative slack | setup +26.7 ps (func SS), hold +10.3 ps (FF) | setup +45.1 ps, hold +11.5 ps | `make check-flat-timing` |
-| clock insertion, skew (flat) | 595 ps, 100 ps | 415.9 ps, 48.1 ps | 437.0 ps, 65.4 ps | `make check-clock-insertion` |
-| static IR drop | 1% partition, 2% top per rail; macros at 5 and 2 mW (1 GHz: 5.56 and 2.23 mW) | partition 0.72%, top 1.11% (worst rail) | partition 0.80%, top 1.23% | sign-off, both levels |
-| power, sustained workload | none | partition 63.2 mW, block 259.6 mW | partition 70.1 mW, block 287.6 mW | sign-off, both levels |
-| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | 2,000 | bench `+test=workload` |
-| lookup latency | 12 cycles | 10 worst uncontended, both read phases | the same cycles | bench `+test=directed` and others |
-| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | the same | bench `+test=expiry` |
-| partition outline | 19,500 to 20,100 um2; 1 GHz: utilization at most 55% | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | the same outline, utilization 51.5% | sign-off, `make check-utilization` |
-| top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | the same | sign-off, `make check-utilization` |
-| partition cells | 22,000 planned, as placed | 20,182 synthesized, 24,183 routed | 19,569 synthesized, 22,227 routed (1,002 hold and 1,218 repair buffers) | synthesis, `scripts/cell_counts.py` |
-| top cells | 13,000 planned | 9,687 synthesized with the 4 partitions, 15,559 routed | 9,307 synthesized, 14,598 routed (1,519 hold and 3,133 repair buffers) | synthesis, `scripts/cell_counts.py` |
-| SLVT share | at most 28% | partition 10.6%, top 10.6% | partition 1.1%, top 11.2% | `make check-vt-share` |
-| DRC, LVS | clean | no marker in a judged rule at either level | the same | sign-off, both levels |
-| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | the same | `make check-scan` |
-| ECO size | at most 3% of a level's cells | partition 250 cells (1.036%), top 292 (1.881%) | not an ECO | `make ring-compare` and the top's |
-| first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | 335 with the bench at 1.0 ns | bench `+test=fill` |
+| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | from |
+|---|---|---|---|---|---|
+| core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | partition +96.7 ps, top +89.0 ps | sign-off, both levels |
+| hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | partition +10.2 ps, top +4.1 ps | sign-off, both levels |
+| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | the same | the same; `scan_en` timed at the shift rate, shift setup +381.6 ps and +405.2 ps | sign-off, both levels |
+| flat timing across both levels | no negative slack | setup +26.7 ps (func SS), hold +10.3 ps (FF) | setup +45.1 ps, hold +11.5 ps | setup +80.8 ps, hold +6.8 ps (SS) | `make check-flat-timing` |
+| clock insertion, skew (flat) | 595 ps, 100 ps | 415.9 ps, 48.1 ps | 437.0 ps, 65.4 ps | 421.2 ps, 57.6 ps | `make check-clock-insertion` |
+| static IR drop | 1% partition, 2% top per rail; macros at 5 and 2 mW (1 GHz: 5.56 and 2.23 mW) | partition 0.72%, top 1.11% (worst rail) | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | sign-off, both levels |
+| power, sustained workload | none | partition 63.2 mW, block 259.6 mW | partition 70.1 mW, block 287.6 mW | partition 70.3 mW, block 288.5 mW | sign-off, both levels |
+| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | 2,000 | 2,000 | bench `+test=workload` |
+| lookup latency | 12 cycles | 10 worst uncontended, both read phases | the same cycles | the same cycles | bench `+test=directed` and others |
+| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | the same | the same | bench `+test=expiry` |
+| partition outline | 19,500 to 20,100 um2; 1 GHz: utilization at most 55% | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | the same outline, utilization 51.5% | the same outline, utilization 51.76% with the spares | sign-off, `make check-utilization` |
+| top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | the same | the same | sign-off, `make check-utilization` |
+| partition cells | 22,000 planned, as placed | 20,182 synthesized, 24,183 routed | 19,569 synthesized, 22,227 routed (1,002 hold and 1,218 repair buffers) | 19,569 synthesized, 22,580 routed with 420 spares | synthesis, `scripts/cell_counts.py` |
+| top cells | 13,000 planned | 9,687 synthesized with the 4 partitions, 15,559 routed | 9,307 synthesized, 14,598 routed (1,519 hold and 3,133 repair buffers) | 9,307 synthesized, 15,232 routed with 360 spares | synthesis, `scripts/cell_counts.py` |
+| SLVT share | at most 28% | partition 10.6%, top 10.6% | partition 1.1%, top 11.2% | partition 2.8%, top 2.4% | `make check-vt-share` |
+| DRC, LVS | clean | no marker in a judged rule at either level | the same | the same | sign-off, both levels |
+| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | the same | 29 chains, longest 894, all shift | `make check-scan` |
+| ECO size | at most 3% of a level's cells | partition 250 cells (1.036%), top 292 (1.881%) | not an ECO | metal state: 69 spares wired, no cell added, removed, moved or resized | `make ring-compare` and the top's |
+| first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | 335 with the bench at 1.0 ns | 335, the grade's bench | bench `+test=fill` |
 
 The release 1.0 figures are those of run closing-3 (commit 610922b), which closing-4 rebuilt with the
 same figures (runs/closing-4.rst). The ECO rows of release 1.1 and the hold and repair counts of release
 2.0 are from runs ring-1 and grade-1. closing-5 rebuilt the 1 GHz layouts byte for byte, so grade-1's
-counts are closing-5's.
+counts are closing-5's. The release 2.1 column is that of closing-6 and of the base's second
+sign-off runs on its layouts, and the metal state's figures are in the release 2.1 table above.
 
 ## Building and testing
 
@@ -152,14 +160,14 @@ may be a link to a cache folder.
 
 ## Open items
 
-Releases 1.0 to 2.0 are signed off, and their targets are closed. Release 2.1 is open, and
-signoff/pending holds its rows: the metal partition's setup miss, which flat timing also shows, two
-slew misses and one minimum-area marker, the
-top's [frozen] start (a fault of the command's, with the project's layout compare standing in), and
-the base's unrecorded figures. Global routing of the base partition leaves one track of overflow in
-the table channel after four attempts (runs/spare-route.rst), and the base top leaves 65 tracks on 46
-gcell edges at the south pin strip, which was not worked on. Detailed routing of both ended with no
-violation. Points noted and not changed:
+Releases 1.0 to 2.0 are signed off, and their targets are closed. Release 2.1's base is signed off by
+the command and passes every own check, with one miss of the job's own listed below. Its metal state
+is open, and signoff/pending holds its rows: the slew miss on one partition net, the top's
+level check, which waits for the partition to sign off, and the top's [frozen] start (a fault of the
+command's, with the project's layout compare standing in). Global routing of the base partition
+leaves one track of overflow in the table channel after four attempts (runs/spare-route.rst), which
+pending lists, and the base top leaves 65 tracks on 46 gcell edges at the south pin strip, which was
+not worked on. Detailed routing of both ended with no violation. Points noted and not changed:
 
 - After a ring reset that cuts an outstanding access, the ring does not show whether the access was
   done (it was if two core clock edges had followed its access edge). The host reads the register
