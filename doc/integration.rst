@@ -105,8 +105,8 @@ initialization, states the behaviour, summarized here.
    * - ``rst_n``
      - every request, response and expiry in flight, the context states (all free, none armed), the
        tick, the core registers (``tick_divider`` to 1), both halves of every register crossing
-     - the ring, which answers not_ready for every core register until the shards have cleared their
-       tables
+     - the ring, which answers not_ready for the top's core registers until the top's crossing has left
+       the reset, and for a shard's until that shard has cleared its table
      - request ports ready from the 264th rising ``clk`` edge after the first one that samples
        ``rst_n`` high
    * - ``ring_rst_n``
@@ -123,8 +123,8 @@ Ring after reset
 ----------------
 
 The ring has no ready signal. A frame that arrives before its station has left reset is lost, and one
-that addresses a core register while the core is in reset or clearing returns not_ready and does
-nothing. A ring controller starts as follows.
+that addresses a shard's core register while the core is in reset or clearing, or a top core register
+while the core is in reset, returns not_ready and does nothing. A ring controller starts as follows.
 
 #. Drive ``ring_in`` with idle bytes (0x00) through ``ring_rst_n`` and until the first accepting edge.
 #. Read the ID register of every station. Station 0 returns 0x1C00 and stations 1 to 4 return 0x1C01.
@@ -135,10 +135,11 @@ nothing. A ring controller starts as follows.
    the shard has finished its clear. Frames that return not_ready are sent again.
 #. Start requests once ``req_ins_ready``, ``req_cmp_ready`` and ``req_evt_ready`` are high.
 
-A new divider applies from the next tick, and armed deadlines keep their stamps in ticks, so the
-divider should be set before inserts with deadlines are sent. After a core reset alone,
-``tick_divider`` returns to 1 and must be written again. After a ring reset alone, every core register
-keeps its value and only the scratch registers return to 0.
+A new divider applies from the next tick. A written divider is loaded when the tick next advances, so
+the period in progress keeps the old one. Armed deadlines keep their stamps in ticks, so the divider
+should be set before inserts with deadlines are sent. After a core reset alone, ``tick_divider``
+returns to 1 and must be written again. After a ring reset alone, every core register keeps its value
+and only the scratch registers return to 0.
 
 Port timing
 -----------

@@ -258,11 +258,13 @@ therefore rise without a request.
 Deadlines and expiries
 ----------------------
 
-The top keeps a 16-bit tick, which advances by one every ``tick_divider`` core cycles. An armed context
-has a deadline stamp, set to tick + timeout (modulo 2^16) by the insert or frame event that armed it.
-The tick used is the one at the shard when the operation executes, which lies between the tick at the
-request's acceptance and the tick at its response. A deadline has passed when (tick - stamp) modulo 2^16
-is below 2^15, so a timeout of 1 to 32,767 ticks is never taken as passed at arming.
+The top keeps a 16-bit tick, which advances by one every ``tick_divider`` core cycles. After a core
+reset the tick is 0 and first advances at the 2nd rising edge of ``clk`` after the one at which
+``rst_n`` is first sampled high. An armed context has a deadline stamp, set to tick + timeout (modulo
+2^16) by the insert or frame event that armed it. The tick used is the one at the shard when the
+operation executes, which lies between the tick at the request's acceptance and the tick at its
+response. A deadline has passed when (tick - stamp) modulo 2^16 is below 2^15, so a timeout of 1 to
+32,767 ticks is never taken as passed at arming.
 
 An expiry is sent once for each deadline that passes while its context is armed, and disarms the
 context. The key stays present until its completion.
@@ -282,7 +284,8 @@ context. The key stays present until its completion.
 An expiry leaves within 128 core cycles of the tick that reaches its deadline, when no other expiry
 and no stall of ``exp_ready`` delays it. Expiries of one shard leave in the order in which the shard
 found them. A deadline that passes while ``exp_ready`` is held low is still delivered after the stall,
-however long the stall is.
+however long the stall is. An expiry can leave before the response of the insert or frame event that
+armed it, when that response waits on its port.
 
 A context's expiry is queued once the shard has found it and taken it into its expiry queue, and it is
 acknowledged at the transfer on the expiry port. In between it is undelivered.
@@ -351,8 +354,11 @@ synchronously inside. During a core reset, and during the table clear that follo
 shards empty their tables, the request ports show ready low, and responses and expiries in flight are
 lost. The request ports show ready from the 264th rising edge of ``clk`` after the one at which
 ``rst_n`` is first sampled high. The configuration registers held in the core domain return to their
-defaults. A ring frame that addresses a core register during the core reset or the table clear is
-answered not_ready.
+defaults. A ring frame that addresses a shard's core register during the core reset or the table
+clear, or a top core register during the core reset, is answered not_ready. The top's core registers
+answer a frame whose access edge (see Outstanding ring accesses) is at or after the 4th rising edge
+of ``ring_clk`` after the 1st rising edge of ``clk`` after the one at which ``rst_n`` is first
+sampled high.
 
 ``ring_rst_n`` resets the ring stations and loses any frame in flight. The core logic keeps running and
 the core registers keep their values. The first frame is accepted at ``ring_in`` when its header arrives
@@ -481,13 +487,16 @@ Registers
 The access of stash, table_full and check_error is that of release 2.1 (see Clearing the monitoring
 registers). Before release 2.1 they are read-only.
 
-Writes to read-only registers are rejected with error, and so is a write of slot 3 to inject, whose bits
-15:9 are ignored. The inject register tests the check bits. While armed, the next bucket word that the
-shard writes to either table way has bit ``bit`` of slot ``slot`` inverted, and armed then clears. When
-one operation writes a word to each way, the word of way 0 is the one changed. A ``bit`` above 39
-inverts nothing, and armed still clears. Slot 0 is bits 39:0 of the word, with the layout {valid,
-key[23:0], index[9:0], check[2:0], reserved[1:0]} from bit 39 down. A new key goes to slot 0 of its
-way-0 bucket when both its buckets are empty.
+Every address other than id, scratch and late goes to the core registers, so an unknown address or a
+write of a read-only core register is answered error only when the core answers it, and otherwise
+not_ready or outstanding like any core-register access. Writes to read-only registers are rejected
+with error, and so is a write of slot 3 to inject, whose bits 15:9 are ignored and read 0. The inject
+register tests the check bits. While armed, the next bucket word that the shard writes to either table
+way has bit ``bit`` of slot ``slot`` inverted, and armed then clears. When one operation writes a word
+to each way, the word of way 0 is the one changed. A ``bit`` above 39 inverts nothing, and armed still
+clears. Slot 0 is bits 39:0 of the word, with the layout {valid, key[23:0], index[9:0], check[2:0],
+reserved[1:0]} from bit 39 down. A new key goes to slot 0 of its way-0 bucket when both its buckets
+are empty.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +513,8 @@ way-0 bucket when both its buckets are empty.
    * - two frames to one register
      - applied in ring order
    * - write of tick_divider
-     - the new divider applies from the next tick
+     - the new divider applies from the next tick. A written divider is loaded when the tick next
+       advances, so the period in progress keeps the old one
 
 Fabric port (late change)
 -------------------------
@@ -639,7 +649,9 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
    * - ``clk`` stops in any cycle between the access edge and the answer's return
      - if the answer returns by the deadline, the usual status. Otherwise outstanding, and the access is
        done exactly once, at the third rising edge of ``clk`` after the access edge, which may have come
-       before ``clk`` stopped. ``late`` shows the result three ``ring_clk`` edges after it
+       before ``clk`` stopped. ``late`` shows the result three ``ring_clk`` edges after it. An answer
+       that returns at the edge at which byte 8 (read) or byte 10 (write) enters the station is late.
+       The frame is answered outstanding, and ``late`` reads 0x0008 until the next ``ring_clk`` edge
    * - a second core-register frame to the station while an access is outstanding
      - not_ready, and nothing done. ``late`` is unchanged
    * - a core reset while an access is outstanding
@@ -647,8 +659,9 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
        its default after the reset in both cases. ``late`` reads 0x0002 from the second ``ring_clk`` edge
        after ``rst_n`` falls, or 0x0001 if the answer returned first
    * - a core reset in the ``ring_clk`` cycle before the deadline of an access without an answer
-     - outstanding, and ``late`` reads 0x0002 from the next ``ring_clk`` edge. A core reset that falls
-       earlier in the frame gives not_ready, as in the earlier states
+     - outstanding, and ``late`` reads 0x0002 from the ``ring_clk`` edge after the deadline, the second
+       after ``rst_n`` falls. A core reset that falls earlier in the frame gives not_ready, as in the
+       earlier states
    * - a core reset after the answer and before byte 10 enters the station
      - a write is answered not_ready, as in the earlier states, unless the reset falls in the last
        ``ring_clk`` cycle, which leaves it ack (see Registers). A read keeps the status that it had when
@@ -659,9 +672,10 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
        more have followed, it was already done, and if fewer than two, it is dropped. The ring does not
        show which, so the register is read back once ``clk`` runs
    * - core-register frames after a ring reset
-     - not_ready until ``clk`` has run two rising edges after ``ring_rst_n`` rose, because the crossing
-       waits until ``clk`` has taken its core half through the reset. With ``clk`` running, a frame whose
-       header arrives at or after the 4th rising edge of ``ring_clk`` after the one at which
+     - not_ready until ``clk`` has run two rising edges after ``ring_clk`` edge 1 at the top, or edge 3
+       at a shard, counting from 0 at the edge that first samples ``ring_rst_n`` high, because the
+       crossing waits until ``clk`` has taken its core half through the reset. With ``clk`` running, a
+       frame whose header arrives at or after the 4th rising edge of ``ring_clk`` after the one at which
        ``ring_rst_n`` is first sampled high is answered as usual. Frames for ``id``, ``scratch`` and
        ``late`` are answered from the 3rd, as before
    * - the first core-register frame after ``clk`` restarts

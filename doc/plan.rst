@@ -365,7 +365,8 @@ After ``rst_n`` rises every shard clears both table SRAMs, one word of each way 
 cycles. The context and stamp memories are not cleared, because the free and armed bits decide what
 they hold. No port accepts a transfer while the logic behind it is in reset or clearing. The request
 ports keep ready low until all four shards report their clear done, the response and expiry ports have
-nothing to offer, and the ring answers not_ready for every core register. A request transferred at the
+nothing to offer, and the ring answers not_ready for a shard's core registers, and for the top's
+while the core is in reset. A request transferred at the
 edge at which the core reset takes effect is lost with everything else in flight.
 
 The first accepting edge after each reset follows from the register stages of the design. The
@@ -392,8 +393,9 @@ simulation in the named testbench run.
      - ``+test=core_reset``
    * - ``rst_n``
      - ring, top core registers
-     - the first frame whose access reaches the crossing after two ``clk`` synchronizer flops and two
-       ``ring_clk`` flops that release the crossing's ring half
+     - access edge at ``ring_clk`` edge 3, counting from 0 at the first ``ring_clk`` edge after ``clk``
+       edge 1, at which the top's reset synchronizer releases: two ``ring_clk`` flops release the
+       crossing's ring half at edge 1, and its ready flop sets at edge 2
      - ``+test=core_reset``
    * - ``rst_n``
      - ring, shard core registers
@@ -458,6 +460,13 @@ and every output comes from a register.
 ``req_src`` and ``rsp_dst`` are 0 for insert, 1 for completion and 2 for frame event. The partition
 receives all 64 request bits, so key_ext already reaches its pins, and ``rsp_data`` leaves the shard
 field at 0 for the top to fill.
+
+``req_`` and ``rsp_`` are valid/ready streams with the rules of the top's ports, and responses leave in
+request order. ``exp_valid`` is high for single cycles, at most every other cycle. The expiry is handed
+over at an edge at which ``exp_ready`` is also high, is offered again otherwise, and is undelivered
+until its ``exp_ack``. At these pins, when the response does not wait on ``rsp_ready``, table_full
+counts at the edge at which ``rsp_valid`` first shows the refused insert, and check_error one edge
+earlier, with the second count of a read that adds 2 at that edge.
 
 .. list-table:: eurydome_icm
    :header-rows: 1
