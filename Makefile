@@ -87,8 +87,8 @@ equiv: build/equiv/place_icm_shard/pass
 
 # sign-off
 # Full runs write build/signoff/NAME; the quick runs of CI keep their own folders.
-.PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring signoff-ci-1ghz signoff-ci-spare signoff-ci-metal-shard
-.PHONY: signoff-ci-metal-top early early-shard early-top lock
+.PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring signoff-ci-1ghz signoff-ci-spare signoff-ci-r22-shard
+.PHONY: signoff-ci-r22-top early early-shard early-top lock
 lock:
 	$(SIGNOFF) lock
 
@@ -104,14 +104,14 @@ signoff-ci-ring: ring-src
 signoff-ci-1ghz: grade-src
 	$(SIGNOFF) run signoff/icm_shard_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/icm_shard_1ghz
 	$(SIGNOFF) run signoff/eurydome_icm_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/eurydome_icm_1ghz
-# release 2.1: the base with spare cells has the grade's RTL and bench; the metal-only change has its own
+# release 2.1's base has the grade's RTL and bench; release 2.2 has its own
 signoff-ci-spare: grade-src
 	$(SIGNOFF) run signoff/icm_shard_spare.toml -j 6 --only lock,design --out build/signoff-ci/icm_shard_spare
 	$(SIGNOFF) run signoff/eurydome_icm_spare.toml -j 6 --only lock,design --out build/signoff-ci/eurydome_icm_spare
-signoff-ci-metal-shard: metal-src
-	$(SIGNOFF) run signoff/icm_shard_metal.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/icm_shard_metal
-signoff-ci-metal-top: metal-src
-	$(SIGNOFF) run signoff/eurydome_icm_metal.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm_metal
+signoff-ci-r22-shard: r22-src
+	$(SIGNOFF) run signoff/icm_shard_r22.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/icm_shard_r22
+signoff-ci-r22-top: r22-src
+	$(SIGNOFF) run signoff/eurydome_icm_r22.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm_r22
 
 # whole sign-off of the partition on its routed layout and hand-off views, one run at a time
 .PHONY: signoff-shard
@@ -127,8 +127,8 @@ early-top: $(TOP_NETLIST)
 
 # continuous integration
 # Every step runs, three at a time, each with its log in build/ci; the run fails if any step fails.
-ci_steps = ci-bench-metal-shard ci-bench-metal-top ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz \
-  ci-bench-spare ci-lock ci-place ci-early-shard ci-equiv ci-early-top ci-floorplan
+ci_steps = ci-bench-r22-shard ci-bench-r22-top ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz \
+  ci-bench-spare ci-crossing ci-lock ci-place ci-early-shard ci-equiv ci-early-top ci-floorplan
 .PHONY: ci ci-sources $(ci_steps)
 ci:
 	rm -rf build/ci
@@ -152,11 +152,11 @@ ci_step = if [ -n "$(strip $(3))" ] && ! ls $(foreach step,$(3),build/ci/$(step)
 
 # The patched copies of the sources are written once, before the steps that read them run side by
 # side, since two sub-makes would each empty and patch the same folder. Writing them first also lets
-# the two longest steps, the metal benches, start at once.
+# the two longest steps, release 2.2's benches, start at once.
 ci-sources:
-	@$(MAKE) --no-print-directory ring-src grade-src metal-src > build/ci/ci-sources.log 2>&1 || \
+	@$(MAKE) --no-print-directory ring-src grade-src r22-src > build/ci/ci-sources.log 2>&1 || \
 	  { echo "failed: patched sources"; tail -15 build/ci/ci-sources.log; }
-ci-bench-ring ci-bench-1ghz ci-bench-spare ci-bench-metal-shard ci-bench-metal-top: ci-sources
+ci-bench-ring ci-bench-1ghz ci-bench-spare ci-bench-r22-shard ci-bench-r22-top ci-crossing: ci-sources
 
 ci-lock:
 	@$(call ci_step,$@,lock)
@@ -170,10 +170,12 @@ ci-bench-1ghz:
 	@$(call ci_step,$@,signoff-ci-1ghz)
 ci-bench-spare:
 	@$(call ci_step,$@,signoff-ci-spare)
-ci-bench-metal-shard:
-	@$(call ci_step,$@,signoff-ci-metal-shard)
-ci-bench-metal-top:
-	@$(call ci_step,$@,signoff-ci-metal-top)
+ci-bench-r22-shard:
+	@$(call ci_step,$@,signoff-ci-r22-shard)
+ci-bench-r22-top:
+	@$(call ci_step,$@,signoff-ci-r22-top)
+ci-crossing:
+	@$(call ci_step,$@,check-crossing-reset check-crossing-reset-bad)
 ci-synth:
 	@$(call ci_step,$@,synth)
 ci-place: ci-synth
@@ -193,4 +195,4 @@ include eco/eco.mk
 include eco/ring.mk
 include grade/grade.mk
 include spare/spare.mk
-include eco/metal.mk
+include r22/r22.mk

@@ -1,5 +1,5 @@
 # hand-off views of both levels in each state: 1.0 frozen, after the late change, release 1.1, the
-# 1 GHz grade, and release 2.1's base with spare cells and its metal-only change
+# 1 GHz grade, release 2.1's base with spare cells, and release 2.2
 # Every view is taken from a level's routed database as it stands in its layout folder.
 
 HANDOFF_DIR = build/handoff
@@ -17,8 +17,8 @@ HANDOFF_SHARD_1GHZ ?= build/1ghz/pnr/icm_shard
 HANDOFF_TOP_1GHZ ?= build/1ghz/pnr/eurydome_icm
 HANDOFF_SHARD_SPARE ?= build/spare/pnr/icm_shard
 HANDOFF_TOP_SPARE ?= build/spare/pnr/eurydome_icm
-HANDOFF_SHARD_METAL ?= build/metal/pnr/icm_shard
-HANDOFF_TOP_METAL ?= build/metal/pnr/eurydome_icm
+HANDOFF_SHARD_R22 ?= build/r22/pnr/icm_shard
+HANDOFF_TOP_R22 ?= build/r22/pnr/eurydome_icm
 
 # the targets and scripts that write the copied files, for the manifests
 handoff_origin_icm_shard_frozen_db ?= pnr-fill, flow/final.tcl
@@ -51,12 +51,12 @@ handoff_origin_icm_shard_spare_lef ?= spare-shard, flow/abstract.tcl
 handoff_origin_icm_shard_spare_lib ?= spare-shard, flow/views.tcl
 handoff_origin_eurydome_icm_spare_db ?= spare-top, flow/top_final.tcl
 handoff_origin_eurydome_icm_spare_gds ?= spare-top, scripts/merge_gds.py
-handoff_origin_icm_shard_metal_db ?= metal-route, flow/metal_final.tcl
-handoff_origin_icm_shard_metal_gds ?= metal-views, scripts/merge_gds.py
-handoff_origin_icm_shard_metal_lef ?= metal-views, flow/abstract.tcl
-handoff_origin_icm_shard_metal_lib ?= metal-views, flow/views.tcl
-handoff_origin_eurydome_icm_metal_db ?= metal-top, flow/top_metal.tcl
-handoff_origin_eurydome_icm_metal_gds ?= metal-top, scripts/merge_gds.py
+handoff_origin_icm_shard_r22_db ?= r22-shard, flow/final.tcl
+handoff_origin_icm_shard_r22_gds ?= r22-shard, scripts/merge_gds.py
+handoff_origin_icm_shard_r22_lef ?= r22-shard, flow/abstract.tcl
+handoff_origin_icm_shard_r22_lib ?= r22-shard, flow/views.tcl
+handoff_origin_eurydome_icm_r22_db ?= r22-top, flow/top_final.tcl
+handoff_origin_eurydome_icm_r22_gds ?= r22-top, scripts/merge_gds.py
 
 # one session of flow/handoff.tcl: $(1) log, $(2) variables
 # SDC_FOR_VIEWS and SIGNOFF_MODE are cleared, so that each step sees only the mode that it is given.
@@ -203,14 +203,14 @@ $(eval $(call handoff_shard,1ghz,$(HANDOFF_SHARD_1GHZ),handoff-shard-1ghz,constr
 $(eval $(call handoff_top,1ghz,$(HANDOFF_TOP_1GHZ),handoff-top-1ghz,constraints/eurydome_icm_1ghz.sdc))
 $(eval $(call handoff_shard,spare,$(HANDOFF_SHARD_SPARE),handoff-shard-spare,constraints/icm_shard_spare.sdc))
 $(eval $(call handoff_top,spare,$(HANDOFF_TOP_SPARE),handoff-top-spare,constraints/eurydome_icm_spare.sdc))
-$(eval $(call handoff_shard,metal,$(HANDOFF_SHARD_METAL),handoff-shard-metal,constraints/icm_shard_spare.sdc))
-$(eval $(call handoff_top,metal,$(HANDOFF_TOP_METAL),handoff-top-metal,constraints/eurydome_icm_spare.sdc))
+$(eval $(call handoff_shard,r22,$(HANDOFF_SHARD_R22),handoff-shard-r22,constraints/icm_shard_r22.sdc))
+$(eval $(call handoff_top,r22,$(HANDOFF_TOP_R22),handoff-top-r22,constraints/eurydome_icm_r22.sdc))
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-ring handoff-1ghz handoff-spare handoff-metal
+.PHONY: handoff handoff-frozen handoff-eco handoff-ring handoff-1ghz handoff-spare handoff-r22
 handoff-frozen: handoff-shard-frozen handoff-top-frozen
 handoff-eco: handoff-shard-eco handoff-top-eco
 handoff-ring: handoff-shard-ring handoff-top-ring
 handoff-1ghz: handoff-shard-1ghz handoff-top-1ghz
 handoff-spare: handoff-shard-spare handoff-top-spare
-handoff-metal: handoff-shard-metal handoff-top-metal
-handoff: handoff-frozen handoff-eco handoff-ring handoff-1ghz handoff-spare handoff-metal
+handoff-r22: handoff-shard-r22 handoff-top-r22
+handoff: handoff-frozen handoff-eco handoff-ring handoff-1ghz handoff-spare handoff-r22

@@ -252,7 +252,7 @@ signoff_results = icm_shard eurydome_icm icm_shard_eco eurydome_icm_eco icm_shar
 signoff-levels: $(signoff_steps)
 
 signoff:
-	@rm -rf $(CHECK_DIR) $(ECO_CHECK_DIR) $(RING_CHECK_DIR) $(GRADE_CHECK_DIR) $(SPARE_CHECK_DIR) $(METAL_CHECK_DIR) \
+	@rm -rf $(CHECK_DIR) $(ECO_CHECK_DIR) $(RING_CHECK_DIR) $(GRADE_CHECK_DIR) $(SPARE_CHECK_DIR) $(R22_CHECK_DIR) \
 	  $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory -k -j 3 signoff-levels || true
 	@failed=""; \
