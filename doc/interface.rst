@@ -234,12 +234,13 @@ and a stash of 8 entries.
 An insert is answered TABLE_FULL in two cases. The first is that all 1,024 contexts of the shard are
 in use or held for expiries that have not been acknowledged (see Expiries). A context freed by a
 completion, or released by an acknowledgement, can be given to an insert that executes 8 or more
-cycles later, so up to three inserts right behind the freeing operation can still be refused. The second is that both of
+cycles later, so up to two inserts right behind the freeing operation can still be refused, and the
+insert after them waits in the shard for that context. The second is that both of
 the key's buckets and the stash are full. The shard moves entries between their two buckets and the
 stash in idle cycles, so the second case needs many live keys whose buckets overlap. A set of keys that
-all share both buckets fills at 6 + 8 = 14 keys. With keys spread by the hashes the second case was not
-seen in the bench's fill run (``+test=fill``), whose first TABLE_FULL came at 1,024 live contexts in a
-shard, by exhaustion.
+all share both buckets fills at 6 + 8 = 14 keys. With random keys spread by the hashes at full rate, in
+the bench's fill run (``+test=fill``), the first TABLE_FULL came at 1,005 live contexts in one shard,
+of the second case with the stash full, and at 1,024 in the other three, by exhaustion.
 
 Every slot carries three check bits. A slot that fails them is treated as empty and counted in the
 shard's check_error register. The key that it held is then not found, and its context is not freed until
@@ -667,10 +668,9 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
        ``ring_clk`` cycle, which leaves it ack (see Registers). A read keeps the status that it had when
        byte 8 left the station
    * - a ring reset while an access is outstanding
-     - the frame and ``late`` are cleared. If exactly two rising edges of ``clk`` have followed the access
-       edge when ``ring_rst_n`` falls, the access is done at the next rising edge of ``clk``. If three or
-       more have followed, it was already done, and if fewer than two, it is dropped. The ring does not
-       show which, so the register is read back once ``clk`` runs
+     - the frame and ``late`` are cleared. If three or more rising edges of ``clk`` have followed the
+       access edge when ``ring_rst_n`` falls, the access was done, and otherwise it is dropped. The ring
+       does not show which, so the register is read back once ``clk`` runs
    * - core-register frames after a ring reset
      - not_ready until ``clk`` has run two rising edges after ``ring_clk`` edge 1 at the top, or edge 3
        at a shard, counting from 0 at the edge that first samples ``ring_rst_n`` high, because the

@@ -341,7 +341,9 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are active low. Each passes through an ``icm_reset_sync`` in the top
 (asynchronous assertion, release after two flops of its clock) and reaches the partitions from there.
 Each partition synchronizes both again into the other clock domain for its crossings. Inside both
-domains the reset is synchronous, and only control state is reset.
+domains the reset is synchronous, and only control state is reset. The toggles of the register
+crossings are the exception, since a reset of the other domain reaches them at any time in their cycle
+(see Release 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -802,7 +804,7 @@ against the specification can fail on it.
        and nothing reads it before then
    * - partition, clock of one context-state word's gate inverted
      - that word's frees become visible a cycle early, which the specification allows (a freed context
-       may be refused for up to three inserts, and the index is the shard's choice)
+       may be refused for up to two inserts, and the index is the shard's choice)
    * - top, one shard's sweep order permuted within groups of 16 words
      - every word is still swept once in 64 cycles, so the 128-cycle bound holds, and the specification
        fixes neither the order of expiries found in one sweep nor their exact cycle
@@ -1216,3 +1218,57 @@ one branch start beside its own net's line end, are named in eco/metal.mk and le
 The change uses 69 of the partition's 420 spares (run metal-4) and changes shapes only on M1, V1, M2,
 V2 and M3, with no router marker. It meets setup and hold at sign-off, but nine pins of one x1 net that
 its branches load stay over the slew limit (runs/metal-4.rst), so the metal state is not signed off.
+
+Release 2.2
+-----------
+
+Release 2.2 is the function of release 2.1, the clearing writes of its metal state included, with two
+faults of the RTL mended: the allocator could leave its offer empty near full, which the shard took for
+a full table, and a reset of one clock domain could make a register crossing repeat its last access.
+Both mends are in every shard and in every crossing, so both levels are laid out again (r22/), with the
+base's spare groups, floorplan and flow and constraints of their own. The metal change is not needed by
+this layout. Its scripts (eco/metal.mk, the stages flow/metal_*.tcl and flow/top_metal.tcl, and
+scripts/spare_map.py, metal_def.py, metal_wires.py and metal_check.py) stay in the tree outside the
+build, and run at commit de90b3b. Release 2.1's base and the states before it stay buildable as they
+are.
+
+Allocator and decide step
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator visits one 32-bit word of the allocatable vector per cycle, chosen round robin from a
+summary of the words that is one cycle old, and takes the lowest index of that word that it has not
+reserved (its candidate, its offer and the two takes that have not yet reached the vector). Near full
+the summary shows words whose only allocatable indices are reserved, and a visit to such a word finds
+nothing. Each word therefore has a spent flag. A visit that finds nothing sets it, and so does a visit
+whose find leaves no other index in its word. A completion or release that frees an index in the word
+clears it, also in the two cycles before a visit's result, whose bits are a cycle old. Spent words are
+skipped, so every visit finds an index while any is left, and the candidate is refilled at the edge at
+which the offer is taken.
+
+An empty offer no longer means a full table. The shard issues an insert only when an index will stand
+at its decide step: the candidate, or an offer that the operation deciding in the same cycle cannot
+take. It also issues it when the allocator has nothing left to find (an empty summary, no visit in
+flight and no candidate or offer), and the insert is then answered TABLE_FULL. Otherwise the insert
+waits a read phase, which happens only right after a completion or release in a full shard, since the
+allocator needs six cycles to offer the freed index.
+
+Register crossings
+~~~~~~~~~~~~~~~~~~
+
+Each half of a register crossing is reset by its own domain's reset and by the other domain's, taken
+through a reset synchronizer of its own clock. Such a reset asserts at any time in the half's cycle, so a
+synchronous reset could reach the half's two toggles at different edges, and the half would then see a
+toggle change that no access made. The toggles (the request and acknowledge flops and both stages of the
+synchronizer that takes the other half's toggle) therefore clear asynchronously from the half's one
+reset net, and the same net holds the half's strobe low (``reg_valid`` in the core half, ``cfg_done`` in
+the ring half) while it is asserted. The frame's state in the ring half (waiting and ready) keeps its
+synchronous reset, so that an access still waits at its deadline edge when a core reset falls in the
+ring cycle before it. Release is at an edge of the half's own clock and is timed as recovery and
+removal. The kit has no scan flop with an asynchronous reset, so these toggles stay off the chains, as
+the reset synchronizers do.
+
+An access whose strobe stands when the other domain's reset falls is dropped, so after a ring reset
+alone an access is done only if three rising edges of ``clk`` had followed its access edge. A reset
+that falls within the setup window of the very edge at which an access is done can leave that access
+partly done, as any asynchronous assertion can. The ring does not show either case, and the interface
+specification has the host read the register back.
