@@ -637,7 +637,12 @@ that it holds before the rising edge of ``ring_clk`` at which byte 1 of the read
 The station passes a read to its crossing at the rising edge of ``ring_clk`` at which byte 1 enters the
 station, and a write at the edge at which byte 3 enters. This is the access edge. The core registers do
 the access at the third rising edge of ``clk`` after the access edge, counting only edges at which
-``clk`` runs. ``late`` leaves 0x0008 at the third rising edge of ``ring_clk`` after that ``clk`` edge, or
+``clk`` runs. After a core reset a station's crossing takes accesses from the 4th rising edge of
+``ring_clk`` after the ``clk`` edge that releases it, which is the 1st rising edge of ``clk`` after the
+one at which ``rst_n`` is first sampled high at the top and the 3rd at a shard. Its core half leaves
+the reset at the 2nd rising edge of ``clk`` after the 2nd of those ``ring_clk`` edges, and an access
+taken before then is done at the third rising edge of ``clk`` after that one. A shard, which is then in
+the table clear, ends such an access with not_ready. ``late`` leaves 0x0008 at the third rising edge of ``ring_clk`` after that ``clk`` edge, or
 at the second rising edge of ``ring_clk`` after ``rst_n`` falls. A write has therefore taken effect by
 the time a read of ``late`` returns 0x0001. These counts hold in simulation without delays. In hardware
 each count can be one cycle longer, because every crossing passes a two-flop synchronizer.
