@@ -98,6 +98,32 @@ eurydome_icm_metal,setup_slack_ns,0.088972
 eurydome_icm_metal,synth_cells,9307
 eurydome_icm_metal,timed_endpoints,16678
 eurydome_icm_metal,wire_length_um,176774
+eurydome_icm_r22,bench_cycles,30729
+eurydome_icm_r22,bench_eco_first_full_live,267
+eurydome_icm_r22,bench_eco_first_full_live_shard0,330
+eurydome_icm_r22,bench_eco_first_full_live_shard1,331
+eurydome_icm_r22,bench_eco_first_full_live_shard2,366
+eurydome_icm_r22,bench_eco_first_full_live_shard3,267
+eurydome_icm_r22,bench_first_table_full_occupancy,1005
+eurydome_icm_r22,bench_occupancy,770
+eurydome_icm_r22,bench_ops_per_kcycle,2000
+eurydome_icm_r22,bench_random_ops_per_kcycle,1706
+eurydome_icm_r22,bench_stash_max,6
+eurydome_icm_r22,bench_steady_end_ns,25395
+eurydome_icm_r22,bench_steady_start_ns,5395
+eurydome_icm_r22,cell_area_um2,2260.61
+eurydome_icm_r22,core_area_um2,95596.3
+eurydome_icm_r22,die_area_um2,96939
+eurydome_icm_r22,excepted_endpoints,9624
+eurydome_icm_r22,exceptions,9
+eurydome_icm_r22,hold_slack_ns,0.010218
+eurydome_icm_r22,max_delays_ns,15
+eurydome_icm_r22,period_ns,1
+eurydome_icm_r22,power_mw,288.602
+eurydome_icm_r22,setup_slack_ns,0.081806
+eurydome_icm_r22,synth_cells,9402
+eurydome_icm_r22,timed_endpoints,16676
+eurydome_icm_r22,wire_length_um,180875
 eurydome_icm_ring,bench_cycles,30565
 eurydome_icm_ring,bench_eco_first_full_live,315
 eurydome_icm_ring,bench_eco_first_full_live_shard0,319
@@ -124,6 +150,32 @@ eurydome_icm_ring,setup_slack_ns,0.038174
 eurydome_icm_ring,synth_cells,9687
 eurydome_icm_ring,timed_endpoints,13508
 eurydome_icm_ring,wire_length_um,180855
+eurydome_icm_spare,bench_cycles,30729
+eurydome_icm_spare,bench_eco_first_full_live,335
+eurydome_icm_spare,bench_eco_first_full_live_shard0,355
+eurydome_icm_spare,bench_eco_first_full_live_shard1,339
+eurydome_icm_spare,bench_eco_first_full_live_shard2,335
+eurydome_icm_spare,bench_eco_first_full_live_shard3,357
+eurydome_icm_spare,bench_first_table_full_occupancy,1024
+eurydome_icm_spare,bench_occupancy,770
+eurydome_icm_spare,bench_ops_per_kcycle,2000
+eurydome_icm_spare,bench_random_ops_per_kcycle,1706
+eurydome_icm_spare,bench_stash_max,6
+eurydome_icm_spare,bench_steady_end_ns,25395
+eurydome_icm_spare,bench_steady_start_ns,5395
+eurydome_icm_spare,cell_area_um2,2269.87
+eurydome_icm_spare,core_area_um2,95596.3
+eurydome_icm_spare,die_area_um2,96939
+eurydome_icm_spare,excepted_endpoints,9642
+eurydome_icm_spare,exceptions,9
+eurydome_icm_spare,hold_slack_ns,0.004099
+eurydome_icm_spare,max_delays_ns,15
+eurydome_icm_spare,period_ns,1
+eurydome_icm_spare,power_mw,288.477
+eurydome_icm_spare,setup_slack_ns,0.088972
+eurydome_icm_spare,synth_cells,9307
+eurydome_icm_spare,timed_endpoints,16678
+eurydome_icm_spare,wire_length_um,176774
 icm_shard,bench_cycles,30565
 icm_shard,bench_first_table_full_occupancy,1024
 icm_shard,bench_occupancy,770
@@ -224,6 +276,32 @@ icm_shard_metal,setup_slack_ns,0.067421
 icm_shard_metal,synth_cells,20179
 icm_shard_metal,timed_endpoints,25351
 icm_shard_metal,wire_length_um,189104
+icm_shard_r22,bench_cycles,30729
+icm_shard_r22,bench_eco_first_full_live,267
+icm_shard_r22,bench_eco_first_full_live_shard0,330
+icm_shard_r22,bench_eco_first_full_live_shard1,331
+icm_shard_r22,bench_eco_first_full_live_shard2,366
+icm_shard_r22,bench_eco_first_full_live_shard3,267
+icm_shard_r22,bench_first_table_full_occupancy,1005
+icm_shard_r22,bench_occupancy,770
+icm_shard_r22,bench_ops_per_kcycle,2000
+icm_shard_r22,bench_random_ops_per_kcycle,1706
+icm_shard_r22,bench_stash_max,6
+icm_shard_r22,bench_steady_end_ns,25395
+icm_shard_r22,bench_steady_start_ns,5395
+icm_shard_r22,cell_area_um2,3549.15
+icm_shard_r22,core_area_um2,19408
+icm_shard_r22,die_area_um2,20017
+icm_shard_r22,excepted_endpoints,14336
+icm_shard_r22,exceptions,9
+icm_shard_r22,hold_slack_ns,0.01007
+icm_shard_r22,max_delays_ns,15
+icm_shard_r22,period_ns,1
+icm_shard_r22,power_mw,70.311
+icm_shard_r22,setup_slack_ns,0.074197
+icm_shard_r22,synth_cells,20438
+icm_shard_r22,timed_endpoints,25398
+icm_shard_r22,wire_length_um,185623
 icm_shard_ring,bench_cycles,30565
 icm_shard_ring,bench_eco_first_full_live,315
 icm_shard_ring,bench_eco_first_full_live_shard0,319
@@ -251,32 +329,6 @@ icm_shard_ring,setup_slack_ns,0.020041
 icm_shard_ring,synth_cells,20182
 icm_shard_ring,timed_endpoints,20650
 icm_shard_ring,wire_length_um,177087
-eurydome_icm_spare,bench_cycles,30729
-eurydome_icm_spare,bench_eco_first_full_live,335
-eurydome_icm_spare,bench_eco_first_full_live_shard0,355
-eurydome_icm_spare,bench_eco_first_full_live_shard1,339
-eurydome_icm_spare,bench_eco_first_full_live_shard2,335
-eurydome_icm_spare,bench_eco_first_full_live_shard3,357
-eurydome_icm_spare,bench_first_table_full_occupancy,1024
-eurydome_icm_spare,bench_occupancy,770
-eurydome_icm_spare,bench_ops_per_kcycle,2000
-eurydome_icm_spare,bench_random_ops_per_kcycle,1706
-eurydome_icm_spare,bench_stash_max,6
-eurydome_icm_spare,bench_steady_end_ns,25395
-eurydome_icm_spare,bench_steady_start_ns,5395
-eurydome_icm_spare,cell_area_um2,2269.87
-eurydome_icm_spare,core_area_um2,95596.3
-eurydome_icm_spare,die_area_um2,96939
-eurydome_icm_spare,excepted_endpoints,9642
-eurydome_icm_spare,exceptions,9
-eurydome_icm_spare,hold_slack_ns,0.004099
-eurydome_icm_spare,max_delays_ns,15
-eurydome_icm_spare,period_ns,1
-eurydome_icm_spare,power_mw,288.477
-eurydome_icm_spare,setup_slack_ns,0.088972
-eurydome_icm_spare,synth_cells,9307
-eurydome_icm_spare,timed_endpoints,16678
-eurydome_icm_spare,wire_length_um,176774
 icm_shard_spare,bench_cycles,30729
 icm_shard_spare,bench_eco_first_full_live,335
 icm_shard_spare,bench_eco_first_full_live_shard0,355
