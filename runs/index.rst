@@ -480,3 +480,27 @@ landings names the landing that followed it, and its record says how its scripts
      - 22,580
      - 3,491
      - metal-4.rst
+   * - r22-1
+     - 82ab780
+     - icm_shard, release 2.2 (allocator and crossings mended), spare-cell flow
+     - routed, extracted; sign-off run (SIGNOFF PASS, 28 checks)
+     - +57.4 (flow); +74.2 (sign-off, func SS)
+     - 0
+     - +10.3 (flow, FF); +10.1 (sign-off, FF)
+     - 3 tracks on 3 edges after repair
+     - 0 (router); 0 judged (sign-off)
+     - 23,560
+     - 3,549
+     - r22-1.rst
+   * - r22-1
+     - 82ab780
+     - eurydome_icm, release 2.2
+     - routed, extracted; sign-off run (SIGNOFF PASS, 29 checks); flat +68.6
+     - +64 (flow); +81.8 (sign-off, func SS)
+     - 0
+     - +14 (flow); +10.2 (sign-off, FF); flat +10.1 (FF)
+     - 107 tracks on 100 edges after repair
+     - 0 (router); 0 judged (sign-off)
+     - 15,510
+     - 2,261
+     - r22-1.rst

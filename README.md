@@ -7,7 +7,8 @@ is built in ASAP7 as a top level, `eurydome_icm`, around four copies of one hard
 `icm_shard`, each with four 256x128 SRAMs and four 64x64 register files, in two speed grades of one
 function: release 1.1 with a 900 MHz core clock and release 2.0 with a 1 GHz core clock. Release 2.1
 is the 1 GHz part with spare cells at both levels, signed off, and a first change made in metal alone,
-not yet signed off.
+not signed off. Release 2.2 is release 2.1's function with two faults of the RTL mended, in the
+allocator and in the register crossings, laid out again at both levels and signed off.
 An 8-bit ring on its own 250 MHz clock carries configuration and status.
 
 ![eurydome_icm after routing](doc/figures/eurydome_icm_layout.png)
@@ -55,13 +56,27 @@ partition's, and every own check of the base passed in closing-6.
 
 Its metal state lets a ring write clear the shard's monitoring registers (the interface
 specification, Clearing the monitoring registers), wired through 69 of the partition's spares on M1 to
-M3 alone (runs/metal-3.rst, runs/metal-4.rst). It is **not signed off**: it meets setup and hold, routes
+M3 alone (runs/metal-3.rst, runs/metal-4.rst). Release 2.2 does not need it, so from commit 82ab780 it
+is outside the build and CI. Its scripts (eco/metal.mk, flow/metal_*.tcl, flow/top_metal.tcl,
+scripts/spare_map.py, metal_def.py, metal_wires.py and metal_check.py) stay in the tree and run at
+commit de90b3b. It is **not signed off**: it meets setup and hold, routes
 and passes DRC and LVS, but nine pins of one net exceed the slew limit, so `icm_shard_metal` is open on
 electrical and `eurydome_icm_metal` on its level check, which reads the partition's run (SIGNOFF OPEN at
 both levels), and every own check of the metal state passes. signoff/pending lists
 both. Its figures come from sign-off runs with `--record` and the own checks on the layouts of commit
 7189348 (run metal-4), made on a base whose DEF at both levels equals closing-6's byte for byte.
 `signoff run --release` was not run on the metal configurations, which are open.
+
+**Release 2.2, 1 GHz.** Release 2.1's function, its clearing writes included, with two faults of the
+RTL mended in all four shards and in every register crossing (runs/r22-1.rst, the plan's Release
+2.2). An insert was answered TABLE_FULL with free contexts, because near full the allocator visited
+words whose only allocatable indices it had already reserved and left its offer empty, which the
+shard took for a full table. A reset of one clock domain could reach a crossing half's two toggles at
+different edges, so the half repeated its last access, or ended a frame with ack and another
+access's data. Both levels are laid out again with the base's spare groups, floorplan and flow
+(`icm_shard_r22`, `eurydome_icm_r22`). **SIGNOFF PASS** at both levels, on the layouts of commit 82ab780
+with the bench of commit d1567db (run r22-1), and every own check passes on them, the crossing bench
+and its rejection of release 2.1's crossing included.
 
 | release 2.1 | base (closing-6) | metal state (metal-4) |
 |---|---|---|
@@ -76,33 +91,35 @@ both. Its figures come from sign-off runs with `--record` and the own checks on 
 Figures that rest on the memories' typical-only views (timing through them, power, IR drop) are
 estimates. The bench rows are from the bench runs of the sign-off command.
 
-| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | from |
-|---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | partition +96.7 ps, top +89.0 ps | sign-off, both levels |
-| hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | partition +10.2 ps, top +4.1 ps | sign-off, both levels |
-| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | the same | the same; `scan_en` timed at the shift rate, shift setup +381.6 ps and +405.2 ps | sign-off, both levels |
-| flat timing across both levels | no negative slack | setup +26.7 ps (func SS), hold +10.3 ps (FF) | setup +45.1 ps, hold +11.5 ps | setup +80.8 ps, hold +6.8 ps (SS) | `make check-flat-timing` |
-| clock insertion, skew (flat) | 595 ps, 100 ps | 415.9 ps, 48.1 ps | 437.0 ps, 65.4 ps | 421.2 ps, 57.6 ps | `make check-clock-insertion` |
-| static IR drop | 1% partition, 2% top per rail; macros at 5 and 2 mW (1 GHz: 5.56 and 2.23 mW) | partition 0.72%, top 1.11% (worst rail) | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | sign-off, both levels |
-| power, sustained workload | none | partition 63.2 mW, block 259.6 mW | partition 70.1 mW, block 287.6 mW | partition 70.3 mW, block 288.5 mW | sign-off, both levels |
-| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | 2,000 | 2,000 | bench `+test=workload` |
-| lookup latency | 12 cycles | 10 worst uncontended, both read phases | the same cycles | the same cycles | bench `+test=directed` and others |
-| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | the same | the same | bench `+test=expiry` |
-| partition outline | 19,500 to 20,100 um2; 1 GHz: utilization at most 55% | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | the same outline, utilization 51.5% | the same outline, utilization 51.76% with the spares | sign-off, `make check-utilization` |
-| top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | the same | the same | sign-off, `make check-utilization` |
-| partition cells | 22,000 planned, as placed | 20,182 synthesized, 24,183 routed | 19,569 synthesized, 22,227 routed (1,002 hold and 1,218 repair buffers) | 19,569 synthesized, 22,580 routed with 420 spares | synthesis, `scripts/cell_counts.py` |
-| top cells | 13,000 planned | 9,687 synthesized with the 4 partitions, 15,559 routed | 9,307 synthesized, 14,598 routed (1,519 hold and 3,133 repair buffers) | 9,307 synthesized, 15,232 routed with 360 spares | synthesis, `scripts/cell_counts.py` |
-| SLVT share | at most 28% | partition 10.6%, top 10.6% | partition 1.1%, top 11.2% | partition 2.8%, top 2.4% | `make check-vt-share` |
-| DRC, LVS | clean | no marker in a judged rule at either level | the same | the same | sign-off, both levels |
-| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | the same | 29 chains, longest 894, all shift | `make check-scan` |
-| ECO size | at most 3% of a level's cells | partition 250 cells (1.036%), top 292 (1.881%) | not an ECO | metal state: 69 spares wired, no cell added, removed, moved or resized | `make ring-compare` and the top's |
-| first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | 335 with the bench at 1.0 ns | 335, the grade's bench | bench `+test=fill` |
+| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | release 2.2 (r22-1, 1 GHz) | from |
+|---|---|---|---|---|---|---|
+| core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | partition +96.7 ps, top +89.0 ps | partition +74.2 ps, top +81.8 ps | sign-off, both levels |
+| hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | partition +10.2 ps, top +4.1 ps | partition +10.1 ps, top +10.2 ps | sign-off, both levels |
+| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | the same | the same; `scan_en` timed at the shift rate, shift setup +381.6 ps and +405.2 ps | the same; shift setup +333.7 ps and +372.2 ps | sign-off, both levels |
+| flat timing across both levels | no negative slack | setup +26.7 ps (func SS), hold +10.3 ps (FF) | setup +45.1 ps, hold +11.5 ps | setup +80.8 ps, hold +6.8 ps (SS) | setup +68.6 ps, hold +28.5 ps (SS), +10.1 ps (FF) | `make check-flat-timing` |
+| clock insertion, skew (flat) | 595 ps, 100 ps | 415.9 ps, 48.1 ps | 437.0 ps, 65.4 ps | 421.2 ps, 57.6 ps | 423.3 ps, 54.1 ps | `make check-clock-insertion` |
+| static IR drop | 1% partition, 2% top per rail; macros at 5 and 2 mW (1 GHz: 5.56 and 2.23 mW) | partition 0.72%, top 1.11% (worst rail) | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | sign-off, both levels |
+| power, sustained workload | none | partition 63.2 mW, block 259.6 mW | partition 70.1 mW, block 287.6 mW | partition 70.3 mW, block 288.5 mW | partition 70.3 mW, block 288.6 mW | sign-off, both levels |
+| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | 2,000 | 2,000 | 2,000 | bench `+test=workload` |
+| lookup latency | 12 cycles | 10 worst uncontended, both read phases | the same cycles | the same cycles | 10 worst uncontended, both read phases | bench `+test=directed` and others |
+| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | the same | the same | the same | bench `+test=expiry` |
+| partition outline | 19,500 to 20,100 um2; 1 GHz: utilization at most 55% | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | the same outline, utilization 51.5% | the same outline, utilization 51.76% with the spares | the same outline, utilization 52.06% with the spares | sign-off, `make check-utilization` |
+| top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | the same | the same | the same | sign-off, `make check-utilization` |
+| partition cells | 22,000 planned, as placed | 20,182 synthesized, 24,183 routed | 19,569 synthesized, 22,227 routed (1,002 hold and 1,218 repair buffers) | 19,569 synthesized, 22,580 routed with 420 spares | 20,438 synthesized, 23,560 routed with 420 spares | synthesis, `scripts/cell_counts.py` |
+| top cells | 13,000 planned | 9,687 synthesized with the 4 partitions, 15,559 routed | 9,307 synthesized, 14,598 routed (1,519 hold and 3,133 repair buffers) | 9,307 synthesized, 15,232 routed with 360 spares | 9,402 synthesized, 15,510 routed with 360 spares | synthesis, `scripts/cell_counts.py` |
+| SLVT share | at most 28% | partition 10.6%, top 10.6% | partition 1.1%, top 11.2% | partition 2.8%, top 2.4% | partition 1.8%, top 7.0% | `make check-vt-share` |
+| DRC, LVS | clean | no marker in a judged rule at either level | the same | the same | the same | sign-off, both levels |
+| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | the same | 29 chains, longest 894, all shift | 29 chains, longest 896, all shift; the crossings' toggles are not scanned | `make check-scan` |
+| ECO size | at most 3% of a level's cells | partition 250 cells (1.036%), top 292 (1.881%) | not an ECO | metal state: 69 spares wired, no cell added, removed, moved or resized | not an ECO | `make ring-compare` and the top's |
+| first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | 335 with the bench at 1.0 ns | 335, the grade's bench | 267 with release 2.2's bench (shards 330, 331, 366 and 267) | bench `+test=fill` |
 
 The release 1.0 figures are those of run closing-3 (commit 610922b), which closing-4 rebuilt with the
 same figures (runs/closing-4.rst). The ECO rows of release 1.1 and the hold and repair counts of release
 2.0 are from runs ring-1 and grade-1. closing-5 rebuilt the 1 GHz layouts byte for byte, so grade-1's
 counts are closing-5's. The release 2.1 column is that of closing-6 and of the base's second
-sign-off runs on its layouts, and the metal state's figures are in the release 2.1 table above.
+sign-off runs on its layouts, and the metal state's figures are in the release 2.1 table above. The
+release 2.2 column is that of run r22-1: the sign-off runs with `--record` on the layouts of commit
+82ab780 with the bench of commit d1567db, and the own checks on the same layouts.
 
 ## Building and testing
 
@@ -113,25 +130,25 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on
 the release 1.1 top, its lock, design and bench checks on both 1 GHz configurations, lock and design
 checks of both release 2.1 base configurations, lock, design, bench, coverage and mutant checks of both
-release 2.1 metal configurations on the patched bench, synthesis of both
-levels, the partition's flow through placement, an equivalence
+release 2.2 configurations on the patched bench, the crossing bench of release 2.2 beside release 2.1's
+crossing, which it must reject, synthesis of both levels, the partition's flow through placement, an equivalence
 proof of the placed netlist against the RTL, the early constraint checks of both levels and the
 floorplan and scan check, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS in all six states, the late change,
-release 1.1, the 1 GHz grade and both release 2.1 states included, runs the sign-off command on the
-twelve configurations (signoff/icm_shard.toml, eurydome_icm.toml, icm_shard_eco.toml,
+`make signoff` rebuilds every level from a clean checkout to GDS in six states (release 1.0, the late
+change, release 1.1, the 1 GHz grade, release 2.1's base and release 2.2), runs the sign-off command on
+their twelve configurations (signoff/icm_shard.toml, eurydome_icm.toml, icm_shard_eco.toml,
 eurydome_icm_eco.toml, icm_shard_ring.toml, eurydome_icm_ring.toml, icm_shard_1ghz.toml,
-eurydome_icm_1ghz.toml, icm_shard_spare.toml, eurydome_icm_spare.toml, icm_shard_metal.toml,
-eurydome_icm_metal.toml), then the
-project's own checks on each state: flat timing and clock insertion
+eurydome_icm_1ghz.toml, icm_shard_spare.toml, eurydome_icm_spare.toml, icm_shard_r22.toml,
+eurydome_icm_r22.toml), then the project's own checks on each state: flat timing and clock insertion
 across both levels, SLVT share, utilization and channels, scan shift through every chain, four-state
-outputs after reset and the ECOs' layout compares, each beside a spoiled input that it must reject.
+outputs after reset, the ECOs' layout compares and release 2.2's crossing bench, each beside a spoiled
+input that it must reject. Release 2.1's metal state is built at commit de90b3b.
 Only SIGNOFF PASS counts, and the run ends with one line per configuration and check. `make handoff`
 writes the hand-off views of both levels in each state into build/handoff (doc/integration.rst lists
 them). `make model` runs the Murphi models (outside CI). `make eco-*`, `make ring-*`, `make grade-*`,
-`make spare-*` and `make metal-*` run the steps of the late change, of release 1.1, of the 1 GHz grade
-and of release 2.1's two states one by one, and `make
+`make spare-*` and `make r22-*` run the steps of the late change, of release 1.1, of the 1 GHz grade,
+of release 2.1's base and of release 2.2 one by one, and `make
 grade-gap` times the release 1.1 layouts at 1.0 ns.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS is the only sign-off, the
@@ -150,9 +167,10 @@ may be a link to a cache folder.
 | constraints/ | SDC of both levels, by mode (`func`, `shift`), at 900 MHz and at 1 GHz |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages of both levels |
 | scripts/ | GDS merge, floorplan and scan check, the ECO's netlist comparison and layout compare, own checks |
-| eco/ | RTL and testbench patches and make rules of the late change, of release 1.1 (eco/ring/) and of release 2.1's metal change (eco/monitor/, eco/metal.mk) |
+| eco/ | RTL and testbench patches and make rules of the late change, of release 1.1 (eco/ring/) and of release 2.1's metal change (eco/monitor/, and eco/metal.mk, which runs at commit de90b3b) |
 | grade/ | make rules of the 1 GHz grade, which runs the same flows on its own folders, and its gap classes |
 | spare/ | make rules of release 2.1's base with spare cells |
+| r22/ | RTL and testbench patches and make rules of release 2.2 |
 | tools/ | synthesis script, tool commands and their versions |
 | designs/, signoff/ | sign-off configurations of both levels in each state, with the specification's limits |
 | doc/ | plan, interface specification, design review, integration notes |
@@ -160,18 +178,28 @@ may be a link to a cache folder.
 
 ## Open items
 
-Releases 1.0 to 2.0 are signed off, and their targets are closed. Release 2.1's base is signed off by
-the command and passes every own check, with one miss of the job's own listed below. Its metal state
-is open, and signoff/pending holds its rows: the slew miss on one partition net, the top's
-level check, which waits for the partition to sign off, and the top's [frozen] start (a fault of the
-command's, with the project's layout compare standing in). Global routing of the base partition
-leaves one track of overflow in the table channel after four attempts (runs/spare-route.rst), which
-pending lists, and the base top leaves 65 tracks on 46 gcell edges at the south pin strip, which was
-not worked on. Detailed routing of both ended with no violation. Points noted and not changed:
+Releases 1.0 to 2.0 and release 2.2 are signed off, and their targets are closed. Release 2.1's base
+is signed off by the command and passes every own check. Its metal state was left open with a slew
+miss on one partition net (runs/metal-4.rst) and is outside the build, since release 2.2 carries its
+function. signoff/pending lists the misses of the job's own: global routing leaves overflow in the
+partition's table channel (1 track in release 2.1's base after four attempts, runs/spare-route.rst,
+and 3 in release 2.2, not worked on) and at the top's south pin strip (65 tracks on 46 gcell edges in
+the base, 107 on 100 in release 2.2, neither worked on). Detailed routing of every one of them ended
+with no violation. Points noted and not changed:
 
 - After a ring reset that cuts an outstanding access, the ring does not show whether the access was
-  done (it was if two core clock edges had followed its access edge). The host reads the register
-  back once the core clock runs, as the interface specification says.
+  done (in release 2.2 it was if three core clock edges had followed its access edge, in the earlier
+  releases two). The host reads the register back once the core clock runs, as the interface
+  specification says.
+- In release 2.2 a reset of the other clock domain that falls within the setup window of the edge at
+  which a crossing does an access can leave that access partly done, since the strobe is held low by
+  an asynchronous net. No simulation here has the delays to show it (the plan, Release 2.2).
+- Release 2.2's fill case for the allocator fault refuses early on release 2.1's RTL only at some
+  start cycles of its batches (about 15 to 20% of those swept). Its four fills start at offsets taken
+  from that sweep, so a change of the bench's reset or start-up timing could leave the case passing on
+  a faulty allocator (runs/r22-1.rst).
+- The crossings' toggles of release 2.2 clear asynchronously and the kit has no scan flop of that
+  kind, so they stay off the chains, as the reset synchronizers do.
 - Release 1.1 routes 412 partition nets again on M2 for 250 changed cells, because the new registers
   join existing `ring_clk` leaf nets and every net of a removed or added cell is routed again. The
   new registers sit on existing clock leaf nets, without a new clock buffer.
@@ -192,10 +220,12 @@ not worked on. Detailed routing of both ended with no violation. Points noted an
   both pointers stay at 0. The third, from the late change on, is the bad-request branch of the
   response decode in icm_op_pipe: the late change ties the partition's bad-request flag low, since
   request bits 25:24 are now key bits, so that branch cannot be taken.
-- Six mutants survive the bench at the two levels, the same in every state, the 1 GHz grade
-  included. doc/plan.rst gives for each why no port shows it.
+- Six mutants survive the bench at the two levels, the same in every state, the 1 GHz grade and
+  release 2.2 included. doc/plan.rst gives for each why no port shows it. Release 2.2's top also drew
+  the first stage of a crossing's request synchronizer without its reset, which the `core_reset` run
+  now catches with a read taken at the end of a core reset while the clock is stopped.
 - The interface specification states the first TABLE_FULL after the late change as measured at
   900 MHz (315 live contexts, seed 1). The same bench and seed at 1.0 ns give 335 on the same RTL,
-  so the figure follows the clock period through the bench's draw. It states no cycle count, and the
-  specification was left as it is.
+  so the figure follows the clock period through the bench's draw. Release 2.2's bench draws other
+  keys and gives 267. It states no cycle count, and the specification was left as it is.
 - Figures that rest on the memories' typical-only views are estimates.
