@@ -136,3 +136,9 @@ own-checks-r22: signoff-run-shard-r22 signoff-run-top-r22
 
 signoff-levels: signoff-run-shard-r22 signoff-run-top-r22 own-checks-r22
 signoff_results += icm_shard_r22 eurydome_icm_r22 own-checks-r22
+
+# picture of the routed top for the README
+.PHONY: r22-top-image
+r22-top-image: r22-top
+	$(r22_flow) pnr-top-image
+	mkdir -p doc/figures && cp $(R22_TOP_RESULTS_DIR)/final.png doc/figures/eurydome_icm_r22_layout.png

@@ -11,13 +11,13 @@ not signed off. Release 2.2 is release 2.1's function with two faults of the RTL
 allocator and in the register crossings, laid out again at both levels and signed off.
 An 8-bit ring on its own 250 MHz clock carries configuration and status.
 
-![eurydome_icm after routing](doc/figures/eurydome_icm_layout.png)
+![eurydome_icm after routing](doc/figures/eurydome_icm_r22_layout.png)
 
-The picture shows the routed top of release 1.0 from run closing-3 (runs/index.rst): the four
-partitions in two mirrored pairs, the spine between them and the strip of request, response and expiry
-pins along the south edge. Release 1.1 keeps that layout and changes 292 of the top's cells and 250 of
-each partition's, beside the ring stations. Release 2.0 keeps the floorplan, pins and macro places and
-is placed and routed anew at both levels.
+The picture shows the routed top of release 2.2 from run r22-1 (runs/index.rst, `make r22-top-image`):
+the four partitions in two mirrored pairs, the spine between them and the strip of request, response
+and expiry pins along the south edge. Every release keeps that floorplan, the pins and the macro places.
+Release 1.1 changes 292 of the top's cells and 250 of each partition's beside the ring stations, and
+releases 2.0 to 2.2 are placed and routed anew at both levels.
 
 ## Status
 
