@@ -419,3 +419,56 @@ written, by a reviewer given only the plan, the interface specification and the 
        the metal-only change.
      - the equivalence of icm_shard_metal's layout with the patched RTL
      - fixed
+
+Release 2.2 was reviewed after its RTL and layout, by a reviewer given the requirements, the plan and
+the interface specification, on the plan's Release 2.2 section. No case was simulated in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - done
+   * - R22-1
+     - Free indices 0, 32 and 64 in words 0 to 2, 0 offered and 32 the candidate. The visit to word 2
+       finds 64, which the full candidate can't take. The plan's text marked the word spent, which would
+       lose 64 until a release in that word.
+     - high
+     - The RTL marks a word spent only when its find is taken as the candidate, and the plan now says
+       so. No RTL change.
+     - ``+test=fill`` (four fills to 1,024 after power-up and core resets)
+     - stated
+   * - R22-2
+     - An insert that takes the last index decides at d. The next insert sees that offer at d, waits, and
+       is answered TABLE_FULL from d+2, although the plan said that an insert waits only after a
+       completion or release.
+     - low
+     - The plan names that wait too. It costs one read phase of a request behind another in its shard,
+       so no uncontended latency changes.
+     - ``+test=fill`` (the 1,025th insert), ``+test=directed`` (worst uncontended latency 10)
+     - stated
+   * - R22-3
+     - A write's answer reaches the ring half at the ring_clk edge before byte 10 enters, and rst_n falls
+       in that last cycle. ``cfg_done`` is held low at once, so the frame is answered as one without an
+       answer, where the specification said ack.
+     - medium
+     - The specification states release 2.2's outcome for that cycle: outstanding, and ``late`` 0x0002.
+       An answer at an earlier edge still gives ack.
+     - ``+test=core_reset`` (a write and a read at every station, answered at the second and at the last
+       edge before the deadline, each with the reset in the last cycle)
+     - stated
+   * - R22-4
+     - The held-low strobes fall asynchronously and reach their readers at different times: a write to
+       tick_divider can be left partly done, the station's status flops can take different values of
+       ``cfg_done``, and an idle half whose acknowledge clears before the hold reaches the gate can show
+       a strobe for that spread.
+     - medium
+     - None in release 2.2. Asserting each half's reset through a flop of its own clock would order its
+       own flops but not the other half's toggle through its synchronizer. The plan and the README list
+       the hazard.
+     - not coverable without delays in simulation
+     - open

@@ -668,10 +668,15 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
      - outstanding, and ``late`` reads 0x0002 from the ``ring_clk`` edge after the deadline, the second
        after ``rst_n`` falls. A core reset that falls earlier in the frame gives not_ready, as in the
        earlier states
+   * - a core reset in the ``ring_clk`` cycle before the deadline of an access whose answer returned
+       at the edge that begins that cycle
+     - outstanding, and ``late`` reads 0x0002 from the ``ring_clk`` edge after the deadline, because the
+       reset holds the answer back. An answer that returned at an earlier edge leaves the frame ack
    * - a core reset after the answer and before byte 10 enters the station
      - a write is answered not_ready, as in the earlier states, unless the reset falls in the last
-       ``ring_clk`` cycle, which leaves it ack (see Registers). A read keeps the status that it had when
-       byte 8 left the station
+       ``ring_clk`` cycle, which leaves it ack if the answer returned at the second ``ring_clk`` edge
+       before the deadline or earlier (see Registers). A read keeps the status that it had when byte 8
+       left the station
    * - a ring reset while an access is outstanding
      - the frame and ``late`` are cleared. If three or more rising edges of ``clk`` have followed the
        access edge when ``ring_rst_n`` falls, the access was done, and otherwise it is dropped. The ring
@@ -758,8 +763,9 @@ on either side.
      - the reset wins, the three registers are at their reset values, and the written register reads 0
        whatever the status. The frame is answered not_ready if ``rst_n`` falls before the last
        ``ring_clk`` cycle before byte 10 enters the station. If it falls in that cycle, the frame is
-       answered ack when the answer has returned, and outstanding when it has not, with ``late`` as
-       Outstanding ring accesses gives for a core reset in the cycle before the deadline
+       answered ack when the answer returned by the second ``ring_clk`` edge before the deadline, and
+       outstanding when it has not, with ``late`` as Outstanding ring accesses gives for a core reset in
+       the cycle before the deadline
 
 Under the rules of release 1.1 a clearing write whose answer has not returned by the deadline is
 answered outstanding, like any other core-register write. It is then done or dropped as Outstanding ring

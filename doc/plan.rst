@@ -1240,7 +1240,8 @@ summary of the words that is one cycle old, and takes the lowest index of that w
 reserved (its candidate, its offer and the two takes that have not yet reached the vector). Near full
 the summary shows words whose only allocatable indices are reserved, and a visit to such a word finds
 nothing. Each word therefore has a spent flag. A visit that finds nothing sets it, and so does a visit
-whose find leaves no other index in its word. A completion or release that frees an index in the word
+whose find is taken as the candidate and leaves no other index in its word. A find that the full
+candidate cannot take leaves the flag as it was. A completion or release that frees an index in the word
 clears it, also in the two cycles before a visit's result, whose bits are a cycle old. Spent words are
 skipped, so every visit finds an index while any is left, and the candidate is refilled at the edge at
 which the offer is taken.
@@ -1249,8 +1250,9 @@ An empty offer no longer means a full table. The shard issues an insert only whe
 at its decide step: the candidate, or an offer that the operation deciding in the same cycle cannot
 take. It also issues it when the allocator has nothing left to find (an empty summary, no visit in
 flight and no candidate or offer), and the insert is then answered TABLE_FULL. Otherwise the insert
-waits a read phase, which happens only right after a completion or release in a full shard, since the
-allocator needs six cycles to offer the freed index.
+waits a read phase. That happens right after a completion or release in a full shard, since the
+allocator needs six cycles to offer the freed index, and behind an insert that takes the last index,
+whose offer the waiting insert sees until the take.
 
 Register crossings
 ~~~~~~~~~~~~~~~~~~
@@ -1268,7 +1270,18 @@ removal. The kit has no scan flop with an asynchronous reset, so these toggles s
 the reset synchronizers do.
 
 An access whose strobe stands when the other domain's reset falls is dropped, so after a ring reset
-alone an access is done only if three rising edges of ``clk`` had followed its access edge. A reset
-that falls within the setup window of the very edge at which an access is done can leave that access
-partly done, as any asynchronous assertion can. The ring does not show either case, and the interface
-specification has the host read the register back.
+alone an access is done only if three rising edges of ``clk`` had followed its access edge. The ring
+does not show whether it was done, and the interface specification has the host read the register
+back. In the same way an answer whose ``cfg_done`` has risen at the last ``ring_clk`` edge before the
+deadline is held back by a core reset that falls before the deadline edge, and the frame is answered
+outstanding, as one without an answer.
+
+The strobes fall asynchronously, so a reset that asserts just before an edge at which a strobe is read
+reaches that strobe's readers at different times. Within the spread of those paths the edge can see
+some readers with the strobe and others without: a write can be left partly done, the station's status
+flops can take different values of ``cfg_done``, and an idle half whose acknowledge clears before the
+hold reaches the strobe's gate can show a strobe for that spread. No simulation here has the delays to
+show these cases, and the constraints order none of these paths. A half whose reset net asserted
+through a flop of its own clock would change its toggles, strobe and readers at one edge, but the
+other half's toggle would then reach it through its synchronizer at an edge of its own, so that design
+needs an order between the two synchronizers that release 2.2 does not have.
