@@ -135,6 +135,10 @@ Not checked
 -----------
 
 The overflow was not worked on: the base's four attempts on the same channel (spare-route.rst) were not
-repeated, and detailed routing ended with no violation. A reset that falls within the setup window of
-the edge at which an access is done can leave that access partly done; no simulation here has delays
-to show it.
+repeated, and detailed routing ended with no violation. The strobes that the crossings hold low fall
+asynchronously, so a reset just before an edge at which one is read can reach its readers at different
+times (design review R22-4); no simulation here has delays to show it.
+
+After these runs the review's R22-3 case (an answer at the last edge before the deadline with a core
+reset in that cycle) was added to the core_reset run. The sign-off runs that include it are those of
+closing-7.

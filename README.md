@@ -191,9 +191,15 @@ with no violation. Points noted and not changed:
   done (in release 2.2 it was if three core clock edges had followed its access edge, in the earlier
   releases two). The host reads the register back once the core clock runs, as the interface
   specification says.
-- In release 2.2 a reset of the other clock domain that falls within the setup window of the edge at
-  which a crossing does an access can leave that access partly done, since the strobe is held low by
-  an asynchronous net. No simulation here has the delays to show it (the plan, Release 2.2).
+- In release 2.2 a crossing's strobe (`reg_valid`, `cfg_done`) is held low by an asynchronous net, so
+  a reset of the other clock domain that falls just before an edge at which the strobe is read reaches
+  its readers at different times. Within the spread of those paths a write can be left partly done,
+  the station's status flops can disagree, and an idle half whose acknowledge clears before the hold
+  reaches the gate can show a strobe (design review R22-4, open). No simulation here has the delays to
+  show these cases.
+- In release 2.2 an answer that returns at the `ring_clk` edge before the deadline is held back by a
+  core reset that falls in the last cycle, and the frame is answered outstanding where release 2.1
+  answered ack (design review R22-3; the interface specification states it).
 - Release 2.2's fill case for the allocator fault refuses early on release 2.1's RTL only at some
   start cycles of its batches (about 15 to 20% of those swept). Its four fills start at offsets taken
   from that sweep, so a change of the bench's reset or start-up timing could leave the case passing on
