@@ -504,3 +504,15 @@ landings names the landing that followed it, and its record says how its scripts
      - 15,510
      - 2,261
      - r22-1.rst
+   * - closing-7
+     - f6e6912
+     - both levels, six states (release 1.0 to 2.0, release 2.1's base, release 2.2)
+     - make signoff from a clean checkout in 2 h 17 min: SIGNOFF PASS on all twelve configurations, every own check passed; release 2.2's --release runs passed
+     - release 2.2 +74.2 partition, +81.8 top (sign-off, func SS); flat +68.6
+     - 0
+     - release 2.2 +10.1 partition, +10.2 top (sign-off, FF); flat +10.1 (FF)
+     - release 2.2 partition 3 tracks, top 107
+     - 0 (sign-off)
+     - 23,560 and 15,510
+     - 3,549 and 2,261
+     - closing-7.rst

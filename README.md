@@ -21,11 +21,12 @@ releases 2.0 to 2.2 are placed and routed anew at both levels.
 
 ## Status
 
-Releases 1.0 to 2.0 stand at commit 5592180 and were rebuilt byte for byte by run closing-6, one `make
-signoff` of all six states from a clean checkout of commit c62e6ca, which gave **SIGNOFF PASS** on their
-eight configurations, and every check of the project's own passed on each of their states. Their
-figures below are those of closing-5 (runs/closing-5.rst), which closing-6 repeated. closing-6 took
-2 hours 4 minutes for the twelve configurations (runs/closing-6.rst).
+Releases 1.0 to 2.0 stand at commit 5592180. Run closing-7, one `make signoff` of the six states of
+the build from a clean checkout of commit f6e6912, gave **SIGNOFF PASS** on all twelve configurations
+(releases 1.0 to 2.0, release 2.1's base and release 2.2), and every check of the project's own passed
+on each state, in 2 hours 17 minutes (runs/closing-7.rst). runs/signoff.csv came out unchanged, so the
+earlier states were rebuilt as closing-6 left them. Figures of releases 1.0 to 2.0 below are those of
+closing-5 (runs/closing-5.rst), which closing-6 and closing-7 repeated.
 
 **Release 1.1, 900 MHz.** Release 1.0 after the late change, plus one functional ECO on both levels:
 a core-register access on the configuration ring that has no answer by its deadline (the core clock
@@ -74,9 +75,12 @@ words whose only allocatable indices it had already reserved and left its offer 
 shard took for a full table. A reset of one clock domain could reach a crossing half's two toggles at
 different edges, so the half repeated its last access, or ended a frame with ack and another
 access's data. Both levels are laid out again with the base's spare groups, floorplan and flow
-(`icm_shard_r22`, `eurydome_icm_r22`). **SIGNOFF PASS** at both levels, on the layouts of commit 82ab780
-with the bench of commit d1567db (run r22-1), and every own check passes on them, the crossing bench
-and its rejection of release 2.1's crossing included.
+(`icm_shard_r22`, `eurydome_icm_r22`). **SIGNOFF PASS** at both levels, first on the layouts of commit
+82ab780 (run r22-1) and then in closing-7, one `make signoff` of all six states of the build from a
+clean checkout of commit f6e6912, which gave SIGNOFF PASS on all twelve configurations and passed every
+own check, the crossing bench and its rejection of release 2.1's crossing included, in 2 hours 17
+minutes (runs/closing-7.rst). It rebuilt every layout byte for byte. `signoff run --release` passed on
+both release 2.2 configurations (29 and 30 checks).
 
 | release 2.1 | base (closing-6) | metal state (metal-4) |
 |---|---|---|
@@ -118,8 +122,8 @@ same figures (runs/closing-4.rst). The ECO rows of release 1.1 and the hold and 
 2.0 are from runs ring-1 and grade-1. closing-5 rebuilt the 1 GHz layouts byte for byte, so grade-1's
 counts are closing-5's. The release 2.1 column is that of closing-6 and of the base's second
 sign-off runs on its layouts, and the metal state's figures are in the release 2.1 table above. The
-release 2.2 column is that of run r22-1: the sign-off runs with `--record` on the layouts of commit
-82ab780 with the bench of commit d1567db, and the own checks on the same layouts.
+release 2.2 column is that of run r22-1 (the layouts of commit 82ab780), which closing-7 rebuilt with
+the same figures.
 
 ## Building and testing
 
