@@ -483,11 +483,27 @@ changes ``scan_en`` between the last shift and the capture edge.
 
 The metal revision differs from the base only in the partition's M1 to M3 wiring and their vias, and
 in which spares are wired. Its masks above M3 and the top's masks are those of the base, and its cells
-lie where they did. Its timing views are written again from its own layout. Hand-off views are in
-``build/handoff/*/spare`` and ``build/handoff/*/metal``. The metal revision is not signed off: its
-partition meets setup and hold and is free of DRC markers, but nine pins of one net exceed the slew
-limit of 0.32 ns at the slow corner (up to 0.369 ns), so its views must not be used for timing closure
-or mask making of a chip until it is.
+lie where they did. Its timing views are written again from its own layout. Hand-off views of the
+base are in ``build/handoff/*/spare``, and those of the metal revision are built at commit de90b3b
+(``build/handoff/*/metal``). The metal revision is not signed off: its partition meets setup and hold
+and is free of DRC markers, but nine pins of one net exceed the slew limit of 0.32 ns at the slow corner
+(up to 0.369 ns), so its views must not be used for timing closure or mask making of a chip.
+
+Release 2.2 at the ports
+------------------------
+
+Release 2.2 has the function of the metal revision with two faults mended, and replaces it. Pins, pin
+order, outlines, memories, supply pins, bump sites, clocks, port budgets, scan ports and the spare cells
+are those of release 2.1, so a chip floorplan made for release 2.0 or 2.1 takes it unchanged. Both
+levels are laid out again, so its views, chain lists and scan patterns are its own, in
+``build/handoff/*/r22``, with constraints/icm_shard_r22.sdc and constraints/eurydome_icm_r22.sdc.
+
+At the ports three things differ from release 2.1. An insert is answered TABLE_FULL only in the two
+cases that the interface specification gives, and an insert right behind a completion in a full shard
+can wait in the shard for the freed context. An access cut by a ring reset is done only if three
+rising edges of ``clk`` had followed its access edge. An answer that returns at the ``ring_clk`` edge
+before the deadline is held back by a core reset in that last cycle, and the frame is answered
+outstanding.
 
 Estimates
 ---------
