@@ -642,9 +642,11 @@ the access at the third rising edge of ``clk`` after the access edge, counting o
 one at which ``rst_n`` is first sampled high at the top and the 3rd at a shard. Its core half leaves
 the reset at the 2nd rising edge of ``clk`` after the 2nd of those ``ring_clk`` edges, and an access
 taken before then is done at the third rising edge of ``clk`` after that one. A shard, which is then in
-the table clear, ends such an access with not_ready. ``late`` leaves 0x0008 at the third rising edge of ``ring_clk`` after that ``clk`` edge, or
-at the second rising edge of ``ring_clk`` after ``rst_n`` falls. A write has therefore taken effect by
-the time a read of ``late`` returns 0x0001. These counts hold in simulation without delays. In hardware
+the table clear, ends such an access with not_ready. ``late`` leaves 0x0008 at the third rising edge of
+``ring_clk`` after that ``clk`` edge, or at the second rising edge of ``ring_clk`` after ``rst_n``
+falls. An answer returns at the second rising edge of ``ring_clk`` after the ``clk`` edge that does the
+access, one edge before ``late`` shows it, and the tables below count from that edge. A write has
+therefore taken effect by the time a read of ``late`` returns 0x0001. These counts hold in simulation without delays. In hardware
 each count can be one cycle longer, because every crossing passes a two-flop synchronizer.
 
 .. list-table::
