@@ -196,3 +196,4 @@ include eco/ring.mk
 include grade/grade.mk
 include spare/spare.mk
 include r22/r22.mk
+include r23/r23.mk
