@@ -99,6 +99,26 @@ check-crossing-reset-r23-bad: $(R23_SRC)/applied $(R22_SRC)/applied
 	@$(call expect_failure,$(call four_state_sim,icm_crossing_tb,$(addprefix $(R22_SRC)/,$(R23_CROSSING_FILES)) $(R23_CROSSING_BENCH),$(R23_DIR)/crossing_bad/sim.log),release 2.2's crossing)
 	grep -m 2 'BENCH FAIL\|rror' $(R23_DIR)/crossing_bad/sim.log || true
 
+# reset domain crossings of both levels' netlists
+# A reset of one domain may reach the other's flops only at a synchronizer's first stage. The check
+# must pass on this release's netlists and fail on release 2.2's.
+rdc_partition_pins = 'icm_shard=clk:clk,ring_clk:ring_clk,ring_rst_n:ring_clk,ring_in:ring_clk,ring_out:ring_clk,*:clk'
+rdc_ports = 'ring_in:ring_clk,ring_out:ring_clk,*:clk'
+# $(1) netlist, $(2) top, $(3) threshold voltages
+check_rdc = $(PYTHON) scripts/check_reset_crossing.py --netlist $(1) --top $(2) \
+  --liberty $(call asap7_cells,$(3)) $(macro_libs) --ports $(rdc_ports) \
+  $(if $(filter eurydome_icm,$(2)),--blackbox $(rdc_partition_pins))
+
+.PHONY: check-reset-crossing-r23 check-reset-crossing-r23-bad
+check-reset-crossing-r23: $(R23_SHARD_NETLIST) $(R23_TOP_NETLIST)
+	$(call check_rdc,$(R23_SHARD_NETLIST),icm_shard,$(GRADE_SYNTH_VT)) | tail -n 1
+	$(call check_rdc,$(R23_TOP_NETLIST),eurydome_icm,$(GRADE_SYNTH_VT)) | tail -n 1
+
+check-reset-crossing-r23-bad: $(R22_SHARD_NETLIST) $(R22_TOP_NETLIST)
+	@$(call expect_failure,$(call check_rdc,$(R22_SHARD_NETLIST),icm_shard,$(GRADE_SYNTH_VT)) > $(R23_DIR)/rdc_bad_shard.log,release 2.2's partition)
+	@$(call expect_failure,$(call check_rdc,$(R22_TOP_NETLIST),eurydome_icm,$(GRADE_SYNTH_VT)) > $(R23_DIR)/rdc_bad_top.log,release 2.2's top)
+	tail -q -n 1 $(R23_DIR)/rdc_bad_shard.log $(R23_DIR)/rdc_bad_top.log
+
 # own checks on this release's layouts and its sign-off runs
 R23_CHECK_DIR = build/checks-r23
 r23_check_words = SHARD_FINAL_DEF=$(R23_RESULTS_DIR)/final.def TOP_FINAL_DEF=$(R23_TOP_RESULTS_DIR)/final.def \
@@ -123,7 +143,8 @@ r23-top-layout: r23-shard-views
 signoff-run-top-r23: r23-top-layout signoff-run-shard-r23
 	$(call signoff_run,eurydome_icm_r23)
 own-checks-r23: signoff-run-shard-r23 signoff-run-top-r23
-	$(call signoff_step,own-checks-r23,own-checks check-crossing-reset-r23 check-crossing-reset-r23-bad $(r23_check_words))
+	$(call signoff_step,own-checks-r23,own-checks check-crossing-reset-r23 check-crossing-reset-r23-bad \
+  check-reset-crossing-r23 check-reset-crossing-r23-bad $(r23_check_words))
 
 signoff-levels: signoff-run-shard-r23 signoff-run-top-r23 own-checks-r23
 signoff_results += icm_shard_r23 eurydome_icm_r23 own-checks-r23
