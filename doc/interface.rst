@@ -358,7 +358,7 @@ lost. The request ports show ready from the 264th rising edge of ``clk`` after t
 defaults. A ring frame that addresses a shard's core register during the core reset or the table
 clear, or a top core register during the core reset, is answered not_ready. The top's core registers
 answer a frame whose access edge (see Outstanding ring accesses) is at or after the 4th rising edge
-of ``ring_clk`` after the 1st rising edge of ``clk`` after the one at which ``rst_n`` is first
+of ``ring_clk`` after the 2nd rising edge of ``clk`` after the one at which ``rst_n`` is first
 sampled high.
 
 ``ring_rst_n`` resets the ring stations and loses any frame in flight. The core logic keeps running and
@@ -508,9 +508,10 @@ are empty.
      - the frame is lost and core registers keep their values. A write whose data bytes had passed the
        station before the reset may still take effect, exactly once
    * - core reset during a frame that addresses a core register
-     - not_ready and nothing written, and the register is at its default afterwards. A reset in the last
-       ``ring_clk`` cycle before byte 10 enters the station leaves the frame answered ack if the answer
-       had returned by then, and the register is then at its default as well
+     - not_ready and nothing written, and the register is at its default afterwards. A reset whose
+       ``rst_n`` falls in the last two ``ring_clk`` cycles before byte 10 enters the station leaves the
+       frame answered ack if the answer had returned by the edge before that one, and the register is
+       then at its default as well
    * - two frames to one register
      - applied in ring order
    * - write of tick_divider
@@ -587,7 +588,7 @@ shows when the access has been done and how it ended. Only the rules below chang
      - ``late``, read-only, answered by the station itself
    * - core-register frames after a ring reset
      - answered as usual from a header at the 3rd rising edge of ``ring_clk``
-     - not_ready until ``clk`` has run, and with ``clk`` running as usual from a header at the 4th
+     - not_ready until ``clk`` has run, and with ``clk`` running as usual from a header at the 5th
        rising edge of ``ring_clk`` (see below)
    * - a core reset after byte 8 of a read has left the station
      - turns the status into not_ready
@@ -637,16 +638,21 @@ that it holds before the rising edge of ``ring_clk`` at which byte 1 of the read
 The station passes a read to its crossing at the rising edge of ``ring_clk`` at which byte 1 enters the
 station, and a write at the edge at which byte 3 enters. This is the access edge. The core registers do
 the access at the third rising edge of ``clk`` after the access edge, counting only edges at which
-``clk`` runs. After a core reset a station's crossing takes accesses from the 4th rising edge of
-``ring_clk`` after the ``clk`` edge that releases it, which is the 1st rising edge of ``clk`` after the
-one at which ``rst_n`` is first sampled high at the top and the 3rd at a shard. Its core half leaves
-the reset at the 2nd rising edge of ``clk`` after the 2nd of those ``ring_clk`` edges, and an access
-taken before then is done at the third rising edge of ``clk`` after that one. A shard, which is then in
-the table clear, ends such an access with not_ready. ``late`` leaves 0x0008 at the third rising edge of
-``ring_clk`` after that ``clk`` edge, or at the second rising edge of ``ring_clk`` after ``rst_n``
-falls. An answer returns at the second rising edge of ``ring_clk`` after the ``clk`` edge that does the
-access, one edge before ``late`` shows it, and the tables below count from that edge. A write has
-therefore taken effect by the time a read of ``late`` returns 0x0001. These counts hold in simulation without delays. In hardware
+``clk`` runs. An answer returns at the second rising edge of ``ring_clk`` after the ``clk`` edge that
+does the access, one edge before ``late`` shows it, and the tables below count from that edge. The
+station takes the answer at the next edge. The crossing then takes the next access from the 3rd rising
+edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after that edge, so it is free again only
+once ``clk`` has run. With both clocks at their rated frequencies that is before the access edge of a
+frame that follows back to back. After a core reset a station's crossing takes accesses from the 4th
+rising edge of ``ring_clk`` after the ``clk`` edge at which it ends the reset. That edge is the later of
+two. One is the 2nd rising edge of ``clk`` after the one at which ``rst_n`` is first sampled high at
+the top, and the 4th at a shard. The other is the 3rd rising edge of ``clk`` after the 3rd rising edge
+of ``ring_clk`` after the first rising edge of ``clk`` after ``rst_n`` falls, which comes first when
+``rst_n`` stays low for at least four ``ring_clk`` cycles and 16 ``clk`` cycles. A core reset that
+comes before the crossing has ended an earlier one ends only after that one has. A shard, which is
+then in the table clear, ends such an access with not_ready. ``late`` leaves 0x0008 at the third rising edge of ``ring_clk``
+after the ``clk`` edge that does the access, or at the third rising edge of ``ring_clk`` after
+``rst_n`` falls. A write has therefore taken effect by the time a read of ``late`` returns 0x0001. These counts hold in simulation without delays. In hardware
 each count can be one cycle longer, because every crossing passes a two-flop synchronizer.
 
 .. list-table::
@@ -664,36 +670,42 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
      - not_ready, and nothing done. ``late`` is unchanged
    * - a core reset while an access is outstanding
      - the access is dropped, unless the ``clk`` edge that does it came first, and the register is at
-       its default after the reset in both cases. ``late`` reads 0x0002 from the second ``ring_clk`` edge
-       after ``rst_n`` falls, or 0x0001 if the answer returned first
-   * - a core reset in the ``ring_clk`` cycle before the deadline of an access without an answer
-     - outstanding, and ``late`` reads 0x0002 from the ``ring_clk`` edge after the deadline, the second
-       after ``rst_n`` falls. A core reset that falls earlier in the frame gives not_ready, as in the
-       earlier states
-   * - a core reset in the ``ring_clk`` cycle before the deadline of an access whose answer returned
-       at the edge that begins that cycle
-     - outstanding, and ``late`` reads 0x0002 from the ``ring_clk`` edge after the deadline, because the
-       reset holds the answer back. An answer that returned at an earlier edge leaves the frame ack
+       its default after the reset in both cases. ``late`` reads 0x0002 from the third ``ring_clk`` edge
+       after ``rst_n`` falls, or 0x0001 if the answer returned by the first ``ring_clk`` edge after it
+   * - a core reset in the last two ``ring_clk`` cycles before the deadline of an access without an
+       answer
+     - outstanding, and ``late`` reads 0x0002 from the third ``ring_clk`` edge after ``rst_n`` falls,
+       which is the first or second after the deadline, or 0x0001 from the edge after the deadline if
+       the answer returned at the deadline edge and by the first ``ring_clk`` edge after ``rst_n`` fell.
+       A core reset that falls earlier in the frame gives not_ready
+   * - a core reset and an answer near each other
+     - an answer that returns at or after the second rising edge of ``ring_clk`` after ``rst_n`` falls
+       is held back, and the frame ends as if no answer had come. An answer that returns earlier is
+       taken
    * - a core reset after the answer and before byte 10 enters the station
-     - a write is answered not_ready, as in the earlier states, unless the reset falls in the last
-       ``ring_clk`` cycle, which leaves it ack if the answer returned at the second ``ring_clk`` edge
-       before the deadline or earlier (see Registers). A read keeps the status that it had when byte 8
-       left the station
+     - a write is answered not_ready, unless ``rst_n`` falls in the last two ``ring_clk`` cycles before
+       the deadline, which leaves it ack. A read keeps the status that it had when byte 8 left the
+       station
    * - a ring reset while an access is outstanding
-     - the frame and ``late`` are cleared. If three or more rising edges of ``clk`` have followed the
-       access edge when ``ring_rst_n`` falls, the access was done, and otherwise it is dropped. The ring
-       does not show which, so the register is read back once ``clk`` runs
+     - the frame and ``late`` are cleared. If a rising edge of ``clk`` has come between the access edge
+       and the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, the access is done at the
+       third rising edge of ``clk`` after the access edge, and otherwise it is dropped. The ring does not
+       show which, so the register is read back once ``clk`` runs
    * - core-register frames after a ring reset
-     - not_ready until ``clk`` has run two rising edges after ``ring_clk`` edge 1 at the top, or edge 3
-       at a shard, counting from 0 at the edge that first samples ``ring_rst_n`` high, because the
-       crossing waits until ``clk`` has taken its core half through the reset. With ``clk`` running, a
-       frame whose header arrives at or after the 4th rising edge of ``ring_clk`` after the one at which
-       ``ring_rst_n`` is first sampled high is answered as usual. Frames for ``id``, ``scratch`` and
-       ``late`` are answered from the 3rd, as before
+     - not_ready until the crossing's core half has seen the ring reset begin and end, three rising
+       edges of ``clk`` for each. The ring half ends the reset at the later of ``ring_clk`` edge 2 at
+       the top (edge 4 at a shard), counting from 0 at the edge that first samples ``ring_rst_n`` high,
+       and the 3rd rising edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after the first
+       rising edge of ``ring_clk`` after ``ring_rst_n`` falls. The crossing takes accesses from the 3rd
+       rising edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after that end. With ``clk``
+       running as usual, a frame whose header arrives at or after the 5th rising edge of ``ring_clk``
+       after the one at which ``ring_rst_n`` is first sampled high is answered as usual. Frames for
+       ``id``, ``scratch`` and ``late`` are answered from the 3rd, as before
    * - the first core-register frame after ``clk`` restarts
      - not_ready while the outstanding access has not ended. A frame whose byte 1 (read) or byte 3
        (write) reaches the station after a read of ``late`` returned a value other than 0x0008 finds the
-       crossing free, if no other core-register frame of that station came in between
+       crossing free, if no other core-register frame of that station came in between and ``clk`` ran
+       three rising edges between the change of ``late`` and the return of that read
    * - a ``rst_n`` pulse while ``clk`` is stopped
      - the core reset lasts until ``clk`` has run, so every core-register frame is answered not_ready
        until then, and afterwards as after any core reset (see Reset and initialization)
@@ -763,11 +775,11 @@ on either side.
      - the largest occupancy takes that occupancy, which the clearing write sets in any case
    * - a core reset during the frame
      - the reset wins, the three registers are at their reset values, and the written register reads 0
-       whatever the status. The frame is answered not_ready if ``rst_n`` falls before the last
-       ``ring_clk`` cycle before byte 10 enters the station. If it falls in that cycle, the frame is
-       answered ack when the answer returned by the second ``ring_clk`` edge before the deadline, and
+       whatever the status. The frame is answered not_ready if ``rst_n`` falls before the last two
+       ``ring_clk`` cycles before byte 10 enters the station. If it falls in one of them, the frame is
+       answered ack when the answer returned by the ``ring_clk`` edge before the deadline, and
        outstanding when it has not, with ``late`` as Outstanding ring accesses gives for a core reset in
-       the cycle before the deadline
+       the last two cycles before the deadline
 
 Under the rules of release 1.1 a clearing write whose answer has not returned by the deadline is
 answered outstanding, like any other core-register write. It is then done or dropped as Outstanding ring
