@@ -91,12 +91,14 @@ R23_CROSSING_BENCH = $(R23_SRC)/tb/icm_crossing_tb.sv
 
 .PHONY: check-crossing-reset-r23 check-crossing-reset-r23-bad
 check-crossing-reset-r23: $(R23_SRC)/applied
-	$(call four_state_sim,icm_crossing_tb,$(addprefix $(R23_SRC)/,$(R23_CROSSING_FILES)) $(R23_CROSSING_BENCH),$(R23_DIR)/crossing/sim.log) \
-	  || { tail -20 $(R23_DIR)/crossing/sim.log; exit 1; }
-	tail -2 $(R23_DIR)/crossing/sim.log
+	$(call four_state_sim,icm_crossing_tb,$(addprefix $(R23_SRC)/,$(R23_CROSSING_FILES)) $(R23_CROSSING_BENCH) \
+	  $(R23_SRC)/tb/icm_crossing_loads_r23.sv,$(R23_DIR)/crossing/sim.log) || { tail -20 $(R23_DIR)/crossing/sim.log; exit 1; }
+	tail -n 2 $(R23_DIR)/crossing/sim.log
 
+# release 2.2's crossing, with the loads of its reset nets
 check-crossing-reset-r23-bad: $(R23_SRC)/applied $(R22_SRC)/applied
-	@$(call expect_failure,$(call four_state_sim,icm_crossing_tb,$(addprefix $(R22_SRC)/,$(R23_CROSSING_FILES)) $(R23_CROSSING_BENCH),$(R23_DIR)/crossing_bad/sim.log),release 2.2's crossing)
+	@$(call expect_failure,$(call four_state_sim,icm_crossing_tb,$(addprefix $(R22_SRC)/,$(R23_CROSSING_FILES)) $(R23_CROSSING_BENCH) \
+	  $(R23_SRC)/tb/icm_crossing_loads_r22.sv,$(R23_DIR)/crossing_bad/sim.log),release 2.2's crossing)
 	grep -m 2 'BENCH FAIL\|rror' $(R23_DIR)/crossing_bad/sim.log || true
 
 # reset domain crossings of both levels' netlists
