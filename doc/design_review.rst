@@ -467,8 +467,61 @@ the interface specification, on the plan's Release 2.2 section. No case was simu
        ``cfg_done``, and an idle half whose acknowledge clears before the hold reaches the gate can show
        a strobe for that spread.
      - medium
-     - None in release 2.2. Asserting each half's reset through a flop of its own clock would order its
-       own flops but not the other half's toggle through its synchronizer. The plan and the README list
-       the hazard.
-     - not coverable without delays in simulation
-     - open
+     - Release 2.3: each half takes only its own reset, and the other domain's reaches it as a reset
+       request through a synchronizer, held until echoed. Request and acknowledge return to zero, so a
+       reset only lowers them (the plan's Release 2.3).
+     - ``make check-crossing-reset-r23`` (each load of a half given the other domain's reset an edge
+       late, each synchronizer an edge early or late), ``make check-reset-crossing-r23`` (netlists)
+     - fixed in 2.3
+
+Release 2.3 was reviewed after its RTL and first layout, by a reviewer given the requirements, the plan
+and the interface specification, on the plan's Release 2.3 section. No case was simulated in the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - done
+   * - R23-1
+     - Two core resets close together with ``clk`` slow. The second finds the echo of the first still
+       high, so its reset request is owed. The plan did not say that an owed request keeps the core half
+       down, and the top's core half would then strobe a write that the ring half dropped and answered
+       not_ready.
+     - high
+     - The RTL keeps the half down while a request is owed, as while it stands, and the plan now says
+       so. No RTL change.
+     - ``make check-crossing-reset-r23`` (a second core reset at each step of the first's handshake)
+     - stated
+   * - R23-2
+     - A core reset shorter than the handshake's round trip, or given while ``clk`` is stopped, ends when
+       the echo has come back, up to three ``ring_clk`` cycles after the first access that the
+       specification promised.
+     - medium
+     - The interface specification gives the later of the two ends, and the 16-cycle width from which
+       the short form holds.
+     - ``+test=core_reset`` (reads at the end edge after 8-cycle and 24-cycle resets at the top),
+       ``make check-crossing-reset-r23`` (0.5 ns pulses)
+     - stated
+   * - R23-3
+     - A ring reset shorter than one ``ring_clk`` cycle, or with ``clk`` slow, ends when the echo of its
+       start has come back, after the edge that the specification gave.
+     - medium
+     - The interface specification gives the later of the two ends. The rule for the first frame's
+       header (the 5th edge) holds.
+     - ``+test=ring_reset`` (the first header after a ring reset, at the top and shard 0),
+       ``make check-crossing-reset-r23`` (0.5 ns and 2 ns pulses)
+     - stated
+   * - R23-4
+     - The plan said that no decision of a half rests on the order of two synchronized signals. Two do:
+       an access at the first edges of a ring reset is done or dropped, and an answer meeting a core
+       reset is taken or held back.
+     - low
+     - The plan lists both races and why each outcome is one that the specification allows.
+     - ``+test=ring_reset``, ``+test=core_reset``
+     - stated

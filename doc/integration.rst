@@ -505,6 +505,26 @@ rising edges of ``clk`` had followed its access edge. An answer that returns at 
 before the deadline is held back by a core reset in that last cycle, and the frame is answered
 outstanding.
 
+Release 2.3 at the ports
+------------------------
+
+Release 2.3 is release 2.2 with register crossings that take the other clock domain's reset only
+through synchronizers, and replaces it. Pins, pin order, outlines, memories, supply pins, bump sites,
+clocks, port budgets, scan ports and spare cells are those of release 2.2. Both levels are laid out
+again, so its views, chain lists and scan patterns are its own, in ``build/handoff/*/r23``, with
+constraints/icm_shard_r23.sdc and constraints/eurydome_icm_r23.sdc. The crossings' flops now reset
+synchronously and are on the scan chains.
+
+Only the configuration ring's timing differs, as the interface specification gives it. After an
+answer a station's crossing is free again only once ``clk`` has run three edges, which back-to-back
+frames at the rated clocks never notice. A host that restarts a stopped ``clk`` lets it run before the
+next core-register frame. After a core reset the top's core registers answer from the 4th ``ring_clk``
+edge after ``clk`` edge 2, and after a ring reset a core-register frame is answered as usual from a
+header at the 5th ``ring_clk`` edge. A core reset reaches the ring two ``ring_clk`` edges after
+``rst_n`` falls, so a frame is answered not_ready only when the reset falls before its last two
+``ring_clk`` cycles, and an access cut by a ring reset is done if one ``clk`` edge came before the
+reset's first ``ring_clk`` edge.
+
 Estimates
 ---------
 

@@ -649,7 +649,9 @@ two. One is the 2nd rising edge of ``clk`` after the one at which ``rst_n`` is f
 the top, and the 4th at a shard. The other is the 3rd rising edge of ``clk`` after the 3rd rising edge
 of ``ring_clk`` after the first rising edge of ``clk`` after ``rst_n`` falls, which comes first when
 ``rst_n`` stays low for at least four ``ring_clk`` cycles and 16 ``clk`` cycles. A core reset that
-comes before the crossing has ended an earlier one ends only after that one has. A shard, which is
+falls while the core half's reset request of an earlier one still stands joins that handshake, and the
+count starts from the earlier reset's fall. One that comes later, before the crossing has ended the
+earlier one, ends only after that one has. A shard, which is
 then in the table clear, ends such an access with not_ready. ``late`` leaves 0x0008 at the third rising edge of ``ring_clk``
 after the ``clk`` edge that does the access, or at the third rising edge of ``ring_clk`` after
 ``rst_n`` falls. A write has therefore taken effect by the time a read of ``late`` returns 0x0001. These counts hold in simulation without delays. In hardware
@@ -697,9 +699,14 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
        the top (edge 4 at a shard), counting from 0 at the edge that first samples ``ring_rst_n`` high,
        and the 3rd rising edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after the first
        rising edge of ``ring_clk`` after ``ring_rst_n`` falls. The crossing takes accesses from the 3rd
-       rising edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after that end. With ``clk``
-       running as usual, a frame whose header arrives at or after the 5th rising edge of ``ring_clk``
-       after the one at which ``ring_rst_n`` is first sampled high is answered as usual. Frames for
+       rising edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after that end. A ring reset that
+       comes while the core half still echoes an earlier one starts its own handshake at the
+       ``ring_clk`` edge at which the crossing would otherwise have taken its first access, and that edge
+       counts as the reset's first rising edge of ``ring_clk`` in the rule above. A ring reset that falls
+       while the ring half's reset request of an earlier one still stands joins that handshake, and
+       the count starts from the earlier reset's first edge. After one ring reset
+       with ``clk`` running as usual, a frame whose header arrives at or after the 5th rising edge of
+       ``ring_clk`` after the one at which ``ring_rst_n`` is first sampled high is answered as usual. Frames for
        ``id``, ``scratch`` and ``late`` are answered from the 3rd, as before
    * - the first core-register frame after ``clk`` restarts
      - not_ready while the outstanding access has not ended. A frame whose byte 1 (read) or byte 3

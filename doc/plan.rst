@@ -340,10 +340,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each passes through an ``icm_reset_sync`` in the top
 (asynchronous assertion, release after two flops of its clock) and reaches the partitions from there.
-Each partition synchronizes both again into the other clock domain for its crossings. Inside both
-domains the reset is synchronous, and only control state is reset. The toggles of the register
-crossings are the exception, since a reset of the other domain reaches them at any time in their cycle
-(see Release 2.2).
+Each partition synchronizes both again in their own domains. Inside both domains the reset is
+synchronous, and only control state is reset. A register crossing's half takes only its own domain's
+reset, and the other domain's reaches it as data through synchronizers (see Release 2.3).
 
 .. list-table::
    :header-rows: 1
@@ -354,13 +353,14 @@ crossings are the exception, since a reset of the other domain reaches them at a
    * - ``rst_n``
      - queues and pipelines of the top and the shards with every request, response and expiry in them,
        the context states (all free, none armed), expiry queues and in-flight lists, the tick (to 0), the
-       core registers (``tick_divider`` to 1, counts to 0, inject disarmed), and both halves of every
-       crossing
+       core registers (``tick_divider`` to 1, counts to 0, inject disarmed), and the core half of every
+       crossing, whose ring half drops its access when the reset request reaches it
      - ring stations, which keep forwarding frames and answer ID and scratch. A frame that addresses a
        core register is answered not_ready
    * - ``ring_rst_n``
      - ring stations and every frame in flight (``ring_out`` idles at 0x00), scratch registers (to 0),
-       and both halves of every crossing
+       and the ring half of every crossing, whose core half takes no request until the reset request
+       has come and gone
      - the core logic, its registers and the request, response and expiry ports
 
 After ``rst_n`` rises every shard clears both table SRAMs, one word of each way per cycle for 256
@@ -395,9 +395,9 @@ simulation in the named testbench run.
      - ``+test=core_reset``
    * - ``rst_n``
      - ring, top core registers
-     - access edge at ``ring_clk`` edge 3, counting from 0 at the first ``ring_clk`` edge after ``clk``
-       edge 1, at which the top's reset synchronizer releases: two ``ring_clk`` flops release the
-       crossing's ring half at edge 1, and its ready flop sets at edge 2
+     - access edge at the 4th ``ring_clk`` edge after ``clk`` edge 2, at which the crossing's core half
+       first samples its reset high and lowers its reset request: two ``ring_clk`` flops take the request
+       at the 2nd, the echo falls at the 3rd, and the ring half accepts from then on
      - ``+test=core_reset``
    * - ``rst_n``
      - ring, shard core registers
@@ -415,9 +415,10 @@ simulation in the named testbench run.
      - not interrupted, because the ring reset reaches only the ring stations and the crossings
      - ``+test=ring_reset``
 
-The core half of a crossing leaves the ring reset two ``clk`` cycles after the synchronized ring reset,
-long before the first frame's write data has arrived at a station, so the first frame after a ring reset
-is answered normally.
+The core half of a crossing has echoed the ring reset three ``clk`` cycles after it began, and the ring
+half lowers its reset request at the first edge after its release. The handshake ends three ``clk``
+cycles and two ``ring_clk`` cycles later, so a core-register frame whose header is sent at ``ring_clk``
+edge 5 or later is answered normally.
 
 Pins
 ----
@@ -1257,31 +1258,97 @@ whose offer the waiting insert sees until the take.
 Register crossings
 ~~~~~~~~~~~~~~~~~~
 
-Each half of a register crossing is reset by its own domain's reset and by the other domain's, taken
-through a reset synchronizer of its own clock. Such a reset asserts at any time in the half's cycle, so a
-synchronous reset could reach the half's two toggles at different edges, and the half would then see a
-toggle change that no access made. The toggles (the request and acknowledge flops and both stages of the
-synchronizer that takes the other half's toggle) therefore clear asynchronously from the half's one
-reset net, and the same net holds the half's strobe low (``reg_valid`` in the core half, ``cfg_done`` in
-the ring half) while it is asserted. The frame's state in the ring half (waiting and ready) keeps its
-synchronous reset, so that an access still waits at its deadline edge when a core reset falls in the
-ring cycle before it. Release is at an edge of the half's own clock and is timed as recovery and
-removal. The kit has no scan flop with an asynchronous reset, so these toggles stay off the chains, as
-the reset synchronizers do.
+In release 2.2 each half of a register crossing is also reset by the other domain's reset, through a
+reset synchronizer of its own clock that asserts at once. The toggles and both stages of the
+synchronizer of the other half's toggle clear asynchronously from the half's one reset net, which also
+holds the half's strobe low. That net reaches the half's loads and the strobe's readers at no edge of
+the half's clock, so a reset alone can still make a half repeat its last access, leave a write done in
+part, or end a frame with another access's flags. Release 2.3 mends it.
 
-An access whose strobe stands when the other domain's reset falls is dropped, so after a ring reset
-alone an access is done only if three rising edges of ``clk`` had followed its access edge. The ring
-does not show whether it was done, and the interface specification has the host read the register
-back. In the same way an answer whose ``cfg_done`` has risen at the last ``ring_clk`` edge before the
-deadline is held back by a core reset that falls before the deadline edge, and the frame is answered
-outstanding, as one without an answer.
+Release 2.3
+-----------
 
-The strobes fall asynchronously, so a reset that asserts just before an edge at which a strobe is read
-reaches that strobe's readers at different times. Within the spread of those paths the edge can see
-some readers with the strobe and others without: a write can be left partly done, the station's status
-flops can take different values of ``cfg_done``, and an idle half whose acknowledge clears before the
-hold reaches the strobe's gate can show a strobe for that spread. No simulation here has the delays to
-show these cases, and the constraints order none of these paths. A half whose reset net asserted
-through a flop of its own clock would change its toggles, strobe and readers at one edge, but the
-other half's toggle would then reach it through its synchronizer at an edge of its own, so that design
-needs an order between the two synchronizers that release 2.2 does not have.
+Release 2.3 is release 2.2 with register crossings that take the other domain's reset only through
+synchronizers of their own clock. The change is in every crossing, the top's and the four shards', so
+both levels are laid out again (r23/) with release 2.2's floorplan, spare groups, flow and
+constraints. Releases up to 2.2 stay buildable as they are.
+
+Register crossings
+~~~~~~~~~~~~~~~~~~
+
+A crossing carries one access at a time with a request and an acknowledge that return to zero. The ring
+half raises ``request`` at the access edge with the access held in its hold registers. The core half's
+synchronized request rising while ``acknowledge`` is low is the strobe (``reg_valid``), and
+``acknowledge`` follows the synchronized request one edge later. The ring half takes the answer when the
+synchronized acknowledge is high while ``request`` is high (``cfg_done``), and then lowers ``request``.
+It takes no new access until the acknowledge has fallen again. A reset only lowers ``request`` or
+``acknowledge``, and a fall is never an access or an answer.
+
+Each half takes only its own domain's reset, at its own clock's edges, so its flops, its strobe and the
+strobe's readers change together. The other domain's reset reaches it as a reset request through a
+two-flop synchronizer. The ring reset raises ``ring_reset_request`` in the ring half. The core half,
+seeing it, takes no request and echoes it in ``ring_reset_echo``, and the ring half lowers the request
+when the echo arrives and stays down until the echo has fallen. The core reset works the same way with
+``core_reset_request`` and ``core_reset_echo``, and the core half lowers its request only when the
+synchronized request is also low, so the ring half has dropped its access first. A request stays high
+until it is echoed, so a reset pulse of any length is seen by the other half. A reset that finds the
+echo of an earlier request still high raises its request only after that echo has fallen, so every echo
+answers the request that it lowers. While such a request is owed, its half is down as it is while the
+request stands: the core half makes no strobe, and the ring half takes no access. The core reset also reaches the ring half as a level through a third
+synchronizer, so that the ring half drops its access while ``clk`` is stopped. The synchronizers have no
+reset and always follow their inputs. Every flop but the synchronizers' first stages is on a scan chain.
+
+A stale request cannot be taken after a core reset, because the core half lowers its reset request only
+with the request seen low after the ring half has dropped it, and a stale acknowledge cannot be taken
+after a ring reset, because the ring half takes accesses only after the core half has echoed the reset
+and then seen it end. Two races remain, and each chooses between outcomes that the interface
+specification allows. An access whose first ``clk`` edge meets the first ``ring_clk`` edge of a ring
+reset is done or dropped, and the ring does not show which. An answer whose synchronized acknowledge
+meets the synchronized core reset is taken (ack, or 0x0001 in ``late``) or held back (not_ready, or
+0x0002), and the register is at its default either way.
+
+Each half takes its own reset at its clock's edges only, so it relies on that reset lasting at least
+one edge. The crossing's reset ports are always driven by an ``icm_reset_sync`` of their own domain,
+which holds a reset until its clock has run two edges, and the core registers take the same
+synchronized reset. A core reset pulse with no ``clk`` edge in it, applied straight to the crossing's
+port, would reach the ring half through the level synchronizer and not the core half, which could then
+do an access that the ring half dropped. The crossing's check applies its resets through the same
+synchronizers as the design, and keeps the straight form as a second mode (``+raw_resets``), in which
+56 of its cases fail in that way.
+
+A core reset shorter than the handshake's round trip (about four ``ring_clk`` cycles and three ``clk``
+cycles) ends when the echo has come back, and a ring reset likewise, so the first access after such a
+reset comes later than after a long one. The interface specification gives both ends.
+
+The cost is a few ring cycles after each reset and after each access. The figures below are those of
+simulation without delays, which the interface specification states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - release 2.2
+     - release 2.3
+   * - crossing free after an answer
+     - at the edge at which the station takes it
+     - 3 ``ring_clk`` edges after 3 ``clk`` edges after that edge
+   * - top core registers after a core reset
+     - access edge from ``ring_clk`` edge 4 after ``clk`` edge 1
+     - from ``ring_clk`` edge 4 after ``clk`` edge 2
+   * - ``late`` after a core reset
+     - 0x0002 from the 2nd ``ring_clk`` edge after ``rst_n`` falls
+     - from the 3rd
+   * - core reset near the deadline
+     - outstanding when ``rst_n`` falls in the last ``ring_clk`` cycle
+     - outstanding when it falls in the last two, and ack when the answer had returned by the edge
+       before the deadline
+   * - first core-register header after a ring reset
+     - ``ring_clk`` edge 4
+     - edge 5
+   * - access cut by a ring reset
+     - done if three ``clk`` edges followed the access edge when ``ring_rst_n`` fell
+     - done if a ``clk`` edge came before the first ``ring_clk`` edge after ``ring_rst_n`` fell
+
+Back-to-back frames still find the crossing free at the rated clocks. A write followed by a read is the
+closest pair, with 9 ``ring_clk`` cycles between their access edges, and the crossing is free after 6 in
+simulation (8 with each synchronizer one edge late).
