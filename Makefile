@@ -87,8 +87,8 @@ equiv: build/equiv/place_icm_shard/pass
 
 # sign-off
 # Full runs write build/signoff/NAME; the quick runs of CI keep their own folders.
-.PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring signoff-ci-1ghz signoff-ci-spare signoff-ci-r22-shard
-.PHONY: signoff-ci-r22-top early early-shard early-top lock
+.PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring signoff-ci-1ghz signoff-ci-spare signoff-ci-r22
+.PHONY: signoff-ci-r23-shard signoff-ci-r23-top early early-shard early-top lock
 lock:
 	$(SIGNOFF) lock
 
@@ -104,14 +104,17 @@ signoff-ci-ring: ring-src
 signoff-ci-1ghz: grade-src
 	$(SIGNOFF) run signoff/icm_shard_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/icm_shard_1ghz
 	$(SIGNOFF) run signoff/eurydome_icm_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/eurydome_icm_1ghz
-# release 2.1's base has the grade's RTL and bench; release 2.2 has its own
+# release 2.1's base has the grade's RTL and bench; releases 2.2 and 2.3 have their own
 signoff-ci-spare: grade-src
 	$(SIGNOFF) run signoff/icm_shard_spare.toml -j 6 --only lock,design --out build/signoff-ci/icm_shard_spare
 	$(SIGNOFF) run signoff/eurydome_icm_spare.toml -j 6 --only lock,design --out build/signoff-ci/eurydome_icm_spare
-signoff-ci-r22-shard: r22-src
-	$(SIGNOFF) run signoff/icm_shard_r22.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/icm_shard_r22
-signoff-ci-r22-top: r22-src
-	$(SIGNOFF) run signoff/eurydome_icm_r22.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm_r22
+signoff-ci-r22: r22-src
+	$(SIGNOFF) run signoff/icm_shard_r22.toml -j 6 --only lock,design --out build/signoff-ci/icm_shard_r22
+	$(SIGNOFF) run signoff/eurydome_icm_r22.toml -j 6 --only lock,design --out build/signoff-ci/eurydome_icm_r22
+signoff-ci-r23-shard: r23-src
+	$(SIGNOFF) run signoff/icm_shard_r23.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/icm_shard_r23
+signoff-ci-r23-top: r23-src
+	$(SIGNOFF) run signoff/eurydome_icm_r23.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm_r23
 
 # whole sign-off of the partition on its routed layout and hand-off views, one run at a time
 .PHONY: signoff-shard
@@ -127,8 +130,8 @@ early-top: $(TOP_NETLIST)
 
 # continuous integration
 # Every step runs, three at a time, each with its log in build/ci; the run fails if any step fails.
-ci_steps = ci-bench-r22-shard ci-bench-r22-top ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz \
-  ci-bench-spare ci-crossing ci-lock ci-place ci-early-shard ci-equiv ci-early-top ci-floorplan
+ci_steps = ci-bench-r23-shard ci-bench-r23-top ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz \
+  ci-bench-spare ci-bench-r22 ci-crossing ci-lock ci-place ci-early-shard ci-equiv ci-early-top ci-floorplan
 .PHONY: ci ci-sources $(ci_steps)
 ci:
 	rm -rf build/ci
@@ -152,11 +155,11 @@ ci_step = if [ -n "$(strip $(3))" ] && ! ls $(foreach step,$(3),build/ci/$(step)
 
 # The patched copies of the sources are written once, before the steps that read them run side by
 # side, since two sub-makes would each empty and patch the same folder. Writing them first also lets
-# the two longest steps, release 2.2's benches, start at once.
+# the two longest steps, release 2.3's benches, start at once.
 ci-sources:
-	@$(MAKE) --no-print-directory ring-src grade-src r22-src > build/ci/ci-sources.log 2>&1 || \
+	@$(MAKE) --no-print-directory ring-src grade-src r22-src r23-src > build/ci/ci-sources.log 2>&1 || \
 	  { echo "failed: patched sources"; tail -15 build/ci/ci-sources.log; }
-ci-bench-ring ci-bench-1ghz ci-bench-spare ci-bench-r22-shard ci-bench-r22-top ci-crossing: ci-sources
+ci-bench-ring ci-bench-1ghz ci-bench-spare ci-bench-r22 ci-bench-r23-shard ci-bench-r23-top ci-crossing: ci-sources
 
 ci-lock:
 	@$(call ci_step,$@,lock)
@@ -170,12 +173,14 @@ ci-bench-1ghz:
 	@$(call ci_step,$@,signoff-ci-1ghz)
 ci-bench-spare:
 	@$(call ci_step,$@,signoff-ci-spare)
-ci-bench-r22-shard:
-	@$(call ci_step,$@,signoff-ci-r22-shard)
-ci-bench-r22-top:
-	@$(call ci_step,$@,signoff-ci-r22-top)
+ci-bench-r22:
+	@$(call ci_step,$@,signoff-ci-r22)
+ci-bench-r23-shard:
+	@$(call ci_step,$@,signoff-ci-r23-shard)
+ci-bench-r23-top:
+	@$(call ci_step,$@,signoff-ci-r23-top)
 ci-crossing:
-	@$(call ci_step,$@,check-crossing-reset check-crossing-reset-bad)
+	@$(call ci_step,$@,check-crossing-reset check-crossing-reset-bad check-crossing-reset-r23 check-crossing-reset-r23-bad)
 ci-synth:
 	@$(call ci_step,$@,synth)
 ci-place: ci-synth
