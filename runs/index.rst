@@ -516,3 +516,27 @@ landings names the landing that followed it, and its record says how its scripts
      - 23,560 and 15,510
      - 3,549 and 2,261
      - closing-7.rst
+   * - r23-1
+     - 7fac3b0
+     - icm_shard, release 2.3 (crossings take the other reset through synchronizers), spare-cell flow
+     - routed, extracted; sign-off run (SIGNOFF PASS, 28 checks)
+     - +43.5 (flow); +68.0 (sign-off, func SS)
+     - 0
+     - +8.3 (flow, FF); +9.3 (sign-off, FF)
+     - 1 track on 1 edge after repair
+     - 0 (router); 0 judged (sign-off)
+     - 22,587
+     - 3,474
+     - r23-1.rst
+   * - r23-1
+     - 7fac3b0
+     - eurydome_icm, release 2.3
+     - routed, extracted; sign-off run (SIGNOFF PASS, 29 checks); flat +33.4
+     - +33 (flow); +43.6 (sign-off, func SS)
+     - 0
+     - +12 (flow); +13.3 (sign-off, FF); flat +10.4 (FF)
+     - 191 tracks on 129 edges after repair
+     - 0 (router); 0 judged (sign-off)
+     - 15,343
+     - 2,254
+     - r23-1.rst

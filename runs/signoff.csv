@@ -124,6 +124,32 @@ eurydome_icm_r22,setup_slack_ns,0.081806
 eurydome_icm_r22,synth_cells,9402
 eurydome_icm_r22,timed_endpoints,16676
 eurydome_icm_r22,wire_length_um,180875
+eurydome_icm_r23,bench_cycles,30729
+eurydome_icm_r23,bench_eco_first_full_live,267
+eurydome_icm_r23,bench_eco_first_full_live_shard0,330
+eurydome_icm_r23,bench_eco_first_full_live_shard1,331
+eurydome_icm_r23,bench_eco_first_full_live_shard2,366
+eurydome_icm_r23,bench_eco_first_full_live_shard3,267
+eurydome_icm_r23,bench_first_table_full_occupancy,1005
+eurydome_icm_r23,bench_occupancy,770
+eurydome_icm_r23,bench_ops_per_kcycle,2000
+eurydome_icm_r23,bench_random_ops_per_kcycle,1706
+eurydome_icm_r23,bench_stash_max,6
+eurydome_icm_r23,bench_steady_end_ns,25395
+eurydome_icm_r23,bench_steady_start_ns,5395
+eurydome_icm_r23,cell_area_um2,2253.56
+eurydome_icm_r23,core_area_um2,95596.3
+eurydome_icm_r23,die_area_um2,96939
+eurydome_icm_r23,excepted_endpoints,9652
+eurydome_icm_r23,exceptions,9
+eurydome_icm_r23,hold_slack_ns,0.01327
+eurydome_icm_r23,max_delays_ns,15
+eurydome_icm_r23,period_ns,1
+eurydome_icm_r23,power_mw,288.516
+eurydome_icm_r23,setup_slack_ns,0.04362
+eurydome_icm_r23,synth_cells,9428
+eurydome_icm_r23,timed_endpoints,16702
+eurydome_icm_r23,wire_length_um,178257
 eurydome_icm_ring,bench_cycles,30565
 eurydome_icm_ring,bench_eco_first_full_live,315
 eurydome_icm_ring,bench_eco_first_full_live_shard0,319
@@ -302,6 +328,32 @@ icm_shard_r22,setup_slack_ns,0.074197
 icm_shard_r22,synth_cells,20438
 icm_shard_r22,timed_endpoints,25398
 icm_shard_r22,wire_length_um,185623
+icm_shard_r23,bench_cycles,30729
+icm_shard_r23,bench_eco_first_full_live,267
+icm_shard_r23,bench_eco_first_full_live_shard0,330
+icm_shard_r23,bench_eco_first_full_live_shard1,331
+icm_shard_r23,bench_eco_first_full_live_shard2,366
+icm_shard_r23,bench_eco_first_full_live_shard3,267
+icm_shard_r23,bench_first_table_full_occupancy,1005
+icm_shard_r23,bench_occupancy,770
+icm_shard_r23,bench_ops_per_kcycle,2000
+icm_shard_r23,bench_random_ops_per_kcycle,1706
+icm_shard_r23,bench_stash_max,6
+icm_shard_r23,bench_steady_end_ns,25395
+icm_shard_r23,bench_steady_start_ns,5395
+icm_shard_r23,cell_area_um2,3474.44
+icm_shard_r23,core_area_um2,19408
+icm_shard_r23,die_area_um2,20017
+icm_shard_r23,excepted_endpoints,14367
+icm_shard_r23,exceptions,9
+icm_shard_r23,hold_slack_ns,0.009325
+icm_shard_r23,max_delays_ns,15
+icm_shard_r23,period_ns,1
+icm_shard_r23,power_mw,70.2976
+icm_shard_r23,setup_slack_ns,0.067977
+icm_shard_r23,synth_cells,19521
+icm_shard_r23,timed_endpoints,25427
+icm_shard_r23,wire_length_um,180579
 icm_shard_ring,bench_cycles,30565
 icm_shard_ring,bench_eco_first_full_live,315
 icm_shard_ring,bench_eco_first_full_live_shard0,319
