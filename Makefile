@@ -202,3 +202,4 @@ include grade/grade.mk
 include spare/spare.mk
 include r22/r22.mk
 include r23/r23.mk
+include r24/r24.mk

@@ -21,6 +21,8 @@ HANDOFF_SHARD_R22 ?= build/r22/pnr/icm_shard
 HANDOFF_TOP_R22 ?= build/r22/pnr/eurydome_icm
 HANDOFF_SHARD_R23 ?= build/r23/pnr/icm_shard
 HANDOFF_TOP_R23 ?= build/r23/pnr/eurydome_icm
+HANDOFF_SHARD_R24 ?= build/r24/pnr/icm_shard
+HANDOFF_TOP_R24 ?= build/r24/pnr/eurydome_icm
 
 # the targets and scripts that write the copied files, for the manifests
 handoff_origin_icm_shard_frozen_db ?= pnr-fill, flow/final.tcl
@@ -65,6 +67,12 @@ handoff_origin_icm_shard_r23_lef ?= r23-shard, flow/abstract.tcl
 handoff_origin_icm_shard_r23_lib ?= r23-shard, flow/views.tcl
 handoff_origin_eurydome_icm_r23_db ?= r23-top, flow/top_final.tcl
 handoff_origin_eurydome_icm_r23_gds ?= r23-top, scripts/merge_gds.py
+handoff_origin_icm_shard_r24_db ?= r24-shard, flow/final.tcl
+handoff_origin_icm_shard_r24_gds ?= r24-shard, scripts/merge_gds.py
+handoff_origin_icm_shard_r24_lef ?= r24-shard, flow/abstract.tcl
+handoff_origin_icm_shard_r24_lib ?= r24-shard, flow/views.tcl
+handoff_origin_eurydome_icm_r24_db ?= r24-top, flow/top_final.tcl
+handoff_origin_eurydome_icm_r24_gds ?= r24-top, scripts/merge_gds.py
 
 # one session of flow/handoff.tcl: $(1) log, $(2) variables
 # SDC_FOR_VIEWS and SIGNOFF_MODE are cleared, so that each step sees only the mode that it is given.
@@ -215,8 +223,10 @@ $(eval $(call handoff_shard,r22,$(HANDOFF_SHARD_R22),handoff-shard-r22,constrain
 $(eval $(call handoff_top,r22,$(HANDOFF_TOP_R22),handoff-top-r22,constraints/eurydome_icm_r22.sdc))
 $(eval $(call handoff_shard,r23,$(HANDOFF_SHARD_R23),handoff-shard-r23,constraints/icm_shard_r23.sdc))
 $(eval $(call handoff_top,r23,$(HANDOFF_TOP_R23),handoff-top-r23,constraints/eurydome_icm_r23.sdc))
+$(eval $(call handoff_shard,r24,$(HANDOFF_SHARD_R24),handoff-shard-r24,constraints/icm_shard_r24.sdc))
+$(eval $(call handoff_top,r24,$(HANDOFF_TOP_R24),handoff-top-r24,constraints/eurydome_icm_r24.sdc))
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-ring handoff-1ghz handoff-spare handoff-r22 handoff-r23
+.PHONY: handoff handoff-frozen handoff-eco handoff-ring handoff-1ghz handoff-spare handoff-r22 handoff-r23 handoff-r24
 handoff-frozen: handoff-shard-frozen handoff-top-frozen
 handoff-eco: handoff-shard-eco handoff-top-eco
 handoff-ring: handoff-shard-ring handoff-top-ring
@@ -224,4 +234,5 @@ handoff-1ghz: handoff-shard-1ghz handoff-top-1ghz
 handoff-spare: handoff-shard-spare handoff-top-spare
 handoff-r22: handoff-shard-r22 handoff-top-r22
 handoff-r23: handoff-shard-r23 handoff-top-r23
-handoff: handoff-frozen handoff-eco handoff-ring handoff-1ghz handoff-spare handoff-r22 handoff-r23
+handoff-r24: handoff-shard-r24 handoff-top-r24
+handoff: handoff-frozen handoff-eco handoff-ring handoff-1ghz handoff-spare handoff-r22 handoff-r23 handoff-r24
