@@ -704,7 +704,7 @@ def plural(count, word):
     return f"{count} {word}" if count == 1 else f"{count} {word}s"
 
 
-def path_text(reached, net, graph):
+def path_text(reached, net, graph, direct):
     hops = []
     while reached[net] is not None:
         net, index, pin = reached[net]
@@ -721,13 +721,14 @@ def path_text(reached, net, graph):
         words.append(f"{graph.names[index]}/{pin}")
     if gates:
         words.append(plural(gates, "gate"))
-    return " > ".join(words) or "the port"
+    return " > ".join(words) or direct
 
 
-def propagate(graph, domains, source, source_domain, ports, report):
-    start = graph.design.find(source)
-    reached = {start: None}
-    queue = deque([start])
+def propagate(graph, domains, source, source_domain, ports, report, starts=None, guarded=None):
+    direct = "its output" if starts else "the port"
+    starts = starts or [graph.design.find(source)]
+    reached = dict.fromkeys(starts)
+    queue = deque(starts)
     counts = {"own": 0, "synchronized": 0, "violation": 0, "unclassified": 0, "port": 0}
     while queue:
         net = queue.popleft()
@@ -751,21 +752,80 @@ def propagate(graph, domains, source, source_domain, ports, report):
                         continue
                     domain = domains.of.get(index)
                     role = pin_role(cell, pin, domains.data_pin(index) if cell.kind == "flop" else None)
-            following = domains.second_stage(index) if role == "data" and domain != source_domain else None
+            guard = guarded.get(index) if guarded and role == "data" else None
+            following = domains.second_stage(index) if role == "data" and (domain != source_domain or guard) else None
             if domain == "-":
                 verdict = "port"
             elif domain is None:
                 verdict = "unclassified"
-            elif domain == source_domain:
+            elif domain == source_domain and not guard:
                 verdict = "own"
             elif following:
                 verdict, role = "synchronized", f"first stage, then {following}"
             else:
                 verdict = "violation"
+                if guard:
+                    role = f"data of {guard}"
             counts[verdict] += 1
             if verdict != "own":
-                report.append((verdict, source, end, domain or "?", role, path_text(reached, net, graph)))
-    return counts
+                report.append((verdict, source, end, domain or "?", role, path_text(reached, net, graph, direct)))
+    return counts, reached
+
+
+# register crossings
+
+def crossing_instance(name, patterns):
+    parts = re.split(r"([./])", name)
+    for position in range(0, len(parts) - 1, 2):
+        if any(fnmatch.fnmatchcase(parts[position], pattern) for pattern in patterns):
+            return "".join(parts[:position + 1])
+    return None
+
+
+def guarded_flops(graph, domains, patterns):
+    guarded = {}
+    instances = set()
+    for index, name in enumerate(graph.names):
+        cell = graph.cell(index)
+        instance = crossing_instance(name, patterns) if cell and cell.kind == "flop" else None
+        if instance:
+            guarded[index] = "a crossing flop"
+            instances.add(instance)
+
+    # readers, through logic alone from each crossing flop's outputs
+    for index in sorted(guarded, key=lambda index: graph.names[index]):
+        if guarded[index] != "a crossing flop":
+            continue
+        queue = deque(graph.pins[index][pin] for pin in graph.cell(index).outputs() if pin in graph.pins[index])
+        seen = set()
+        while queue:
+            net = queue.popleft()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in graph.loads.get(net, []):
+                cell = graph.cell(load) if load is not None else None
+                if cell is None:
+                    continue
+                if cell.kind == "logic":
+                    queue.extend(graph.pins[load][output] for output in cell.outputs() if output in graph.pins[load])
+                elif cell.kind == "flop" and load not in guarded and pin == domains.data_pin(load):
+                    guarded[load] = f"a reader of {graph.names[index]}"
+    return guarded, instances
+
+
+def asynchronous_sources(graph):
+    sources = []
+    for index in range(len(graph.names)):
+        cell = graph.cell(index)
+        if cell is None or cell.kind not in ("flop", "latch"):
+            continue
+        for pin in sorted(cell.asynchronous):
+            net = graph.pins[index].get(pin)
+            if net is not None and graph.trace_back(net, set())[0] != "constant":
+                sources.append(index)
+                break
+    return sources
 
 
 # command line
@@ -781,7 +841,16 @@ def domain_table(text):
 def main():
     parser = argparse.ArgumentParser(description="Fails where a reset of one clock domain, asserted "
                                      "asynchronously, reaches the other domain other than at the data "
-                                     "pin of a synchronizer's first stage.")
+                                     "pin of a synchronizer's first stage.",
+                                     epilog="With --crossing, a crossing flop is a flop whose hierarchical "
+                                     "name has a level that matches one of the patterns (u_crossing), and "
+                                     "a strobe reader is a flop outside the crossings whose data pin is "
+                                     "reached from the output of a crossing flop through logic alone. Every "
+                                     "reset port, every output of a flop whose asynchronous set or clear "
+                                     "is not tied off (the reset synchronizers) and all logic behind them "
+                                     "count as resets that assert asynchronously to every clock, own "
+                                     "domain included. Such a reset may reach the data pin of a crossing "
+                                     "flop or a strobe reader only at a synchronizer's first stage.")
     parser.add_argument("--netlist", nargs="+", required=True, help="structural Verilog files")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="liberty files, plain or gzipped")
@@ -793,6 +862,9 @@ def main():
     parser.add_argument("--ports", type=domain_table, metavar="PORT:CLOCK,...",
                         help="domains of the output ports, checked like partition pins")
     parser.add_argument("--scan-enable", default="scan_en", help="scan enable port, held at 0 in function")
+    parser.add_argument("--crossing", nargs="+", metavar="LEVEL",
+                        help="hierarchy levels of the register crossings, glob patterns, which also checks "
+                        "each domain's own reset at the crossing flops and strobe readers")
     parser.add_argument("--verbose", action="store_true", help="list the output ports reached too")
     arguments = parser.parse_args()
     began = time.time()
@@ -831,17 +903,46 @@ def main():
     print("sequential cells by clock: " + ", ".join(
         f"{clock} {sum(1 for domain in domains.of.values() if domain == clock)}" for clock in arguments.clock))
 
+    # crossing flops and strobe readers
+    guarded = None
+    if arguments.crossing:
+        guarded, instances = guarded_flops(graph, domains, arguments.crossing)
+        if not instances:
+            problems.append(f"no flop lies in an instance named {' or '.join(arguments.crossing)}")
+
+        def by_clock(readers):
+            counts = dict.fromkeys(arguments.clock, 0)
+            for index, label in guarded.items():
+                if label.startswith("a reader") == readers and domains.of.get(index) in counts:
+                    counts[domains.of[index]] += 1
+            return ", ".join(f"{clock} {count}" for clock, count in counts.items())
+
+        print(f"register crossings: {', '.join(sorted(instances)) or 'none'}; "
+              f"crossing flops by clock: {by_clock(False)}; strobe readers by clock: {by_clock(True)}")
+
     # each reset
     report = []
     failures = 0
+    covered = set()
+    sources = []
     for item in arguments.reset:
         port, _, domain = item.partition("=")
         if port not in design.ports or domain not in arguments.clock:
             problems.append(f"reset {item} names no port of {arguments.top} or no clock")
             continue
-        counts = propagate(graph, domains, port, domain, arguments.ports, report)
+        sources.append((port, domain, None))
+    if guarded is not None:
+        for index in asynchronous_sources(graph):
+            outputs = [graph.pins[index][pin] for pin in graph.cell(index).outputs() if pin in graph.pins[index]]
+            sources.append((graph.names[index], domains.of.get(index), outputs))
+    for source, domain, starts in sources:
+        # a flop that a reset port clears is checked with that port
+        if starts and covered.issuperset(starts):
+            continue
+        counts, reached = propagate(graph, domains, source, domain, arguments.ports, report, starts, guarded)
+        covered.update(reached)
         failures += counts["violation"] + counts["unclassified"]
-        print(f"{port} ({domain}): {plural(counts['own'], 'pin')} of its own domain, "
+        print(f"{source} ({domain or '?'}): {plural(counts['own'], 'pin')} of its own domain, "
               f"{plural(counts['synchronized'], 'synchronizer')}, {plural(counts['violation'], 'violation')}, "
               f"{counts['unclassified']} unclassified")
     for verdict, source, end, domain, role, path in report:
