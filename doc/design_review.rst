@@ -469,14 +469,16 @@ the interface specification, on the plan's Release 2.2 section. No case was simu
      - medium
      - Release 2.3: each half takes only its own reset, and the other domain's reaches it as a reset
        request through a synchronizer, held until echoed. Request and acknowledge return to zero, so a
-       reset only lowers them (the plan's Release 2.3).
-     - ``make check-crossing-reset-r23`` (each load of a half given the other domain's reset an edge
-       late, each synchronizer an edge early or late), ``make check-reset-crossing-r23`` (netlists)
-     - fixed in 2.3
+       reset only lowers them (the plan's Release 2.3). Release 2.4: each half takes its own reset
+       through a synchronizer of its own clock too, so no reset reaches its loads an edge apart (R23-5).
+     - ``make check-crossing-reset-r24`` (each load of a half given either domain's reset an edge
+       late, each synchronizer an edge early or late), ``make check-reset-crossing-r24`` (netlists)
+     - fixed in 2.4
 
 Release 2.3 was reviewed after its RTL and first layout, by a reviewer given the requirements, the plan
 and the interface specification, on the plan's Release 2.3 section. No case was simulated in the
-review.
+review. R23-5 was found after release 2.3's sign-off, in simulation of its crossing with the core
+reset reaching the core half's loads an edge apart.
 
 .. list-table::
    :header-rows: 1
@@ -524,4 +526,55 @@ review.
      - low
      - The plan lists both races and why each outcome is one that the specification allows.
      - ``+test=ring_reset``, ``+test=core_reset``
+     - stated
+   * - R23-5
+     - A core reset reaches ``acknowledge`` before a ``clk`` edge and ``core_reset_request`` after it.
+       The acknowledge of a finished read of ``tick_divider`` falls while the half is still up, so the
+       half strobes the read again in the reset's first cycle, and the answer register takes the reset
+       value (0x0001) over the value read (0x0006), which the ring half answers with ack. The ring half
+       has the same structure for a ring reset.
+     - high
+     - Release 2.4: each half takes its own reset through a synchronizer of its own clock, and so do its
+       station and the registers behind it, so their loads take it at one timed edge (the plan's Release
+       2.4).
+     - ``make check-crossing-reset-r24`` (each load of a half given its own reset an edge late, after
+       each reset alone, idle, in flight and with the acknowledge high), ``make
+       check-reset-crossing-r24`` (netlists)
+     - fixed in 2.4
+
+Release 2.4 was reviewed after its first RTL and layout, by a reviewer given the requirements, the plan
+and the interface specification, on the plan's Release 2.4 section. No case was simulated in the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - done
+   * - R24-1
+     - A ``rst_n`` pulse with no ``clk`` edge in it, while a write of ``tick_divider`` is outstanding.
+       The top's ``icm_reset_sync`` is sampled low only at ``clk`` edges 0 and 1, and the core half,
+       behind its own synchronizer, takes the reset only at edges 2 and 3, so it does the write at edge
+       0. No ``ring_clk`` edge samples the reset's level, and the ring half takes the answer before the
+       reset request reaches it: ``late`` reads 0x0001 with ``tick_divider`` at 1, where the
+       specification gives 0x0002.
+     - medium
+     - The level that the ring half samples (``core_running``) falls with ``rst_n`` and rises only once
+       the ring half has echoed the reset's request, so the ring half is held down from the fall until
+       the handshake holds it (the plan's Release 2.4).
+     - ``make check-crossing-reset-r24`` (0.5 ns pulses at every phase), ``+test=core_reset``
+     - fixed in 2.4
+   * - R24-2
+     - After a core reset shorter than the handshake's round trip the top's core registers answer later
+       than the 4th ``ring_clk`` edge after ``clk`` edge 4, which Reset and initialization stated without
+       that condition.
+     - low
+     - The specification and the plan's reset table give the condition (at least four ``ring_clk`` and
+       16 ``clk`` cycles) and refer a shorter reset to the later end.
+     - ``+test=core_reset`` (reads at the end edge after 8-cycle and 24-cycle resets at the top)
      - stated

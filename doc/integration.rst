@@ -525,6 +525,22 @@ header at the 5th ``ring_clk`` edge. A core reset reaches the ring two ``ring_cl
 ``ring_clk`` cycles, and an access cut by a ring reset is done if one ``clk`` edge came before the
 reset's first ``ring_clk`` edge.
 
+Release 2.4 at the ports
+------------------------
+
+Release 2.4 is release 2.3 with register crossings whose halves take their own clock domain's reset
+through a synchronizer of their own clock, and replaces it. Pins, pin order, outlines, memories, supply
+pins, bump sites, clocks, port budgets, scan ports and spare cells are those of release 2.3. Both levels
+are laid out again, so its views, chain lists and scan patterns are its own, in
+``build/handoff/*/r24``, with constraints/icm_shard_r24.sdc and constraints/eurydome_icm_r24.sdc.
+
+Only the configuration ring's timing after a reset differs, as the interface specification gives it.
+The stations take ``ring_rst_n`` at the 3rd ``ring_clk`` edge after it falls, so a frame in flight goes
+on for two more cycles, and the first header after a ring reset is accepted from the 5th edge (the 7th
+for a core-register frame). The core registers and the tick take ``rst_n`` at the 3rd ``clk`` edge after
+it falls, the top's core registers answer from the 4th ``ring_clk`` edge after ``clk`` edge 4, and the
+tick first advances at ``clk`` edge 4. The request ports and their ready timing are unchanged.
+
 Estimates
 ---------
 

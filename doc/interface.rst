@@ -260,7 +260,7 @@ Deadlines and expiries
 ----------------------
 
 The top keeps a 16-bit tick, which advances by one every ``tick_divider`` core cycles. After a core
-reset the tick is 0 and first advances at the 2nd rising edge of ``clk`` after the one at which
+reset the tick is 0 and first advances at the 4th rising edge of ``clk`` after the one at which
 ``rst_n`` is first sampled high. An armed context has a deadline stamp, set to tick + timeout (modulo
 2^16) by the insert or frame event that armed it. The tick used is the one at the shard when the
 operation executes, which lies between the tick at the request's acceptance and the tick at its
@@ -355,16 +355,20 @@ synchronously inside. During a core reset, and during the table clear that follo
 shards empty their tables, the request ports show ready low, and responses and expiries in flight are
 lost. The request ports show ready from the 264th rising edge of ``clk`` after the one at which
 ``rst_n`` is first sampled high. The configuration registers held in the core domain return to their
-defaults. A ring frame that addresses a shard's core register during the core reset or the table
-clear, or a top core register during the core reset, is answered not_ready. The top's core registers
-answer a frame whose access edge (see Outstanding ring accesses) is at or after the 4th rising edge
-of ``ring_clk`` after the 2nd rising edge of ``clk`` after the one at which ``rst_n`` is first
-sampled high.
+defaults. They, the tick and the core half of each station's register crossing take the reset at the
+3rd rising edge of ``clk`` after ``rst_n`` falls. A ring frame that addresses a shard's core register
+during the core reset or the table clear, or a top core register during the core reset, is answered
+not_ready. After a core reset in which ``rst_n`` stays low for at least four ``ring_clk`` cycles and 16
+``clk`` cycles, the top's core registers answer a frame whose access edge (see Outstanding ring
+accesses) is at or after the 4th rising edge of ``ring_clk`` after the 4th rising edge of ``clk`` after
+the one at which ``rst_n`` is first sampled high. After a shorter one they answer from the later edge
+that Outstanding ring accesses gives.
 
 ``ring_rst_n`` resets the ring stations and loses any frame in flight. The core logic keeps running and
-the core registers keep their values. The first frame is accepted at ``ring_in`` when its header arrives
-at or after the 3rd rising edge of ``ring_clk`` after the one at which ``ring_rst_n`` is first sampled
-high. The ring must stay idle until then, because the stations leave reset at different edges and a
+the core registers keep their values. The stations take the reset at the 3rd rising edge of
+``ring_clk`` after ``ring_rst_n`` falls, so a frame in flight goes on for two more cycles. The first
+frame is accepted at ``ring_in`` when its header arrives at or after the 5th rising edge of ``ring_clk``
+after the one at which ``ring_rst_n`` is first sampled high. The ring must stay idle until then, because the stations leave reset at different edges and a
 station can take a byte of an earlier frame as a header.
 
 Configuration ring
@@ -505,8 +509,9 @@ are empty.
    * - meeting on the ring
      - outcome
    * - ring reset during a frame
-     - the frame is lost and core registers keep their values. A write whose data bytes had passed the
-       station before the reset may still take effect, exactly once
+     - the frame is lost and core registers keep their values. A write whose byte 3 entered the station
+       before the 3rd rising edge of ``ring_clk`` after ``ring_rst_n`` falls may still take effect,
+       exactly once
    * - core reset during a frame that addresses a core register
      - not_ready and nothing written, and the register is at its default afterwards. A reset whose
        ``rst_n`` falls in the last two ``ring_clk`` cycles before byte 10 enters the station leaves the
@@ -588,7 +593,7 @@ shows when the access has been done and how it ended. Only the rules below chang
      - ``late``, read-only, answered by the station itself
    * - core-register frames after a ring reset
      - answered as usual from a header at the 3rd rising edge of ``ring_clk``
-     - not_ready until ``clk`` has run, and with ``clk`` running as usual from a header at the 5th
+     - not_ready until ``clk`` has run, and with ``clk`` running as usual from a header at the 7th
        rising edge of ``ring_clk`` (see below)
    * - a core reset after byte 8 of a read has left the station
      - turns the status into not_ready
@@ -645,11 +650,11 @@ edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after that edge, so it
 once ``clk`` has run. With both clocks at their rated frequencies that is before the access edge of a
 frame that follows back to back. After a core reset a station's crossing takes accesses from the 4th
 rising edge of ``ring_clk`` after the ``clk`` edge at which it ends the reset. That edge is the later of
-two. One is the 2nd rising edge of ``clk`` after the one at which ``rst_n`` is first sampled high at
-the top, and the 4th at a shard. The other is the 3rd rising edge of ``clk`` after the 3rd rising edge
-of ``ring_clk`` after the first rising edge of ``clk`` after ``rst_n`` falls, which comes first when
-``rst_n`` stays low for at least four ``ring_clk`` cycles and 16 ``clk`` cycles. A core reset that
-falls while the core half's reset request of an earlier one still stands joins that handshake, and the
+two. One is the 4th rising edge of ``clk`` after the one at which ``rst_n`` is first sampled high at
+the top, and the 6th at a shard. The other is the 3rd rising edge of ``clk`` after the 3rd rising edge
+of ``ring_clk`` after the 3rd rising edge of ``clk`` after ``rst_n`` falls, which comes first when
+``rst_n`` stays low for at least four ``ring_clk`` cycles and 16 ``clk`` cycles. A core reset that the
+core half takes while its reset request of an earlier one still stands joins that handshake, and the
 count starts from the earlier reset's fall. One that comes later, before the crossing has ended the
 earlier one, ends only after that one has. A shard, which is
 then in the table clear, ends such an access with not_ready. ``late`` leaves 0x0008 at the third rising edge of ``ring_clk``
@@ -671,8 +676,8 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
    * - a second core-register frame to the station while an access is outstanding
      - not_ready, and nothing done. ``late`` is unchanged
    * - a core reset while an access is outstanding
-     - the access is dropped, unless the ``clk`` edge that does it came first, and the register is at
-       its default after the reset in both cases. ``late`` reads 0x0002 from the third ``ring_clk`` edge
+     - the access is dropped, unless the ``clk`` edge that does it comes before the 3rd rising edge of
+       ``clk`` after ``rst_n`` falls, and the register is at its default after the reset in both cases. ``late`` reads 0x0002 from the third ``ring_clk`` edge
        after ``rst_n`` falls, or 0x0001 if the answer returned by the first ``ring_clk`` edge after it
    * - a core reset in the last two ``ring_clk`` cycles before the deadline of an access without an
        answer
@@ -690,24 +695,24 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
        station
    * - a ring reset while an access is outstanding
      - the frame and ``late`` are cleared. If a rising edge of ``clk`` has come between the access edge
-       and the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, the access is done at the
+       and the 3rd rising edge of ``ring_clk`` after ``ring_rst_n`` falls, the access is done at the
        third rising edge of ``clk`` after the access edge, and otherwise it is dropped. The ring does not
        show which, so the register is read back once ``clk`` runs
    * - core-register frames after a ring reset
      - not_ready until the crossing's core half has seen the ring reset begin and end, three rising
-       edges of ``clk`` for each. The ring half ends the reset at the later of ``ring_clk`` edge 2 at
-       the top (edge 4 at a shard), counting from 0 at the edge that first samples ``ring_rst_n`` high,
-       and the 3rd rising edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after the first
-       rising edge of ``ring_clk`` after ``ring_rst_n`` falls. The crossing takes accesses from the 3rd
+       edges of ``clk`` for each. The ring half ends the reset at the later of ``ring_clk`` edge 4 at
+       the top (edge 6 at a shard), counting from 0 at the edge that first samples ``ring_rst_n`` high,
+       and the 3rd rising edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after the 3rd
+       rising edge of ``ring_clk`` after ``ring_rst_n`` falls, at which the ring half takes the reset. The crossing takes accesses from the 3rd
        rising edge of ``ring_clk`` after the 3rd rising edge of ``clk`` after that end. A ring reset that
        comes while the core half still echoes an earlier one starts its own handshake at the
        ``ring_clk`` edge at which the crossing would otherwise have taken its first access, and that edge
-       counts as the reset's first rising edge of ``ring_clk`` in the rule above. A ring reset that falls
-       while the ring half's reset request of an earlier one still stands joins that handshake, and
-       the count starts from the earlier reset's first edge. After one ring reset
-       with ``clk`` running as usual, a frame whose header arrives at or after the 5th rising edge of
-       ``ring_clk`` after the one at which ``ring_rst_n`` is first sampled high is answered as usual. Frames for
-       ``id``, ``scratch`` and ``late`` are answered from the 3rd, as before
+       counts as the reset's 3rd rising edge of ``ring_clk`` in the rule above. A ring reset that the
+       ring half takes while its reset request of an earlier one still stands joins that handshake, and
+       the count starts from the earlier reset's 3rd edge. After one ring reset with ``clk`` running as
+       usual, a frame whose header arrives at or after the 7th rising edge of ``ring_clk`` after the one
+       at which ``ring_rst_n`` is first sampled high is answered as usual. Frames for ``id``,
+       ``scratch`` and ``late`` are answered from the 5th
    * - the first core-register frame after ``clk`` restarts
      - not_ready while the outstanding access has not ended. A frame whose byte 1 (read) or byte 3
        (write) reaches the station after a read of ``late`` returned a value other than 0x0008 finds the

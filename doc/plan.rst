@@ -341,8 +341,9 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are active low. Each passes through an ``icm_reset_sync`` in the top
 (asynchronous assertion, release after two flops of its clock) and reaches the partitions from there.
 Each partition synchronizes both again in their own domains. Inside both domains the reset is
-synchronous, and only control state is reset. A register crossing's half takes only its own domain's
-reset, and the other domain's reaches it as data through synchronizers (see Release 2.3).
+synchronous, and only control state is reset. A register crossing's half takes its own domain's reset
+through a synchronizer of its own clock, as do its station or the registers behind it, and the other
+domain's reset reaches it as data through synchronizers (see Releases 2.3 and 2.4).
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +396,11 @@ simulation in the named testbench run.
      - ``+test=core_reset``
    * - ``rst_n``
      - ring, top core registers
-     - access edge at the 4th ``ring_clk`` edge after ``clk`` edge 2, at which the crossing's core half
-       first samples its reset high and lowers its reset request: two ``ring_clk`` flops take the request
-       at the 2nd, the echo falls at the 3rd, and the ring half accepts from then on
+     - access edge at the 4th ``ring_clk`` edge after ``clk`` edge 4, the first at which the crossing's
+       core half is out of its reset (two flops of the top's reset synchronizer and two of the half's
+       own) and lowers its reset request: two ``ring_clk`` flops take the request at the 2nd, the echo
+       falls at the 3rd, and the ring half accepts from then on. This holds for a reset of at least four
+       ``ring_clk`` and 16 ``clk`` cycles, and a shorter one ends when its handshake has (Release 2.3)
      - ``+test=core_reset``
    * - ``rst_n``
      - ring, shard core registers
@@ -406,9 +409,10 @@ simulation in the named testbench run.
      - ``+test=core_reset``
    * - ``ring_rst_n``
      - ``ring_in``
-     - ``ring_clk`` edge 3, counting from 0 at the first edge that samples ``ring_rst_n`` high: the top's
-       station leaves reset at edge 2 and the shards' stations, behind two more synchronizer flops, at edge
-       4, which a header sent at edge 3 reaches one station later
+     - ``ring_clk`` edge 5, counting from 0 at the first edge that samples ``ring_rst_n`` high: the top's
+       station leaves reset at edge 4, behind the top's reset synchronizer and its crossing's, and the
+       shards' stations, behind two more synchronizer flops, at edge 6, which a header sent at edge 5
+       reaches one station later
      - ``+test=ring_reset``
    * - ``ring_rst_n``
      - request, response, expiry
@@ -418,7 +422,7 @@ simulation in the named testbench run.
 The core half of a crossing has echoed the ring reset three ``clk`` cycles after it began, and the ring
 half lowers its reset request at the first edge after its release. The handshake ends three ``clk``
 cycles and two ``ring_clk`` cycles later, so a core-register frame whose header is sent at ``ring_clk``
-edge 5 or later is answered normally.
+edge 7 or later is answered normally.
 
 Pins
 ----
@@ -1284,8 +1288,7 @@ synchronized acknowledge is high while ``request`` is high (``cfg_done``), and t
 It takes no new access until the acknowledge has fallen again. A reset only lowers ``request`` or
 ``acknowledge``, and a fall is never an access or an answer.
 
-Each half takes only its own domain's reset, at its own clock's edges, so its flops, its strobe and the
-strobe's readers change together. The other domain's reset reaches it as a reset request through a
+Each half takes only its own domain's reset, at its own clock's edges. The other domain's reset reaches it as a reset request through a
 two-flop synchronizer. The ring reset raises ``ring_reset_request`` in the ring half. The core half,
 seeing it, takes no request and echoes it in ``ring_reset_echo``, and the ring half lowers the request
 when the echo arrives and stays down until the echo has fallen. The core reset works the same way with
@@ -1315,6 +1318,12 @@ port, would reach the ring half through the level synchronizer and not the core 
 do an access that the ring half dropped. The crossing's check applies its resets through the same
 synchronizers as the design, and keeps the straight form as a second mode (``+raw_resets``), in which
 56 of its cases fail in that way.
+
+The half's own flops take that reset straight from the ``icm_reset_sync``, whose output asserts at no
+edge of the half's clock, so two of them can take it an edge apart. The acknowledge of a finished
+access can then fall while the reset request is still low, and the half strobes the held access again
+in the reset's first cycle, with registers that are already in reset. Their answer replaces the real
+one in the answer register, which the ring half then takes. Release 2.4 mends it.
 
 A core reset shorter than the handshake's round trip (about four ``ring_clk`` cycles and three ``clk``
 cycles) ends when the echo has come back, and a ring reset likewise, so the first access after such a
@@ -1352,3 +1361,75 @@ simulation without delays, which the interface specification states.
 Back-to-back frames still find the crossing free at the rated clocks. A write followed by a read is the
 closest pair, with 9 ``ring_clk`` cycles between their access edges, and the crossing is free after 6 in
 simulation (8 with each synchronizer one edge late).
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with register crossings whose halves take their own domain's reset through a
+synchronizer of their own clock. The change is in every crossing, the top's and the four shards', so
+both levels are laid out again (r24/) with release 2.3's floorplan, spare groups, flow and constraints.
+Releases up to 2.3 stay buildable as they are.
+
+Register crossings
+~~~~~~~~~~~~~~~~~~
+
+A level's reset asserts at no edge of its clock, because its ``icm_reset_sync`` clears asynchronously.
+The core logic takes it at the next edge, and two of its flops may take it an edge apart, which does no
+harm there because every flop ends the reset in its reset state. A crossing half must not see that
+spread, because a reset that lowers one handshake flop before another is taken as an access or an
+answer. Each half therefore passes its own domain's reset through an ``icm_sync2`` of its own clock
+(``u_core_reset_own``, ``u_ring_reset_own``) and takes only that synchronizer's output, so its flops,
+its strobe and the strobe's readers take the reset at one edge, the third after it falls. The readers
+take the same output: the core registers behind the crossing (the top's ``tick_divider``, a shard's
+``inject`` and monitoring counters), the top's tick generator, which loads the divider, and the ring
+station, whose flops make ``cfg_valid`` and take ``cfg_done``. Their paths from the synchronizer are
+timed like any other path of the clock. The ring half still takes the core reset as a level through
+``u_core_running_sync``, and that level falls with ``rst_n``, so the ring half drops an access at the same
+``ring_clk`` edges as in release 2.3. The level (``core_running``) now rises only once the ring half has
+echoed the reset's request. A reset pulse with no ``clk`` edge in it releases the top's
+``icm_reset_sync`` one edge after it falls, before the core half takes the reset, and a level that
+followed it could end before any ``ring_clk`` edge sampled it, while the core half still did an access
+whose answer the ring half would then take.
+
+Until the third edge the half works as before. An access that the core half strobes in that time is
+done by registers that have not yet taken the reset, so its answer is that access's. The ring half
+takes it only if it returns by the first ``ring_clk`` edge after ``rst_n`` falls, as in release 2.3, and
+the register is at its default after the reset either way. A station goes on with a frame for two
+``ring_clk`` cycles after ``ring_rst_n`` falls, so a write whose byte 3 enters it before the third edge
+can still be done, once. Every reset also ends two edges later at the halves, their stations and their
+registers than in release 2.3.
+
+A core reset pulse with no ``clk`` edge in it, applied straight to the crossing's port, still reaches
+the ring half and not the core half. The design never applies one, and the crossing's check keeps that
+form as its ``+raw_resets`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - release 2.3
+     - release 2.4
+   * - a half, its station and its registers take their reset
+     - at the 1st edge of their clock after it falls
+     - at the 3rd
+   * - top core registers after a core reset
+     - access edge from ``ring_clk`` edge 4 after ``clk`` edge 2
+     - after ``clk`` edge 4
+   * - a shard's crossing ends a core reset
+     - at ``clk`` edge 4
+     - at edge 6
+   * - the tick after a core reset
+     - first advances at ``clk`` edge 2
+     - at edge 4
+   * - first header after a ring reset
+     - ``ring_clk`` edge 3
+     - edge 5
+   * - first core-register header after a ring reset
+     - ``ring_clk`` edge 5
+     - edge 7
+   * - access cut by a ring reset
+     - done if a ``clk`` edge came before the first ``ring_clk`` edge after ``ring_rst_n`` fell
+     - before the third
+
+The cost is two synchronizers of two flops in each crossing, 20 flops in the block, and two more cycles
+of each clock after each reset.
