@@ -88,7 +88,7 @@ equiv: build/equiv/place_icm_shard/pass
 # sign-off
 # Full runs write build/signoff/NAME; the quick runs of CI keep their own folders.
 .PHONY: signoff-ci signoff-ci-shard signoff-ci-top signoff-ci-ring signoff-ci-1ghz signoff-ci-spare signoff-ci-r22
-.PHONY: signoff-ci-r23-shard signoff-ci-r23-top early early-shard early-top lock
+.PHONY: signoff-ci-r23 signoff-ci-r24-shard signoff-ci-r24-top early early-shard early-top lock
 lock:
 	$(SIGNOFF) lock
 
@@ -104,17 +104,20 @@ signoff-ci-ring: ring-src
 signoff-ci-1ghz: grade-src
 	$(SIGNOFF) run signoff/icm_shard_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/icm_shard_1ghz
 	$(SIGNOFF) run signoff/eurydome_icm_1ghz.toml -j 6 --only lock,design,bench --out build/signoff-ci/eurydome_icm_1ghz
-# release 2.1's base has the grade's RTL and bench; releases 2.2 and 2.3 have their own
+# release 2.1's base has the grade's RTL and bench; releases 2.2 to 2.4 have their own
 signoff-ci-spare: grade-src
 	$(SIGNOFF) run signoff/icm_shard_spare.toml -j 6 --only lock,design --out build/signoff-ci/icm_shard_spare
 	$(SIGNOFF) run signoff/eurydome_icm_spare.toml -j 6 --only lock,design --out build/signoff-ci/eurydome_icm_spare
 signoff-ci-r22: r22-src
 	$(SIGNOFF) run signoff/icm_shard_r22.toml -j 6 --only lock,design --out build/signoff-ci/icm_shard_r22
 	$(SIGNOFF) run signoff/eurydome_icm_r22.toml -j 6 --only lock,design --out build/signoff-ci/eurydome_icm_r22
-signoff-ci-r23-shard: r23-src
-	$(SIGNOFF) run signoff/icm_shard_r23.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/icm_shard_r23
-signoff-ci-r23-top: r23-src
-	$(SIGNOFF) run signoff/eurydome_icm_r23.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm_r23
+signoff-ci-r23: r23-src
+	$(SIGNOFF) run signoff/icm_shard_r23.toml -j 6 --only lock,design --out build/signoff-ci/icm_shard_r23
+	$(SIGNOFF) run signoff/eurydome_icm_r23.toml -j 6 --only lock,design --out build/signoff-ci/eurydome_icm_r23
+signoff-ci-r24-shard: r24-src
+	$(SIGNOFF) run signoff/icm_shard_r24.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/icm_shard_r24
+signoff-ci-r24-top: r24-src
+	$(SIGNOFF) run signoff/eurydome_icm_r24.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci/eurydome_icm_r24
 
 # whole sign-off of the partition on its routed layout and hand-off views, one run at a time
 .PHONY: signoff-shard
@@ -130,8 +133,9 @@ early-top: $(TOP_NETLIST)
 
 # continuous integration
 # Every step runs, three at a time, each with its log in build/ci; the run fails if any step fails.
-ci_steps = ci-bench-r23-shard ci-bench-r23-top ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz \
-  ci-bench-spare ci-bench-r22 ci-crossing ci-lock ci-place ci-early-shard ci-equiv ci-early-top ci-floorplan
+ci_steps = ci-bench-r24-shard ci-bench-r24-top ci-bench-shard ci-synth ci-bench-top ci-bench-ring ci-bench-1ghz \
+  ci-bench-spare ci-bench-r22 ci-bench-r23 ci-crossing ci-crossing-r24 ci-lock ci-place ci-early-shard ci-equiv \
+  ci-early-top ci-floorplan
 .PHONY: ci ci-sources $(ci_steps)
 ci:
 	rm -rf build/ci
@@ -155,11 +159,12 @@ ci_step = if [ -n "$(strip $(3))" ] && ! ls $(foreach step,$(3),build/ci/$(step)
 
 # The patched copies of the sources are written once, before the steps that read them run side by
 # side, since two sub-makes would each empty and patch the same folder. Writing them first also lets
-# the two longest steps, release 2.3's benches, start at once.
+# the two longest steps, release 2.4's benches, start at once.
 ci-sources:
-	@$(MAKE) --no-print-directory ring-src grade-src r22-src r23-src > build/ci/ci-sources.log 2>&1 || \
+	@$(MAKE) --no-print-directory ring-src grade-src r22-src r23-src r24-src > build/ci/ci-sources.log 2>&1 || \
 	  { echo "failed: patched sources"; tail -15 build/ci/ci-sources.log; }
-ci-bench-ring ci-bench-1ghz ci-bench-spare ci-bench-r22 ci-bench-r23-shard ci-bench-r23-top ci-crossing: ci-sources
+ci-bench-ring ci-bench-1ghz ci-bench-spare ci-bench-r22 ci-bench-r23 ci-bench-r24-shard ci-bench-r24-top: ci-sources
+ci-crossing ci-crossing-r24: ci-sources
 
 ci-lock:
 	@$(call ci_step,$@,lock)
@@ -175,12 +180,16 @@ ci-bench-spare:
 	@$(call ci_step,$@,signoff-ci-spare)
 ci-bench-r22:
 	@$(call ci_step,$@,signoff-ci-r22)
-ci-bench-r23-shard:
-	@$(call ci_step,$@,signoff-ci-r23-shard)
-ci-bench-r23-top:
-	@$(call ci_step,$@,signoff-ci-r23-top)
+ci-bench-r23:
+	@$(call ci_step,$@,signoff-ci-r23)
+ci-bench-r24-shard:
+	@$(call ci_step,$@,signoff-ci-r24-shard)
+ci-bench-r24-top:
+	@$(call ci_step,$@,signoff-ci-r24-top)
 ci-crossing:
 	@$(call ci_step,$@,check-crossing-reset check-crossing-reset-bad check-crossing-reset-r23 check-crossing-reset-r23-bad)
+ci-crossing-r24:
+	@$(call ci_step,$@,check-crossing-reset-r24 check-crossing-reset-r24-bad check-crossing-reset-r24-early)
 ci-synth:
 	@$(call ci_step,$@,synth)
 ci-place: ci-synth

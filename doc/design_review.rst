@@ -567,7 +567,9 @@ review.
      - The level that the ring half samples (``core_running``) falls with ``rst_n`` and rises only once
        the ring half has echoed the reset's request, so the ring half is held down from the fall until
        the handshake holds it (the plan's Release 2.4).
-     - ``make check-crossing-reset-r24`` (0.5 ns pulses at every phase), ``+test=core_reset``
+     - ``make check-crossing-reset-r24`` (short core reset pulses between ``clk`` edges around an access,
+       with ``clk`` running and stopped, and no answer taken from the second ``ring_clk`` edge after the
+       fall), ``make check-crossing-reset-r24-early`` (rejects the crossing as first written)
      - fixed in 2.4
    * - R24-2
      - After a core reset shorter than the handshake's round trip the top's core registers answer later

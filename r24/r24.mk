@@ -101,6 +101,26 @@ check-crossing-reset-r24-bad: $(R24_SRC)/applied $(R23_SRC)/applied
 	  $(R24_SRC)/tb/icm_crossing_loads_r23.sv,$(R24_DIR)/crossing_bad/sim.log),release 2.3's crossing)
 	grep -m 2 'BENCH FAIL\|rror' $(R24_DIR)/crossing_bad/sim.log || true
 
+# release 2.4's crossing as first written, with the ring half's core reset level taken straight from
+# rst_n: a core reset pulse that no ring_clk edge samples lets the ring half take a late answer
+R24_EARLY_PATCH = r24/early/rtl.patch
+R24_EARLY_SRC = $(R24_DIR)/early/src
+
+$(R24_EARLY_SRC)/applied: $(R24_SRC)/applied $(R24_EARLY_PATCH)
+	rm -rf $(R24_EARLY_SRC)
+	mkdir -p $(R24_EARLY_SRC)
+	cp -r $(R24_SRC)/rtl $(R24_EARLY_SRC)/
+	patch -d $(R24_EARLY_SRC) -p1 --no-backup-if-mismatch < $(R24_EARLY_PATCH)
+	touch $@
+
+.PHONY: check-crossing-reset-r24-early
+check-crossing-reset-r24-early: $(R24_SRC)/applied $(R24_EARLY_SRC)/applied
+	@$(call expect_failure,$(call four_state_sim,icm_crossing_tb,$(addprefix $(R24_EARLY_SRC)/,$(R24_CROSSING_FILES)) \
+	  $(R24_CROSSING_BENCH) $(R24_SRC)/tb/icm_crossing_loads_r24.sv,$(R24_DIR)/crossing_early/sim.log),the early crossing)
+	@grep -q 'BENCH FAIL from .*hold answers back' $(R24_DIR)/crossing_early/sim.log \
+	  || { echo "the early crossing failed for another reason"; tail -20 $(R24_DIR)/crossing_early/sim.log; exit 1; }
+	grep -m 1 'BENCH FAIL from' $(R24_DIR)/crossing_early/sim.log
+
 # reset domain crossings of both levels' netlists, each domain's own reset included
 # A reset that asserts asynchronously to a clock may reach a register crossing's flops of that clock,
 # and the readers of its strobe, only at a synchronizer's first stage. The check must pass on this
@@ -143,7 +163,7 @@ signoff-run-top-r24: r24-top-layout signoff-run-shard-r24
 	$(call signoff_run,eurydome_icm_r24)
 own-checks-r24: signoff-run-shard-r24 signoff-run-top-r24
 	$(call signoff_step,own-checks-r24,own-checks check-crossing-reset-r24 check-crossing-reset-r24-bad \
-  check-reset-crossing-r24 check-reset-crossing-r24-bad $(r24_check_words))
+  check-crossing-reset-r24-early check-reset-crossing-r24 check-reset-crossing-r24-bad $(r24_check_words))
 
 signoff-levels: signoff-run-shard-r24 signoff-run-top-r24 own-checks-r24
 signoff_results += icm_shard_r24 eurydome_icm_r24 own-checks-r24
