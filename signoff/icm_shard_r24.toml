@@ -83,16 +83,11 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "both reset pins are asserted asynchronously and released through icm_reset_sync in each domain"
 
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.rst_n_out*"]
-reason = "the core reset reaches the ring half of each register crossing only as a level through icm_sync2 in ring_clk, so that the ring half sees a core reset while clk is stopped"
-
 # register crossing between the ring station and the core registers
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_crossing.request*", "*u_crossing.acknowledge*", "*u_crossing.core_reset_request*", "*u_crossing.core_reset_echo*", "*u_crossing.ring_reset_request*", "*u_crossing.ring_reset_echo*"]
-reason = "request and acknowledge, and the reset request and echo of each domain, each a level through icm_sync2 without reset; request and acknowledge return to zero after every access, and a reset only lowers them or raises its own reset request, at one edge, because each half takes its own reset through an icm_sync2 of its own clock"
+from = ["*u_crossing.request*", "*u_crossing.acknowledge*", "*u_crossing.core_reset_request*", "*u_crossing.core_reset_echo*", "*u_crossing.ring_reset_request*", "*u_crossing.ring_reset_echo*", "*u_crossing.core_running*"]
+reason = "request and acknowledge, the reset request and echo of each domain and the core reset level, each a level through icm_sync2 without reset; request and acknowledge return to zero after every access, and a reset only lowers them or raises its own reset request, at one edge, because each half takes its own reset through an icm_sync2 of its own clock; the core reset level falls with rst_n, so that the ring half sees a core reset while clk is stopped, and rises only after the ring half has echoed its reset request"
 
 [[crossing]]
 scheme = "qualified"
