@@ -253,7 +253,7 @@ signoff-levels: $(signoff_steps)
 
 signoff:
 	@rm -rf $(CHECK_DIR) $(ECO_CHECK_DIR) $(RING_CHECK_DIR) $(GRADE_CHECK_DIR) $(SPARE_CHECK_DIR) $(R22_CHECK_DIR) \
-	  $(SIGNOFF_LOGS)
+	  $(R23_CHECK_DIR) $(R24_CHECK_DIR) $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory -k -j 3 signoff-levels || true
 	@failed=""; \
 	for result in $(signoff_results); do \
