@@ -729,6 +729,7 @@ def propagate(graph, domains, source, source_domain, ports, report, starts=None,
     starts = starts or [graph.design.find(source)]
     reached = dict.fromkeys(starts)
     queue = deque(starts)
+    deferred = []
     counts = {"own": 0, "synchronized": 0, "violation": 0, "unclassified": 0, "port": 0}
     while queue:
         net = queue.popleft()
@@ -766,9 +767,20 @@ def propagate(graph, domains, source, source_domain, ports, report, starts=None,
                 verdict = "violation"
                 if guard:
                     role = f"data of {guard}"
+                    deferred.append((index, source, end, domain, role, path_text(reached, net, graph, direct)))
+                    continue
             counts[verdict] += 1
             if verdict != "own":
                 report.append((verdict, source, end, domain or "?", role, path_text(reached, net, graph, direct)))
+
+    # A flop that the same reset clears or sets asynchronously ignores its data pin while the reset
+    # stands, so the reset reaching that pin, for example through the flop's own output, is harmless.
+    for index, *entry in deferred:
+        cleared = any(graph.pins[index].get(pin) in reached for pin in graph.cell(index).asynchronous)
+        verdict = "own" if cleared else "violation"
+        counts[verdict] += 1
+        if not cleared:
+            report.append((verdict, *entry))
     return counts, reached
 
 
@@ -850,7 +862,8 @@ def main():
                                      "is not tied off (the reset synchronizers) and all logic behind them "
                                      "count as resets that assert asynchronously to every clock, own "
                                      "domain included. Such a reset may reach the data pin of a crossing "
-                                     "flop or a strobe reader only at a synchronizer's first stage.")
+                                     "flop or a strobe reader only at a synchronizer's first stage, or "
+                                     "at a flop that the same reset clears or sets asynchronously.")
     parser.add_argument("--netlist", nargs="+", required=True, help="structural Verilog files")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="liberty files, plain or gzipped")
