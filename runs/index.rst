@@ -540,3 +540,27 @@ landings names the landing that followed it, and its record says how its scripts
      - 15,343
      - 2,254
      - r23-1.rst
+   * - r24-1
+     - f37c96a
+     - icm_shard, release 2.4 (crossing halves on their own synchronized reset), spare-cell flow
+     - routed, extracted; sign-off run (SIGNOFF PASS, 28 checks)
+     - +41.6 (flow); +75.2 (sign-off, func SS)
+     - 0
+     - +10.6 (flow, FF); +10.3 (sign-off, FF)
+     - 1 track on 1 edge after repair
+     - 0 (router); 0 judged (sign-off)
+     - 22,475
+     - 3,467
+     - r24-1.rst
+   * - r24-1
+     - f37c96a
+     - eurydome_icm, release 2.4
+     - routed, extracted; sign-off run (SIGNOFF PASS, 29 checks); flat +33.7
+     - +41 (flow); +42.3 (sign-off, func SS)
+     - 0
+     - +15 (flow); +13.5 (sign-off, FF); flat +10.3 (FF)
+     - 114 tracks on 109 edges after repair
+     - 0 (router); 0 judged (sign-off)
+     - 15,420
+     - 2,268
+     - r24-1.rst

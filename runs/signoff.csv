@@ -150,6 +150,32 @@ eurydome_icm_r23,setup_slack_ns,0.04362
 eurydome_icm_r23,synth_cells,9428
 eurydome_icm_r23,timed_endpoints,16702
 eurydome_icm_r23,wire_length_um,178257
+eurydome_icm_r24,bench_cycles,30729
+eurydome_icm_r24,bench_eco_first_full_live,267
+eurydome_icm_r24,bench_eco_first_full_live_shard0,330
+eurydome_icm_r24,bench_eco_first_full_live_shard1,331
+eurydome_icm_r24,bench_eco_first_full_live_shard2,366
+eurydome_icm_r24,bench_eco_first_full_live_shard3,267
+eurydome_icm_r24,bench_first_table_full_occupancy,1005
+eurydome_icm_r24,bench_occupancy,770
+eurydome_icm_r24,bench_ops_per_kcycle,2000
+eurydome_icm_r24,bench_random_ops_per_kcycle,1706
+eurydome_icm_r24,bench_stash_max,6
+eurydome_icm_r24,bench_steady_end_ns,25395
+eurydome_icm_r24,bench_steady_start_ns,5395
+eurydome_icm_r24,cell_area_um2,2268.17
+eurydome_icm_r24,core_area_um2,95596.3
+eurydome_icm_r24,die_area_um2,96939
+eurydome_icm_r24,excepted_endpoints,9667
+eurydome_icm_r24,exceptions,9
+eurydome_icm_r24,hold_slack_ns,0.013494
+eurydome_icm_r24,max_delays_ns,15
+eurydome_icm_r24,period_ns,1
+eurydome_icm_r24,power_mw,288.768
+eurydome_icm_r24,setup_slack_ns,0.042313
+eurydome_icm_r24,synth_cells,9388
+eurydome_icm_r24,timed_endpoints,16729
+eurydome_icm_r24,wire_length_um,176275
 eurydome_icm_ring,bench_cycles,30565
 eurydome_icm_ring,bench_eco_first_full_live,315
 eurydome_icm_ring,bench_eco_first_full_live_shard0,319
@@ -354,6 +380,32 @@ icm_shard_r23,setup_slack_ns,0.067977
 icm_shard_r23,synth_cells,19521
 icm_shard_r23,timed_endpoints,25427
 icm_shard_r23,wire_length_um,180579
+icm_shard_r24,bench_cycles,30729
+icm_shard_r24,bench_eco_first_full_live,267
+icm_shard_r24,bench_eco_first_full_live_shard0,330
+icm_shard_r24,bench_eco_first_full_live_shard1,331
+icm_shard_r24,bench_eco_first_full_live_shard2,366
+icm_shard_r24,bench_eco_first_full_live_shard3,267
+icm_shard_r24,bench_first_table_full_occupancy,1005
+icm_shard_r24,bench_occupancy,770
+icm_shard_r24,bench_ops_per_kcycle,2000
+icm_shard_r24,bench_random_ops_per_kcycle,1706
+icm_shard_r24,bench_stash_max,6
+icm_shard_r24,bench_steady_end_ns,25395
+icm_shard_r24,bench_steady_start_ns,5395
+icm_shard_r24,cell_area_um2,3466.77
+icm_shard_r24,core_area_um2,19408
+icm_shard_r24,die_area_um2,20017
+icm_shard_r24,excepted_endpoints,14376
+icm_shard_r24,exceptions,9
+icm_shard_r24,hold_slack_ns,0.010319
+icm_shard_r24,max_delays_ns,15
+icm_shard_r24,period_ns,1
+icm_shard_r24,power_mw,70.3433
+icm_shard_r24,setup_slack_ns,0.075157
+icm_shard_r24,synth_cells,19466
+icm_shard_r24,timed_endpoints,25448
+icm_shard_r24,wire_length_um,179617
 icm_shard_ring,bench_cycles,30565
 icm_shard_ring,bench_eco_first_full_live,315
 icm_shard_ring,bench_eco_first_full_live_shard0,319

@@ -10,16 +10,18 @@ is the 1 GHz part with spare cells at both levels, signed off, and a first chang
 not signed off. Release 2.2 is release 2.1's function with two faults of the RTL mended, in the
 allocator and in the register crossings, laid out again at both levels and signed off. Release 2.3 is
 release 2.2 with register crossings that take the other clock domain's reset only through
-synchronizers, laid out again at both levels and signed off.
-An 8-bit ring on its own 250 MHz clock carries configuration and status.
+synchronizers, laid out again at both levels and signed off. Release 2.4 is release 2.3 with register
+crossings whose halves take their own domain's reset through a synchronizer of their own clock too,
+laid out again at both levels. An 8-bit ring on its own 250 MHz clock carries configuration and
+status.
 
-![eurydome_icm after routing](doc/figures/eurydome_icm_r23_layout.png)
+![eurydome_icm after routing](doc/figures/eurydome_icm_r24_layout.png)
 
-The picture shows the routed top of release 2.3 from run r23-1 (runs/index.rst, `make r23-top-image`):
+The picture shows the routed top of release 2.4 from run r24-1 (runs/index.rst, `make r24-top-image`):
 the four partitions in two mirrored pairs, the spine between them and the strip of request, response
 and expiry pins along the south edge. Every release keeps that floorplan, the pins and the macro places.
 Release 1.1 changes 292 of the top's cells and 250 of each partition's beside the ring stations, and
-releases 2.0 to 2.3 are placed and routed anew at both levels.
+releases 2.0 to 2.4 are placed and routed anew at both levels.
 
 ## Status
 
@@ -98,7 +100,26 @@ partition with 28 checks (setup +68.0 ps, hold +9.3 ps) and the top with 29 (+43
 Every own check passed on those layouts. The crossing's check (`make check-crossing-reset-r23`) passes
 and rejects release 2.2's crossing, and the netlist check of reset domain crossings (`make
 check-reset-crossing-r23`) passes on both levels and rejects release 2.2's netlists. Neither `make
-signoff` from a clean checkout nor `signoff run --release` has been run on this state.
+signoff` from a clean checkout nor `signoff run --release` has been run on this state. Its halves take
+their own domain's reset straight from the reset synchronizer, whose output asserts at no edge of
+their clock, so two of a half's flops can take it an edge apart and the half can strobe its last
+access again in the reset's first cycle, with an answer from registers already in reset. Release 2.4
+mends that.
+
+**Release 2.4, 1 GHz.** Release 2.3 with register crossings whose halves take their own domain's
+reset through a two-flop synchronizer of their own clock, as do the ring station, the registers behind
+each crossing and the top's tick generator, so all of them take a reset at one timed edge. The ring
+half's view of a core reset falls with `rst_n` and rises only once the ring half has echoed the reset's
+request (runs/r24-1.rst, the plan's Release 2.4). The halves take and leave each reset two edges later
+than in release 2.3, and the interface specification gives the ring counts that moved. Both levels
+are laid out again with release 2.3's floorplan, spare groups and flow (`icm_shard_r24`,
+`eurydome_icm_r24`). **SIGNOFF PASS** at both levels in run r24-1, on the layouts that commit f37c96a
+builds, judged with the benches of commit ab74cc0: the partition with 28 checks (setup +75.2 ps, hold +10.3 ps) and the top with 29 (+42.3 ps,
++13.5 ps). Every own check passed on those layouts. The crossing's check (`make
+check-crossing-reset-r24`) passes, and rejects release 2.3's crossing and release 2.4's as first
+written. The netlist check, now with each domain's own reset, passes on both levels and rejects
+release 2.3's netlists. Neither `make signoff` from a clean checkout nor `signoff run --release` has
+been run on this state.
 
 | release 2.1 | base (closing-6) | metal state (metal-4) |
 |---|---|---|
@@ -113,27 +134,27 @@ signoff` from a clean checkout nor `signoff run --release` has been run on this 
 Figures that rest on the memories' typical-only views (timing through them, power, IR drop) are
 estimates. The bench rows are from the bench runs of the sign-off command.
 
-| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | release 2.2 (r22-1, 1 GHz) | release 2.3 (r23-1, 1 GHz) | from |
-|---|---|---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | partition +96.7 ps, top +89.0 ps | partition +74.2 ps, top +81.8 ps | partition +68.0 ps, top +43.6 ps | sign-off, both levels |
-| hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | partition +10.2 ps, top +4.1 ps | partition +10.1 ps, top +10.2 ps | partition +9.3 ps, top +13.3 ps | sign-off, both levels |
-| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | the same | the same; `scan_en` timed at the shift rate, shift setup +381.6 ps and +405.2 ps | the same; shift setup +333.7 ps and +372.2 ps | the same; shift setup +248.2 ps and +403.4 ps | sign-off, both levels |
-| flat timing across both levels | no negative slack | setup +26.7 ps (func SS), hold +10.3 ps (FF) | setup +45.1 ps, hold +11.5 ps | setup +80.8 ps, hold +6.8 ps (SS) | setup +68.6 ps, hold +28.5 ps (SS), +10.1 ps (FF) | setup +33.4 ps (func SS), hold +23.1 ps (SS), +10.4 ps (FF) | `make check-flat-timing` |
-| clock insertion, skew (flat) | 595 ps, 100 ps | 415.9 ps, 48.1 ps | 437.0 ps, 65.4 ps | 421.2 ps, 57.6 ps | 423.3 ps, 54.1 ps | 423.1 ps, 50.7 ps | `make check-clock-insertion` |
-| static IR drop | 1% partition, 2% top per rail; macros at 5 and 2 mW (1 GHz: 5.56 and 2.23 mW) | partition 0.72%, top 1.11% (worst rail) | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | sign-off, both levels |
-| power, sustained workload | none | partition 63.2 mW, block 259.6 mW | partition 70.1 mW, block 287.6 mW | partition 70.3 mW, block 288.5 mW | partition 70.3 mW, block 288.6 mW | partition 70.3 mW, block 288.5 mW | sign-off, both levels |
-| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | 2,000 | 2,000 | 2,000 | 2,000 | bench `+test=workload` |
-| lookup latency | 12 cycles | 10 worst uncontended, both read phases | the same cycles | the same cycles | 10 worst uncontended, both read phases | 10 worst uncontended, both read phases | bench `+test=directed` and others |
-| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | the same | the same | the same | the same | bench `+test=expiry` |
-| partition outline | 19,500 to 20,100 um2; 1 GHz: utilization at most 55% | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | the same outline, utilization 51.5% | the same outline, utilization 51.76% with the spares | the same outline, utilization 52.06% with the spares | the same outline, utilization 52.16% with the spares | sign-off, `make check-utilization` |
-| top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | the same | the same | the same | the same | sign-off, `make check-utilization` |
-| partition cells | 22,000 planned, as placed | 20,182 synthesized, 24,183 routed | 19,569 synthesized, 22,227 routed (1,002 hold and 1,218 repair buffers) | 19,569 synthesized, 22,580 routed with 420 spares | 20,438 synthesized, 23,560 routed with 420 spares | 19,521 synthesized, 22,587 routed with 420 spares | synthesis, `scripts/cell_counts.py` |
-| top cells | 13,000 planned | 9,687 synthesized with the 4 partitions, 15,559 routed | 9,307 synthesized, 14,598 routed (1,519 hold and 3,133 repair buffers) | 9,307 synthesized, 15,232 routed with 360 spares | 9,402 synthesized, 15,510 routed with 360 spares | 9,428 synthesized, 15,343 routed with 360 spares | synthesis, `scripts/cell_counts.py` |
-| SLVT share | at most 28% | partition 10.6%, top 10.6% | partition 1.1%, top 11.2% | partition 2.8%, top 2.4% | partition 1.8%, top 7.0% | partition 4.1%, top 4.2% | `make check-vt-share` |
-| DRC, LVS | clean | no marker in a judged rule at either level | the same | the same | the same | the same | sign-off, both levels |
-| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | the same | 29 chains, longest 894, all shift | 29 chains, longest 896, all shift; the crossings' toggles are not scanned | 29 chains, longest 897, all shift; the crossings' flops are on the chains | `make check-scan` |
-| ECO size | at most 3% of a level's cells | partition 250 cells (1.036%), top 292 (1.881%) | not an ECO | metal state: 69 spares wired, no cell added, removed, moved or resized | not an ECO | not an ECO | `make ring-compare` and the top's |
-| first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | 335 with the bench at 1.0 ns | 335, the grade's bench | 267 with release 2.2's bench (shards 330, 331, 366 and 267) | 267, the same bench and draw as release 2.2 | bench `+test=fill` |
+| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | release 2.2 (r22-1, 1 GHz) | release 2.3 (r23-1, 1 GHz) | release 2.4 (r24-1, 1 GHz) | from |
+|---|---|---|---|---|---|---|---|---|
+| core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | partition +96.7 ps, top +89.0 ps | partition +74.2 ps, top +81.8 ps | partition +68.0 ps, top +43.6 ps | partition +75.2 ps, top +42.3 ps | sign-off, both levels |
+| hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | partition +10.2 ps, top +4.1 ps | partition +10.1 ps, top +10.2 ps | partition +9.3 ps, top +13.3 ps | partition +10.3 ps, top +13.5 ps | sign-off, both levels |
+| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | the same | the same; `scan_en` timed at the shift rate, shift setup +381.6 ps and +405.2 ps | the same; shift setup +333.7 ps and +372.2 ps | the same; shift setup +248.2 ps and +403.4 ps | the same; shift setup +398.1 ps and +393.0 ps | sign-off, both levels |
+| flat timing across both levels | no negative slack | setup +26.7 ps (func SS), hold +10.3 ps (FF) | setup +45.1 ps, hold +11.5 ps | setup +80.8 ps, hold +6.8 ps (SS) | setup +68.6 ps, hold +28.5 ps (SS), +10.1 ps (FF) | setup +33.4 ps (func SS), hold +23.1 ps (SS), +10.4 ps (FF) | setup +33.7 ps (func SS), hold +28.7 ps (SS), +10.3 ps (FF) | `make check-flat-timing` |
+| clock insertion, skew (flat) | 595 ps, 100 ps | 415.9 ps, 48.1 ps | 437.0 ps, 65.4 ps | 421.2 ps, 57.6 ps | 423.3 ps, 54.1 ps | 423.1 ps, 50.7 ps | 417.3 ps, 50.6 ps | `make check-clock-insertion` |
+| static IR drop | 1% partition, 2% top per rail; macros at 5 and 2 mW (1 GHz: 5.56 and 2.23 mW) | partition 0.72%, top 1.11% (worst rail) | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.24% | sign-off, both levels |
+| power, sustained workload | none | partition 63.2 mW, block 259.6 mW | partition 70.1 mW, block 287.6 mW | partition 70.3 mW, block 288.5 mW | partition 70.3 mW, block 288.6 mW | partition 70.3 mW, block 288.5 mW | partition 70.3 mW, block 288.8 mW | sign-off, both levels |
+| sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | 2,000 | 2,000 | 2,000 | 2,000 | 2,000 | bench `+test=workload` |
+| lookup latency | 12 cycles | 10 worst uncontended, both read phases | the same cycles | the same cycles | 10 worst uncontended, both read phases | 10 worst uncontended, both read phases | 10 worst uncontended, both read phases | bench `+test=directed` and others |
+| expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | the same | the same | the same | the same | the same | bench `+test=expiry` |
+| partition outline | 19,500 to 20,100 um2; 1 GHz: utilization at most 55% | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | the same outline, utilization 51.5% | the same outline, utilization 51.76% with the spares | the same outline, utilization 52.06% with the spares | the same outline, utilization 52.16% with the spares | the same outline, utilization 51.63% with the spares | sign-off, `make check-utilization` |
+| top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | the same | the same | the same | the same | the same | sign-off, `make check-utilization` |
+| partition cells | 22,000 planned, as placed | 20,182 synthesized, 24,183 routed | 19,569 synthesized, 22,227 routed (1,002 hold and 1,218 repair buffers) | 19,569 synthesized, 22,580 routed with 420 spares | 20,438 synthesized, 23,560 routed with 420 spares | 19,521 synthesized, 22,587 routed with 420 spares | 19,466 synthesized, 22,475 routed with 420 spares | synthesis, `scripts/cell_counts.py` |
+| top cells | 13,000 planned | 9,687 synthesized with the 4 partitions, 15,559 routed | 9,307 synthesized, 14,598 routed (1,519 hold and 3,133 repair buffers) | 9,307 synthesized, 15,232 routed with 360 spares | 9,402 synthesized, 15,510 routed with 360 spares | 9,428 synthesized, 15,343 routed with 360 spares | 9,388 synthesized, 15,420 routed with 360 spares | synthesis, `scripts/cell_counts.py` |
+| SLVT share | at most 28% | partition 10.6%, top 10.6% | partition 1.1%, top 11.2% | partition 2.8%, top 2.4% | partition 1.8%, top 7.0% | partition 4.1%, top 4.2% | partition 3.9%, top 6.3% | `make check-vt-share` |
+| DRC, LVS | clean | no marker in a judged rule at either level | the same | the same | the same | the same | the same | sign-off, both levels |
+| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | the same | 29 chains, longest 894, all shift | 29 chains, longest 896, all shift; the crossings' toggles are not scanned | 29 chains, longest 897, all shift; the crossings' flops are on the chains | 29 chains, longest 898, all shift | `make check-scan` |
+| ECO size | at most 3% of a level's cells | partition 250 cells (1.036%), top 292 (1.881%) | not an ECO | metal state: 69 spares wired, no cell added, removed, moved or resized | not an ECO | not an ECO | not an ECO | `make ring-compare` and the top's |
+| first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | 335 with the bench at 1.0 ns | 335, the grade's bench | 267 with release 2.2's bench (shards 330, 331, 366 and 267) | 267, the same bench and draw as release 2.2 | 267, the same bench and draw as release 2.2 | bench `+test=fill` |
 
 The release 1.0 figures are those of run closing-3 (commit 610922b), which closing-4 rebuilt with the
 same figures (runs/closing-4.rst). The ECO rows of release 1.1 and the hold and repair counts of release
@@ -142,7 +163,7 @@ counts are closing-5's. The release 2.1 column is that of closing-6 and of the b
 sign-off runs on its layouts, and the metal state's figures are in the release 2.1 table above. The
 release 2.2 column is that of run r22-1 (the layouts of commit 82ab780), which closing-7 rebuilt with
 the same figures. The release 2.3 column is that of run r23-1 (runs/r23-1.rst) and of the own checks
-on its layouts.
+on its layouts, and the release 2.4 column that of run r24-1 (runs/r24-1.rst).
 
 ## Building and testing
 
@@ -152,28 +173,30 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on
 the release 1.1 top, its lock, design and bench checks on both 1 GHz configurations, lock and design
-checks of both release 2.1 base and both release 2.2 configurations, lock, design, bench, coverage and
-mutant checks of both release 2.3 configurations on the patched bench, the crossing benches of
-releases 2.2 and 2.3, each beside the release before it, whose crossing it must reject, synthesis of
-both levels, the partition's flow through placement, an equivalence
+checks of both configurations of release 2.1's base and of releases 2.2 and 2.3, lock, design, bench,
+coverage and mutant checks of both release 2.4 configurations on the patched bench, the crossing
+benches of releases 2.2 to 2.4, each beside the release before it, whose crossing it must reject (and
+release 2.4's beside its crossing as first written), synthesis of both levels, the partition's flow
+through placement, an equivalence
 proof of the placed netlist against the RTL, the early constraint checks of both levels and the
 floorplan and scan check, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS in seven states (release 1.0, the
-late change, release 1.1, the 1 GHz grade, release 2.1's base, release 2.2 and release 2.3), runs the
-sign-off command on their fourteen configurations (signoff/icm_shard.toml, eurydome_icm.toml,
+`make signoff` rebuilds every level from a clean checkout to GDS in eight states (release 1.0, the
+late change, release 1.1, the 1 GHz grade, release 2.1's base and releases 2.2 to 2.4), runs the
+sign-off command on their sixteen configurations (signoff/icm_shard.toml, eurydome_icm.toml,
 icm_shard_eco.toml, eurydome_icm_eco.toml, icm_shard_ring.toml, eurydome_icm_ring.toml,
 icm_shard_1ghz.toml, eurydome_icm_1ghz.toml, icm_shard_spare.toml, eurydome_icm_spare.toml,
-icm_shard_r22.toml, eurydome_icm_r22.toml, icm_shard_r23.toml, eurydome_icm_r23.toml), then the
+icm_shard_r22.toml, eurydome_icm_r22.toml, icm_shard_r23.toml, eurydome_icm_r23.toml,
+icm_shard_r24.toml, eurydome_icm_r24.toml), then the
 project's own checks on each state: flat timing and clock insertion across both levels, SLVT share,
 utilization and channels, scan shift through every chain, four-state outputs after reset, the ECOs'
-layout compares, the crossing benches of releases 2.2 and 2.3 and release 2.3's netlist check of reset
-domain crossings, each beside a spoiled input that it must reject. Release 2.1's metal state is built at commit de90b3b.
+layout compares, the crossing benches of releases 2.2 to 2.4 and the netlist checks of reset domain
+crossings of releases 2.3 and 2.4, each beside a spoiled input that it must reject. Release 2.1's metal state is built at commit de90b3b.
 Only SIGNOFF PASS counts, and the run ends with one line per configuration and check. `make handoff`
 writes the hand-off views of both levels in each state into build/handoff (doc/integration.rst lists
 them). `make model` runs the Murphi models (outside CI). `make eco-*`, `make ring-*`, `make grade-*`,
-`make spare-*`, `make r22-*` and `make r23-*` run the steps of the late change, of release 1.1, of the
-1 GHz grade, of release 2.1's base and of releases 2.2 and 2.3 one by one, and `make
+`make spare-*`, `make r22-*`, `make r23-*` and `make r24-*` run the steps of the late change, of
+release 1.1, of the 1 GHz grade, of release 2.1's base and of releases 2.2 to 2.4 one by one, and `make
 grade-gap` times the release 1.1 layouts at 1.0 ns.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS is the only sign-off, the
@@ -197,6 +220,7 @@ may be a link to a cache folder.
 | spare/ | make rules of release 2.1's base with spare cells |
 | r22/ | RTL and testbench patches and make rules of release 2.2 |
 | r23/ | RTL and testbench patches and make rules of release 2.3 |
+| r24/ | RTL and testbench patches and make rules of release 2.4, and r24/early/ with its crossing as first written, which the crossing check must reject |
 | tools/ | synthesis script, tool commands and their versions |
 | designs/, signoff/ | sign-off configurations of both levels in each state, with the specification's limits |
 | doc/ | plan, interface specification, design review, integration notes |
@@ -204,35 +228,43 @@ may be a link to a cache folder.
 
 ## Open items
 
-Releases 1.0 to 2.0, 2.2 and 2.3 are signed off by the command, and their targets are closed. Release
-2.3's sign-off rests on its own runs (r23-1), not yet on a `make signoff` from a clean checkout.
+Releases 1.0 to 2.0 and 2.2 to 2.4 are signed off by the command, and their targets are closed. The
+sign-off of releases 2.3 and 2.4 rests on their own runs (r23-1, r24-1), not yet on a `make signoff`
+from a clean checkout, and `signoff run --release` has not been run on either.
 Release 2.1's base is signed off by the command and passes every own check. Its metal state was left open with a slew
 miss on one partition net (runs/metal-4.rst) and is outside the build, since release 2.2 carries its
 function. signoff/pending lists the misses of the job's own: global routing leaves overflow in the
 partition's table channel (1 track in release 2.1's base after four attempts, runs/spare-route.rst,
-3 in release 2.2 and 1 in release 2.3, not worked on) and at the top's south pin strip (65 tracks on
-46 gcell edges in the base, 107 on 100 in release 2.2 and 191 on 129 in release 2.3, none worked on).
+3 in release 2.2 and 1 in releases 2.3 and 2.4, not worked on) and at the top's south pin strip (65
+tracks on 46 gcell edges in the base, 107 on 100 in release 2.2, 191 on 129 in release 2.3 and 114 on
+109 in release 2.4, none worked on).
 Detailed routing of every one of them ended with no violation. Points noted and not changed:
 
 - After a ring reset that cuts an outstanding access, the ring does not show whether the access was
-  done (in release 2.3 it was if a core clock edge came before the reset's first `ring_clk` edge, in
-  release 2.2 if three had followed its access edge). The host reads the register back once the core
+  done (in release 2.4 it was if a core clock edge came before the reset's third `ring_clk` edge, in
+  release 2.3 before its first, in release 2.2 if three had followed its access edge). The host reads the register back once the core
   clock runs, as the interface specification says.
 - Release 2.2's crossings, kept in the build as they were, still let a reset of the other clock
   domain reach a half's loads at different times (design review R22-4, fixed in release 2.3 only).
-- In release 2.3 a crossing is free after an answer only once the core clock has run three edges, so
+- From release 2.3 a crossing is free after an answer only once the core clock has run three edges, so
   a host that stops the core clock right after an answer gets not_ready for the next core-register
   frame until the clock runs. At the rated clocks back-to-back frames never see it.
-- Release 2.3's crossing check keeps a mode with the resets applied straight to the crossing's ports
-  (`+raw_resets`), in which 56 of its cases fail: a core reset pulse with no core clock edge in it
-  reaches the ring half and not the core half. In the design an `icm_reset_sync` of each domain drives
-  those ports and holds a reset until its clock has run, so the check's verdict uses that form (the
-  plan, Release 2.3).
-- Each crossing half still takes its own domain's reset, asserted asynchronously by its reset
-  synchronizer, at its next clock edge. Flops of one half that see it an edge apart, for example the
-  acknowledge before the reset request, can strobe an access again in the reset's first cycle, while
-  the core registers are in the same reset. Neither the crossing check nor the netlist check models
-  skew of a domain's own reset.
+- The crossing check keeps a mode with the resets applied straight to the crossing's ports
+  (`+raw_resets`), which fails: a core reset pulse with no core clock edge in it reaches the ring half
+  and not the core half. Release 2.3 fails 56 cases that way. Release 2.4 fails 79,135 checks, because
+  its core half never takes such a pulse and so never raises the reset request whose echo lifts the
+  ring half's core reset level, which leaves the crossing down until the next core reset. In the
+  design an `icm_reset_sync` of each domain drives those ports and holds a reset across two clock
+  edges, which the half's own synchronizer always samples, so the check's verdict uses that form (the
+  plan, Releases 2.3 and 2.4).
+- Release 2.3's crossings, kept in the build as they were, still let a half's own reset reach its
+  flops an edge apart, so a half can strobe its last access again in the reset's first cycle (design
+  review R23-5, fixed in release 2.4 only).
+- The crossing check models metastability as a synchronizer taking its input one edge early or late,
+  one synchronizer at a time, and treats the core registers and the station each as one load. The
+  netlist check covers the structure. The top-level bench drives `ring_in` to 0 from a ring reset's
+  fall, so a write cut at its data bytes by a ring reset would be done with zero data while the bench
+  expects the bytes it sent; no case cuts a write there.
 - Release 2.2's fill case for the allocator fault refuses early on release 2.1's RTL only at some
   start cycles of its batches (about 15 to 20% of those swept). Its four fills start at offsets taken
   from that sweep, so a change of the bench's reset or start-up timing could leave the case passing on
@@ -260,7 +292,7 @@ Detailed routing of every one of them ended with no violation. Points noted and 
   response decode in icm_op_pipe: the late change ties the partition's bad-request flag low, since
   request bits 25:24 are now key bits, so that branch cannot be taken.
 - Six mutants survive the bench at the two levels, the same in every state, the 1 GHz grade and
-  releases 2.2 and 2.3 included. doc/plan.rst gives for each why no port shows it. Release 2.3's
+  releases 2.2 to 2.4 included. doc/plan.rst gives for each why no port shows it. Release 2.3's
   partition first also kept the mutant that forgets an owed ring reset request, which the
   `ring_reset` run now catches with a second ring reset while the core half still echoes the first. Release 2.2's top also drew
   the first stage of a crossing's request synchronizer without its reset, which the `core_reset` run
