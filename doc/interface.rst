@@ -656,7 +656,10 @@ of ``ring_clk`` after the 3rd rising edge of ``clk`` after ``rst_n`` falls, whic
 ``rst_n`` stays low for at least four ``ring_clk`` cycles and 16 ``clk`` cycles. A core reset that the
 core half takes while its reset request of an earlier one still stands joins that handshake, and the
 count starts from the earlier reset's fall. One that comes later, before the crossing has ended the
-earlier one, ends only after that one has. A shard, which is
+earlier one, ends only after that one has. A core reset that the core half takes after the crossing has
+ended an earlier one, and before the 3rd rising edge of ``clk`` after the 3rd rising edge of
+``ring_clk`` after that end, starts its handshake at that ``clk`` edge, which then counts as its 3rd
+rising edge of ``clk`` after ``rst_n`` falls in the rule above. A shard, which is
 then in the table clear, ends such an access with not_ready. ``late`` leaves 0x0008 at the third rising edge of ``ring_clk``
 after the ``clk`` edge that does the access, or at the third rising edge of ``ring_clk`` after
 ``rst_n`` falls. A write has therefore taken effect by the time a read of ``late`` returns 0x0001. These counts hold in simulation without delays. In hardware
