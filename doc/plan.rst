@@ -1399,6 +1399,10 @@ the register is at its default after the reset either way. A station goes on wit
 can still be done, once. Every reset also ends two edges later at the halves, their stations and their
 registers than in release 2.3.
 
+``core_running`` clears asynchronously and the kit has no scan flop of that kind, so, like the reset
+synchronizers' flops, it stays off the scan chains, one flop in each crossing. The synchronizers'
+second stages are on the chains.
+
 A core reset pulse with no ``clk`` edge in it, applied straight to the crossing's port, still reaches
 the ring half and not the core half. The design never applies one, and the crossing's check keeps that
 form as its ``+raw_resets`` mode.

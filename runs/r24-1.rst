@@ -107,17 +107,22 @@ Layout
      - no violation
      - no violation
 
-Both sign-off runs were made with ``--record``. Every own check of release 2.4 passed on the layouts
-beside its spoiled input: flat timing and clock insertion, SLVT share, utilization (51.63%) and
-channels (5.39 um), scan shift through all 29 chains (longest 898), four-state outputs after reset,
-the three crossing checks and the netlist check. The partition's first sign-off run failed coverage on
-the ``ring_reset`` run: the bench's new check that ``ring_out`` idles once the stations take a ring
-reset counted from the bench's own fall, while in the coverage build the pin lags the bench by a ring
-cycle. The check now allows that cycle.
+Both sign-off runs were made with ``--record``, with the benches of commit e2b58d0. Every own check of
+release 2.4 passed on the layouts beside its spoiled input: flat timing and clock insertion, SLVT
+share, utilization (51.63%) and channels (5.39 um), scan shift through all 29 chains (longest 898),
+four-state outputs after reset, the three crossing checks and the netlist check. The partition's first
+sign-off run failed coverage on the ``ring_reset`` run: the bench's new check that ``ring_out`` idles
+once the stations take a ring reset counted from the bench's own fall, while in the coverage build the
+pin lags the bench by a ring cycle. The check now allows that cycle.
 
-The partition's mutation run kept one new survivor besides the five of earlier states: the core half
-raising its reset request at once when the echo of an earlier one is still high, where it should owe
-it. No bench run had a second core reset landing in that window.
+The partition's first mutation run kept one new survivor besides the five of earlier states: the core
+half raising an owed reset request as soon as it leaves the reset, instead of after the echo of the
+earlier request has fallen. No bench run had a second core reset landing in that window. The
+``core_reset`` run now has one at every station (commit e2b58d0), which fails with that mutant, and the
+interface specification states when such a handshake starts. The sign-off runs were made again with
+that bench on the same layouts, with the same figures, and catch 27 of 30 mutants in the full draw and
+18 of 20 in the control draw at the partition, with the five survivors of earlier states, and 29 of 30
+(one more proved equivalent) and 20 of 20 at the top, where the survivor of earlier states remains.
 
 Not done
 --------

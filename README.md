@@ -114,7 +114,7 @@ request (runs/r24-1.rst, the plan's Release 2.4). The halves take and leave each
 than in release 2.3, and the interface specification gives the ring counts that moved. Both levels
 are laid out again with release 2.3's floorplan, spare groups and flow (`icm_shard_r24`,
 `eurydome_icm_r24`). **SIGNOFF PASS** at both levels in run r24-1, on the layouts that commit f37c96a
-builds, judged with the benches of commit ab74cc0: the partition with 28 checks (setup +75.2 ps, hold +10.3 ps) and the top with 29 (+42.3 ps,
+builds, judged with the benches of commit e2b58d0: the partition with 28 checks (setup +75.2 ps, hold +10.3 ps) and the top with 29 (+42.3 ps,
 +13.5 ps). Every own check passed on those layouts. The crossing's check (`make
 check-crossing-reset-r24`) passes, and rejects release 2.3's crossing and release 2.4's as first
 written. The netlist check, now with each domain's own reset, passes on both levels and rejects
@@ -271,6 +271,8 @@ Detailed routing of every one of them ended with no violation. Points noted and 
   a faulty allocator (runs/r22-1.rst).
 - The crossings' toggles of release 2.2 clear asynchronously and the kit has no scan flop of that
   kind, so they stay off the chains, as the reset synchronizers do. Release 2.3's are on the chains.
+  Release 2.4's core reset level (`core_running`, one flop in each crossing) clears asynchronously
+  too and is off the chains.
 - Release 1.1 routes 412 partition nets again on M2 for 250 changed cells, because the new registers
   join existing `ring_clk` leaf nets and every net of a removed or added cell is routed again. The
   new registers sit on existing clock leaf nets, without a new clock buffer.
@@ -296,7 +298,10 @@ Detailed routing of every one of them ended with no violation. Points noted and 
   partition first also kept the mutant that forgets an owed ring reset request, which the
   `ring_reset` run now catches with a second ring reset while the core half still echoes the first. Release 2.2's top also drew
   the first stage of a crossing's request synchronizer without its reset, which the `core_reset` run
-  now catches with a read taken at the end of a core reset while the clock is stopped.
+  now catches with a read taken at the end of a core reset while the clock is stopped. Release 2.4's
+  partition first also kept the mutant that raises an owed core reset request as soon as the core
+  half leaves the reset, which the `core_reset` run now catches with a second core reset taken while
+  the echo of the first is still high.
 - The interface specification states the first TABLE_FULL after the late change as measured at
   900 MHz (315 live contexts, seed 1). The same bench and seed at 1.0 ns give 335 on the same RTL,
   so the figure follows the clock period through the bench's draw. Release 2.2's bench draws other
