@@ -127,5 +127,6 @@ that bench on the same layouts, with the same figures, and catch 27 of 30 mutant
 Not done
 --------
 
-``signoff run --release`` and a ``make signoff`` from a clean checkout were not run on this state. The
-overflow at both levels was not worked on, and detailed routing ended clean.
+``signoff run --release`` passed on both configurations, with the benches of commit e2b58d0 (29 checks
+in the partition, 30 at the top). A ``make signoff`` from a clean checkout was not run on this state.
+The overflow at both levels was not worked on, and detailed routing ended clean.

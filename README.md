@@ -118,8 +118,8 @@ builds, judged with the benches of commit e2b58d0: the partition with 28 checks 
 +13.5 ps). Every own check passed on those layouts. The crossing's check (`make
 check-crossing-reset-r24`) passes, and rejects release 2.3's crossing and release 2.4's as first
 written. The netlist check, now with each domain's own reset, passes on both levels and rejects
-release 2.3's netlists. Neither `make signoff` from a clean checkout nor `signoff run --release` has
-been run on this state.
+release 2.3's netlists. `signoff run --release` passed on both release 2.4 configurations (29 and 30
+checks). No `make signoff` from a clean checkout has been run on this state.
 
 | release 2.1 | base (closing-6) | metal state (metal-4) |
 |---|---|---|
@@ -230,7 +230,7 @@ may be a link to a cache folder.
 
 Releases 1.0 to 2.0 and 2.2 to 2.4 are signed off by the command, and their targets are closed. The
 sign-off of releases 2.3 and 2.4 rests on their own runs (r23-1, r24-1), not yet on a `make signoff`
-from a clean checkout, and `signoff run --release` has not been run on either.
+from a clean checkout. `signoff run --release` passed on release 2.4 and was not run on release 2.3.
 Release 2.1's base is signed off by the command and passes every own check. Its metal state was left open with a slew
 miss on one partition net (runs/metal-4.rst) and is outside the build, since release 2.2 carries its
 function. signoff/pending lists the misses of the job's own: global routing leaves overflow in the
