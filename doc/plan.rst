@@ -1437,3 +1437,13 @@ form as its ``+raw_resets`` mode.
 
 The cost is two synchronizers of two flops in each crossing, 20 flops in the block, and two more cycles
 of each clock after each reset.
+
+Testbench
+~~~~~~~~~
+
+Release 2.4's testbench computes both hashes from its own copy of the masks in the interface
+specification, while the benches of earlier releases take them from the RTL's package. A wrong mask in
+the RTL therefore sends some keys of the fill run's shared-bucket group to another bucket pair, and
+the run fails. With key bit 23 dropped from every H0 mask, 8 of the 40 keys leave the group, and key 32
+goes in after key 14 was refused. The bench still takes the table's sizes and the slot's key and
+reserved bit positions from the RTL's package.

@@ -265,6 +265,12 @@ Detailed routing of every one of them ended with no violation. Points noted and 
   netlist check covers the structure. The top-level bench drives `ring_in` to 0 from a ring reset's
   fall, so a write cut at its data bytes by a ring reset would be done with zero data while the bench
   expects the bytes it sent; no case cuts a write there.
+- Only release 2.4's bench computes both hashes from its own copy of the masks. The benches of the
+  earlier states take them from the RTL's package, so a wrong mask there can pass them, and those of
+  release 1.0, the late change and release 1.1 are locked. Release 2.4's bench still takes the table's
+  sizes (`CONTEXTS`, `BUCKETS`, `SLOTS`) and the slot's key and reserved bit positions from the
+  package. With `SLOTS` set to 2 there, release 1.0's bench expects 4 + 8 keys in the fill run's
+  shared-bucket group and passes that run, and only its inject and model_table runs fail.
 - Release 2.2's fill case for the allocator fault refuses early on release 2.1's RTL only at some
   start cycles of its batches (about 15 to 20% of those swept). Its four fills start at offsets taken
   from that sweep, so a change of the bench's reset or start-up timing could leave the case passing on
