@@ -564,3 +564,27 @@ landings names the landing that followed it, and its record says how its scripts
      - 15,420
      - 2,268
      - r24-1.rst
+   * - r24-2
+     - c6c5028
+     - icm_shard, release 2.4, its bench with its own hash masks
+     - routed, extracted; sign-off run (SIGNOFF PASS, 29 checks with the record check)
+     - +41.6 (flow); +75.2 (sign-off, func SS)
+     - 0
+     - +10.6 (flow, FF); +10.3 (sign-off, FF)
+     - not read again
+     - 0 (router); 0 judged (sign-off)
+     - 22,475
+     - 3,467
+     - r24-2.rst
+   * - r24-2
+     - c6c5028
+     - eurydome_icm, release 2.4
+     - routed, extracted; sign-off run (SIGNOFF PASS, 30 checks with the record check); flat +33.7
+     - +41 (flow); +42.3 (sign-off, func SS)
+     - 0
+     - +15 (flow); +13.5 (sign-off, FF); flat +10.3 (FF)
+     - not read again
+     - 0 (router); 0 judged (sign-off)
+     - 15,420
+     - 2,268
+     - r24-2.rst

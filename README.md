@@ -115,11 +115,13 @@ than in release 2.3, and the interface specification gives the ring counts that 
 are laid out again with release 2.3's floorplan, spare groups and flow (`icm_shard_r24`,
 `eurydome_icm_r24`). **SIGNOFF PASS** at both levels in run r24-1, on the layouts that commit f37c96a
 builds, judged with the benches of commit e2b58d0: the partition with 28 checks (setup +75.2 ps, hold +10.3 ps) and the top with 29 (+42.3 ps,
-+13.5 ps). Every own check passed on those layouts. The crossing's check (`make
++13.5 ps). Run r24-2 laid both levels out again and gave SIGNOFF PASS with the same figures, judged
+with the bench of commit c6c5028, which computes the hashes from its own copy of the masks (29 and 30
+checks with the record check, runs/r24-2.rst). Every own check passed on those layouts in both runs. The crossing's check (`make
 check-crossing-reset-r24`) passes, and rejects release 2.3's crossing and release 2.4's as first
 written. The netlist check, now with each domain's own reset, passes on both levels and rejects
-release 2.3's netlists. `signoff run --release` passed on both release 2.4 configurations (29 and 30
-checks). No `make signoff` from a clean checkout has been run on this state.
+release 2.3's netlists. `signoff run --release` passed on both release 2.4 configurations in both runs
+(29 and 30 checks). No `make signoff` from a clean checkout has been run on this state.
 
 | release 2.1 | base (closing-6) | metal state (metal-4) |
 |---|---|---|
@@ -134,7 +136,7 @@ checks). No `make signoff` from a clean checkout has been run on this state.
 Figures that rest on the memories' typical-only views (timing through them, power, IR drop) are
 estimates. The bench rows are from the bench runs of the sign-off command.
 
-| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | release 2.2 (r22-1, 1 GHz) | release 2.3 (r23-1, 1 GHz) | release 2.4 (r24-1, 1 GHz) | from |
+| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | release 2.2 (r22-1, 1 GHz) | release 2.3 (r23-1, 1 GHz) | release 2.4 (r24-1 and r24-2, 1 GHz) | from |
 |---|---|---|---|---|---|---|---|---|
 | core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | partition +96.7 ps, top +89.0 ps | partition +74.2 ps, top +81.8 ps | partition +68.0 ps, top +43.6 ps | partition +75.2 ps, top +42.3 ps | sign-off, both levels |
 | hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | partition +10.2 ps, top +4.1 ps | partition +10.1 ps, top +10.2 ps | partition +9.3 ps, top +13.3 ps | partition +10.3 ps, top +13.5 ps | sign-off, both levels |
@@ -163,7 +165,8 @@ counts are closing-5's. The release 2.1 column is that of closing-6 and of the b
 sign-off runs on its layouts, and the metal state's figures are in the release 2.1 table above. The
 release 2.2 column is that of run r22-1 (the layouts of commit 82ab780), which closing-7 rebuilt with
 the same figures. The release 2.3 column is that of run r23-1 (runs/r23-1.rst) and of the own checks
-on its layouts, and the release 2.4 column that of run r24-1 (runs/r24-1.rst).
+on its layouts, and the release 2.4 column that of runs r24-1 and r24-2, which gave the same figures
+(runs/r24-1.rst, runs/r24-2.rst).
 
 ## Building and testing
 
@@ -229,7 +232,7 @@ may be a link to a cache folder.
 ## Open items
 
 Releases 1.0 to 2.0 and 2.2 to 2.4 are signed off by the command, and their targets are closed. The
-sign-off of releases 2.3 and 2.4 rests on their own runs (r23-1, r24-1), not yet on a `make signoff`
+sign-off of releases 2.3 and 2.4 rests on their own runs (r23-1, r24-1 and r24-2), not yet on a `make signoff`
 from a clean checkout. `signoff run --release` passed on release 2.4 and was not run on release 2.3.
 Release 2.1's base is signed off by the command and passes every own check. Its metal state was left open with a slew
 miss on one partition net (runs/metal-4.rst) and is outside the build, since release 2.2 carries its
