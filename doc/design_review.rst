@@ -580,3 +580,64 @@ review.
        16 ``clk`` cycles) and refer a shorter reset to the later end.
      - ``+test=core_reset`` (reads at the end edge after 8-cycle and 24-cycle resets at the top)
      - stated
+
+The ring stations' start of a core-register access (the plan's Release 2.4, Ring stations) was
+reviewed after its RTL, bench and documents, by a reviewer given the requirements, the plan, the
+interface specification, the integration notes, the RTL and the bench, with its own simulations of the
+top-level RTL. The fault that led to the change is R24-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - done
+   * - R24-3
+     - ``tick_divider`` holds 0x0001. A write of 0x0203 enters ``ring_in`` with its byte 2 at edge E2,
+       and ``ring_rst_n`` falls 0.126 ns later, with idle bytes from the fall. The station takes the
+       reset at the third edge after the fall, takes the idle byte at E3 as byte 3, and its crossing
+       launches the write: ``tick_divider`` reads 0x0003. A shard's ``inject`` takes 0x0025 for 0x0125
+       in the same way.
+     - high
+     - The station starts a core-register access two edges after its last byte (byte 3 of a read, byte
+       5 of a write), from its own registers, so an access whose last byte entered after the fall is
+       never started.
+     - ``+test=ring_reset`` (writes cut by a fall swept across the edges of bytes 1 to 4 at stations 0,
+       1 and 4, with ``clk`` running and stopped)
+     - fixed in 2.4
+   * - R24-4
+     - The integration notes' reset table still gave the 3rd ``ring_clk`` edge for the first header
+       after a ring reset. A frame sent then is dropped by the top, which is still in reset, and a data
+       byte of it (0xC8) is taken as a header at edge 5 and writes 0x0000 to shard 0's ``inject``.
+     - medium
+     - The table gives the 5th edge, as the specification does.
+     - ``+test=ring_reset`` (reads and writes with their header at edge 5)
+     - stated
+   * - R24-5
+     - The plan and the integration notes said that a cut write is done if a ``clk`` edge came before
+       the third ``ring_clk`` edge after the fall. With ``clk`` stopped from just after the fall, before
+       the access edge, the write is dropped.
+     - low
+     - Both give the specification's rule: a ``clk`` edge between the access edge and the third edge.
+     - ``+test=ring_reset`` (cuts just after bytes 3 and 4 with ``clk`` stopped)
+     - stated
+   * - R24-6
+     - A ``ring_rst_n`` pulse of 0.5 ns that no edge samples low leaves the top's crossing taking
+       accesses from edge 8, not 7, so a read with its header at edge 4 is answered not_ready.
+     - low
+     - The specification requires ``ring_rst_n`` to stay low for two ``ring_clk`` cycles, as the
+       integration notes already did.
+     - not simulated in the bench
+     - stated
+   * - R24-7
+     - The first sweep placed the fall by the bytes at ``ring_in``, so the header reached station 4 only
+       after the fall and all 16 of its cases were lost before byte 1.
+     - medium
+     - The fall is placed by the edges at which the bytes enter the station, so every station has
+       dropped and done cases.
+     - ``+test=ring_reset``
+     - fixed in 2.4

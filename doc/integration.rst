@@ -113,8 +113,8 @@ initialization, states the behaviour, summarized here.
      - the ring stations and every frame in flight, the scratch registers, both halves of every
        register crossing
      - the core logic, its registers and the request, response and expiry ports
-     - a header at ``ring_in`` at or after the 3rd rising ``ring_clk`` edge after the first one that
-       samples ``ring_rst_n`` high
+     - a header at ``ring_in`` at or after the 5th rising ``ring_clk`` edge after the first one that
+       samples ``ring_rst_n`` high (the 3rd before release 2.4)
 
 Requests must wait for ``req_*_ready``. Responses and expiries of traffic in flight at a core reset are
 lost, and the ring must stay idle after a ring reset until its first accepting edge.
@@ -126,7 +126,9 @@ The ring has no ready signal. A frame that arrives before its station has left r
 that addresses a shard's core register while the core is in reset or clearing, or a top core register
 while the core is in reset, returns not_ready and does nothing. A ring controller starts as follows.
 
-#. Drive ``ring_in`` with idle bytes (0x00) through ``ring_rst_n`` and until the first accepting edge.
+#. Drive ``ring_in`` with idle bytes (0x00) from the fall of ``ring_rst_n`` until the first accepting
+   edge, keeping its usual timing at every edge. A write cut by the reset is done or dropped as the
+   Interface specification gives, so it is sent again or its register read back.
 #. Read the ID register of every station. Station 0 returns 0x1C00 and stations 1 to 4 return 0x1C01.
    A frame returns at ``ring_out`` five ring cycles after it entered ``ring_in``.
 #. Write ``tick_divider`` at station 0 if the tick must run slower than the core clock. A status with
@@ -534,12 +536,19 @@ pins, bump sites, clocks, port budgets, scan ports and spare cells are those of 
 are laid out again, so its views, chain lists and scan patterns are its own, in
 ``build/handoff/*/r24``, with constraints/icm_shard_r24.sdc and constraints/eurydome_icm_r24.sdc.
 
-Only the configuration ring's timing after a reset differs, as the interface specification gives it.
-The stations take ``ring_rst_n`` at the 3rd ``ring_clk`` edge after it falls, so a frame in flight goes
-on for two more cycles, and the first header after a ring reset is accepted from the 5th edge (the 7th
-for a core-register frame). The core registers and the tick take ``rst_n`` at the 3rd ``clk`` edge after
-it falls, the top's core registers answer from the 4th ``ring_clk`` edge after ``clk`` edge 4, and the
-tick first advances at ``clk`` edge 4. The request ports and their ready timing are unchanged.
+Only the configuration ring's timing differs, as the interface specification gives it. A station
+starts a core-register access at byte 3 of a read and byte 5 of a write, two ``ring_clk`` edges after
+the access's last byte, and takes ``ring_rst_n`` at the 3rd edge after it falls. No byte that enters a
+station at or after the first edge after the fall becomes part of an access. A write whose byte 3
+entered the station before ``ring_rst_n`` fell is done with the bytes that the host sent if a rising
+edge of ``clk`` comes between its access edge and the 3rd ``ring_clk`` edge after the fall, and any
+other write cut by the reset is dropped. ``ring_in`` must carry idle bytes
+from the fall with its usual timing at every edge, and the register is read back after the reset to
+learn which. The first header after a ring reset is accepted from the 5th edge, and with ``clk``
+running every frame accepted from then on is answered as usual. The core registers and the tick take
+``rst_n`` at the 3rd ``clk`` edge after it falls, the top's core registers answer from the 4th
+``ring_clk`` edge after ``clk`` edge 4, and the tick first advances at ``clk`` edge 4. The request ports
+and their ready timing are unchanged.
 
 Estimates
 ---------

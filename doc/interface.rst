@@ -365,11 +365,19 @@ the one at which ``rst_n`` is first sampled high. After a shorter one they answe
 that Outstanding ring accesses gives.
 
 ``ring_rst_n`` resets the ring stations and loses any frame in flight. The core logic keeps running and
-the core registers keep their values. The stations take the reset at the 3rd rising edge of
-``ring_clk`` after ``ring_rst_n`` falls, so a frame in flight goes on for two more cycles. The first
+the core registers keep their values. A byte enters a station at the rising edge of ``ring_clk`` that
+samples it, and no byte that enters a station at or after the first rising edge of ``ring_clk`` after
+``ring_rst_n`` falls becomes part of a core-register access. ``ring_rst_n`` must stay low for at least
+two ``ring_clk`` cycles. The stations take the reset at the 3rd rising edge after the fall and start a
+core-register access two edges after its last byte (see Outstanding ring accesses), so an access whose
+last byte enters at or after the first edge is never started. A write whose byte 3 entered the station
+before the fall is done with the data of its bytes 2 and 3, or dropped, as the row "ring reset during a
+frame" gives. A fall that comes within the setup and hold window of an edge may be taken at that edge or
+at the next, so ``ring_in`` must keep its own timing at every edge while ``ring_rst_n`` falls. The first
 frame is accepted at ``ring_in`` when its header arrives at or after the 5th rising edge of ``ring_clk``
-after the one at which ``ring_rst_n`` is first sampled high. The ring must stay idle until then, because the stations leave reset at different edges and a
-station can take a byte of an earlier frame as a header.
+after the one at which ``ring_rst_n`` is first sampled high. The ring must stay idle until then, because
+the stations leave reset at different edges and a station can take a byte of an earlier frame as a
+header.
 
 Configuration ring
 ------------------
@@ -510,8 +518,11 @@ are empty.
      - outcome
    * - ring reset during a frame
      - the frame is lost and core registers keep their values. A write whose byte 3 entered the station
-       before the 3rd rising edge of ``ring_clk`` after ``ring_rst_n`` falls may still take effect,
-       exactly once
+       before ``ring_rst_n`` fell is done exactly once, with the data of its bytes 2 and 3, when a
+       rising edge of ``clk`` comes between its access edge and the 3rd rising edge of ``ring_clk``
+       after the fall, and is dropped otherwise. A write whose byte 3 enters at or after the first
+       rising edge of ``ring_clk`` after the fall, and a read whose byte 1 does, reaches no register.
+       With ``clk`` running, every write of the first kind that the crossing takes is done
    * - core reset during a frame that addresses a core register
      - not_ready and nothing written, and the register is at its default afterwards. A reset whose
        ``rst_n`` falls in the last two ``ring_clk`` cycles before byte 10 enters the station leaves the
@@ -593,7 +604,7 @@ shows when the access has been done and how it ended. Only the rules below chang
      - ``late``, read-only, answered by the station itself
    * - core-register frames after a ring reset
      - answered as usual from a header at the 3rd rising edge of ``ring_clk``
-     - not_ready until ``clk`` has run, and with ``clk`` running as usual from a header at the 7th
+     - not_ready until ``clk`` has run, and with ``clk`` running as usual from a header at the 5th
        rising edge of ``ring_clk`` (see below)
    * - a core reset after byte 8 of a read has left the station
      - turns the status into not_ready
@@ -640,8 +651,9 @@ said had the answer come in time. A write of ``late`` is rejected with error. Th
 the ring clock domain, so it can be read while ``clk`` is stopped. A read of ``late`` returns the value
 that it holds before the rising edge of ``ring_clk`` at which byte 1 of the read enters the station.
 
-The station passes a read to its crossing at the rising edge of ``ring_clk`` at which byte 1 enters the
-station, and a write at the edge at which byte 3 enters. This is the access edge. The core registers do
+The station passes a read to its crossing at the rising edge of ``ring_clk`` at which byte 3 enters the
+station, and a write at the edge at which byte 5 enters, two edges after the last byte of the access
+(byte 1 of a read, byte 3 of a write). This is the access edge. The core registers do
 the access at the third rising edge of ``clk`` after the access edge, counting only edges at which
 ``clk`` runs. An answer returns at the second rising edge of ``ring_clk`` after the ``clk`` edge that
 does the access, one edge before ``late`` shows it, and the tables below count from that edge. The
@@ -713,12 +725,13 @@ each count can be one cycle longer, because every crossing passes a two-flop syn
        counts as the reset's 3rd rising edge of ``ring_clk`` in the rule above. A ring reset that the
        ring half takes while its reset request of an earlier one still stands joins that handshake, and
        the count starts from the earlier reset's 3rd edge. After one ring reset with ``clk`` running as
-       usual, a frame whose header arrives at or after the 7th rising edge of ``ring_clk`` after the one
-       at which ``ring_rst_n`` is first sampled high is answered as usual. Frames for ``id``,
-       ``scratch`` and ``late`` are answered from the 5th
+       usual, every frame that the ring accepts, from a header at the 5th rising edge of ``ring_clk``
+       after the one at which ``ring_rst_n`` is first sampled high, is answered as usual. The crossings
+       take accesses from edge 7 at the top and edge 9 at a shard, and such a frame's access edge comes
+       at edge 8 or later at the top and edge 9 or later at shard 0
    * - the first core-register frame after ``clk`` restarts
-     - not_ready while the outstanding access has not ended. A frame whose byte 1 (read) or byte 3
-       (write) reaches the station after a read of ``late`` returned a value other than 0x0008 finds the
+     - not_ready while the outstanding access has not ended. A frame whose access edge comes after a
+       read of ``late`` returned a value other than 0x0008 finds the
        crossing free, if no other core-register frame of that station came in between and ``clk`` ran
        three rising edges between the change of ``late`` and the return of that read
    * - a ``rst_n`` pulse while ``clk`` is stopped

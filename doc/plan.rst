@@ -421,8 +421,9 @@ simulation in the named testbench run.
 
 The core half of a crossing has echoed the ring reset three ``clk`` cycles after it began, and the ring
 half lowers its reset request at the first edge after its release. The handshake ends three ``clk``
-cycles and two ``ring_clk`` cycles later, so a core-register frame whose header is sent at ``ring_clk``
-edge 7 or later is answered normally.
+cycles and two ``ring_clk`` cycles later, at ``ring_clk`` edge 7 at the top and edge 9 at a shard.
+A station starts a core-register access at byte 3 of a read and byte 5 of a write, so every frame
+that the ring accepts, from a header at edge 5, is answered normally.
 
 Pins
 ----
@@ -1394,10 +1395,24 @@ whose answer the ring half would then take.
 Until the third edge the half works as before. An access that the core half strobes in that time is
 done by registers that have not yet taken the reset, so its answer is that access's. The ring half
 takes it only if it returns by the first ``ring_clk`` edge after ``rst_n`` falls, as in release 2.3, and
-the register is at its default after the reset either way. A station goes on with a frame for two
-``ring_clk`` cycles after ``ring_rst_n`` falls, so a write whose byte 3 enters it before the third edge
-can still be done, once. Every reset also ends two edges later at the halves, their stations and their
-registers than in release 2.3.
+the register is at its default after the reset either way. Every reset also ends two edges later at the
+halves, their stations and their registers than in release 2.3.
+
+Ring stations
+~~~~~~~~~~~~~
+
+A station takes ``ring_rst_n`` at the same third edge as its crossing's ring half, and until then it
+still tracks the frame in flight, while the host already sends idle bytes. The station therefore starts
+a core-register access two edges after the access's last byte: it holds byte 3 of a write beside byte
+2 (``wdata_high``, ``wdata_low``), and raises ``cfg_valid`` from its own registers at byte 3 of a read
+and byte 5 of a write. An access whose last byte entered at or after the first edge after the fall
+would start at or after the third edge, where the station and the ring half are both in reset, so
+it is never started, and one whose last byte entered before the fall carries only bytes that the host
+sent. Frames for the station's own registers (``id``, ``scratch``, ``late``) keep their timing,
+because the reset clears ``scratch`` and ``late`` at the third edge whatever such a frame did. The
+deadlines stay at bytes 8 and 10, so the crossing's round trip has five ``ring_clk`` cycles instead of
+seven, and at the rated clocks the answer still returns with more than one cycle to spare. Frames
+follow each other as before, because every core access moves by the same two edges.
 
 ``core_running`` clears asynchronously and the kit has no scan flop of that kind, so, like the reset
 synchronizers' flops, it stays off the scan chains, one flop in each crossing. The synchronizers'
@@ -1430,13 +1445,17 @@ form as its ``+raw_resets`` mode.
      - edge 5
    * - first core-register header after a ring reset
      - ``ring_clk`` edge 5
-     - edge 7
+     - edge 5, the first header
+   * - access edge of a core-register frame
+     - byte 1 of a read, byte 3 of a write
+     - byte 3, byte 5
    * - access cut by a ring reset
      - done if a ``clk`` edge came before the first ``ring_clk`` edge after ``ring_rst_n`` fell
-     - before the third
+     - done if its last byte entered before the fall and a ``clk`` edge came between its access edge
+       and the third ``ring_clk`` edge after the fall, and otherwise dropped
 
-The cost is two synchronizers of two flops in each crossing, 20 flops in the block, and two more cycles
-of each clock after each reset.
+The cost is two synchronizers of two flops in each crossing and eight data flops in each station, 60
+flops in the block, and two more cycles of each clock after each reset.
 
 Testbench
 ~~~~~~~~~
