@@ -588,3 +588,29 @@ landings names the landing that followed it, and its record says how its scripts
      - 15,420
      - 2,268
      - r24-2.rst
+   * - r24-3
+     - e0416e1
+     - icm_shard, release 2.4 with stations that start a core access two edges after its last byte
+     - routed, extracted; sign-off run (SIGNOFF PASS, 28 checks with ``--record``, then 29 with the
+       record check on the bench of c4a6021)
+     - +32.3 (flow); +49.9 (sign-off, func SS)
+     - 0
+     - +9.5 (flow, FF); +9.8 (sign-off, FF)
+     - 4 tracks on 4 edges after repair
+     - 0 (router); 0 judged (sign-off)
+     - 22,429
+     - 3,466
+     - r24-3.rst
+   * - r24-3
+     - e0416e1
+     - eurydome_icm, release 2.4 with stations that start a core access two edges after its last byte
+     - routed, extracted; sign-off run (SIGNOFF PASS, 29 checks with ``--record``, then 30 with the
+       record check); flat +42.5
+     - +60 (flow); +86.2 (sign-off, func SS)
+     - 0
+     - +14 (flow); +2.5 (sign-off, FF); flat +9.4 (FF)
+     - 316 tracks on 284 edges after repair
+     - 0 (router); 0 judged (sign-off)
+     - 15,756
+     - 2,299
+     - r24-3.rst

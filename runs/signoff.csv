@@ -163,19 +163,19 @@ eurydome_icm_r24,bench_random_ops_per_kcycle,1706
 eurydome_icm_r24,bench_stash_max,6
 eurydome_icm_r24,bench_steady_end_ns,25395
 eurydome_icm_r24,bench_steady_start_ns,5395
-eurydome_icm_r24,cell_area_um2,2268.17
+eurydome_icm_r24,cell_area_um2,2299.28
 eurydome_icm_r24,core_area_um2,95596.3
 eurydome_icm_r24,die_area_um2,96939
-eurydome_icm_r24,excepted_endpoints,9667
+eurydome_icm_r24,excepted_endpoints,9706
 eurydome_icm_r24,exceptions,9
-eurydome_icm_r24,hold_slack_ns,0.013494
+eurydome_icm_r24,hold_slack_ns,0.002537
 eurydome_icm_r24,max_delays_ns,15
 eurydome_icm_r24,period_ns,1
-eurydome_icm_r24,power_mw,288.768
-eurydome_icm_r24,setup_slack_ns,0.042313
-eurydome_icm_r24,synth_cells,9388
-eurydome_icm_r24,timed_endpoints,16729
-eurydome_icm_r24,wire_length_um,176275
+eurydome_icm_r24,power_mw,288.458
+eurydome_icm_r24,setup_slack_ns,0.086242
+eurydome_icm_r24,synth_cells,9437
+eurydome_icm_r24,timed_endpoints,16784
+eurydome_icm_r24,wire_length_um,187525
 eurydome_icm_ring,bench_cycles,30565
 eurydome_icm_ring,bench_eco_first_full_live,315
 eurydome_icm_ring,bench_eco_first_full_live_shard0,319
@@ -393,19 +393,19 @@ icm_shard_r24,bench_random_ops_per_kcycle,1706
 icm_shard_r24,bench_stash_max,6
 icm_shard_r24,bench_steady_end_ns,25395
 icm_shard_r24,bench_steady_start_ns,5395
-icm_shard_r24,cell_area_um2,3466.77
+icm_shard_r24,cell_area_um2,3465.96
 icm_shard_r24,core_area_um2,19408
 icm_shard_r24,die_area_um2,20017
-icm_shard_r24,excepted_endpoints,14376
+icm_shard_r24,excepted_endpoints,14373
 icm_shard_r24,exceptions,9
-icm_shard_r24,hold_slack_ns,0.010319
+icm_shard_r24,hold_slack_ns,0.009836
 icm_shard_r24,max_delays_ns,15
 icm_shard_r24,period_ns,1
-icm_shard_r24,power_mw,70.3433
-icm_shard_r24,setup_slack_ns,0.075157
-icm_shard_r24,synth_cells,19466
-icm_shard_r24,timed_endpoints,25448
-icm_shard_r24,wire_length_um,179617
+icm_shard_r24,power_mw,70.2393
+icm_shard_r24,setup_slack_ns,0.0499
+icm_shard_r24,synth_cells,19447
+icm_shard_r24,timed_endpoints,25447
+icm_shard_r24,wire_length_um,178745
 icm_shard_ring,bench_cycles,30565
 icm_shard_ring,bench_eco_first_full_live,315
 icm_shard_ring,bench_eco_first_full_live_shard0,319

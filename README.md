@@ -12,12 +12,13 @@ allocator and in the register crossings, laid out again at both levels and signe
 release 2.2 with register crossings that take the other clock domain's reset only through
 synchronizers, laid out again at both levels and signed off. Release 2.4 is release 2.3 with register
 crossings whose halves take their own domain's reset through a synchronizer of their own clock too,
-laid out again at both levels. An 8-bit ring on its own 250 MHz clock carries configuration and
+and ring stations that act on no byte sent after a ring reset falls, laid out again at both levels and
+signed off. An 8-bit ring on its own 250 MHz clock carries configuration and
 status.
 
 ![eurydome_icm after routing](doc/figures/eurydome_icm_r24_layout.png)
 
-The picture shows the routed top of release 2.4 from run r24-1 (runs/index.rst, `make r24-top-image`):
+The picture shows the routed top of release 2.4 from run r24-3 (runs/index.rst, `make r24-top-image`):
 the four partitions in two mirrored pairs, the spine between them and the strip of request, response
 and expiry pins along the south edge. Every release keeps that floorplan, the pins and the macro places.
 Release 1.1 changes 292 of the top's cells and 250 of each partition's beside the ring stations, and
@@ -110,18 +111,20 @@ mends that.
 reset through a two-flop synchronizer of their own clock, as do the ring station, the registers behind
 each crossing and the top's tick generator, so all of them take a reset at one timed edge. The ring
 half's view of a core reset falls with `rst_n` and rises only once the ring half has echoed the reset's
-request (runs/r24-1.rst, the plan's Release 2.4). The halves take and leave each reset two edges later
-than in release 2.3, and the interface specification gives the ring counts that moved. Both levels
-are laid out again with release 2.3's floorplan, spare groups and flow (`icm_shard_r24`,
-`eurydome_icm_r24`). **SIGNOFF PASS** at both levels in run r24-1, on the layouts that commit f37c96a
-builds, judged with the benches of commit e2b58d0: the partition with 28 checks (setup +75.2 ps, hold +10.3 ps) and the top with 29 (+42.3 ps,
-+13.5 ps). Run r24-2 laid both levels out again and gave SIGNOFF PASS with the same figures, judged
-with the bench of commit c6c5028, which computes the hashes from its own copy of the masks (29 and 30
-checks with the record check, runs/r24-2.rst). Every own check passed on those layouts in both runs. The crossing's check (`make
+request. A station starts a core-register access two `ring_clk` edges after the access's last byte,
+so no byte sent after `ring_rst_n` falls reaches a core register (the plan's Release 2.4). The halves
+take and leave each reset two edges later than in release 2.3, and the interface specification gives
+the ring counts that moved. Both levels are laid out again with release 2.3's floorplan, spare groups
+and flow (`icm_shard_r24`, `eurydome_icm_r24`). **SIGNOFF PASS** at both levels in run r24-3, on the
+layouts that commit e0416e1 builds, judged with the bench of commit c4a6021: the partition with 29
+checks (setup +49.9 ps, hold +9.8 ps) and the top with 30 (+86.2 ps, +2.5 ps), both with the record
+check (runs/r24-3.rst). Every own check passed on those layouts. The crossing's check (`make
 check-crossing-reset-r24`) passes, and rejects release 2.3's crossing and release 2.4's as first
 written. The netlist check, now with each domain's own reset, passes on both levels and rejects
-release 2.3's netlists. `signoff run --release` passed on both release 2.4 configurations in both runs
-(29 and 30 checks). No `make signoff` from a clean checkout has been run on this state.
+release 2.3's netlists. `signoff run --release` passed on both release 2.4 configurations of these
+layouts (29 and 30 checks). No `make signoff` from a clean checkout has been run on this state.
+Runs r24-1 and r24-2 signed off release 2.4 before its stations were mended (runs/r24-1.rst,
+runs/r24-2.rst).
 
 | release 2.1 | base (closing-6) | metal state (metal-4) |
 |---|---|---|
@@ -136,25 +139,25 @@ release 2.3's netlists. `signoff run --release` passed on both release 2.4 confi
 Figures that rest on the memories' typical-only views (timing through them, power, IR drop) are
 estimates. The bench rows are from the bench runs of the sign-off command.
 
-| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | release 2.2 (r22-1, 1 GHz) | release 2.3 (r23-1, 1 GHz) | release 2.4 (r24-1 and r24-2, 1 GHz) | from |
+| target | limit | release 1.1 (closing-4, 900 MHz) | release 2.0 (closing-5, 1 GHz) | release 2.1 base (closing-6, 1 GHz) | release 2.2 (r22-1, 1 GHz) | release 2.3 (r23-1, 1 GHz) | release 2.4 (r24-3, 1 GHz) | from |
 |---|---|---|---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | partition +96.7 ps, top +89.0 ps | partition +74.2 ps, top +81.8 ps | partition +68.0 ps, top +43.6 ps | partition +75.2 ps, top +42.3 ps | sign-off, both levels |
-| hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | partition +10.2 ps, top +4.1 ps | partition +10.1 ps, top +10.2 ps | partition +9.3 ps, top +13.3 ps | partition +10.3 ps, top +13.5 ps | sign-off, both levels |
-| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | the same | the same; `scan_en` timed at the shift rate, shift setup +381.6 ps and +405.2 ps | the same; shift setup +333.7 ps and +372.2 ps | the same; shift setup +248.2 ps and +403.4 ps | the same; shift setup +398.1 ps and +393.0 ps | sign-off, both levels |
-| flat timing across both levels | no negative slack | setup +26.7 ps (func SS), hold +10.3 ps (FF) | setup +45.1 ps, hold +11.5 ps | setup +80.8 ps, hold +6.8 ps (SS) | setup +68.6 ps, hold +28.5 ps (SS), +10.1 ps (FF) | setup +33.4 ps (func SS), hold +23.1 ps (SS), +10.4 ps (FF) | setup +33.7 ps (func SS), hold +28.7 ps (SS), +10.3 ps (FF) | `make check-flat-timing` |
-| clock insertion, skew (flat) | 595 ps, 100 ps | 415.9 ps, 48.1 ps | 437.0 ps, 65.4 ps | 421.2 ps, 57.6 ps | 423.3 ps, 54.1 ps | 423.1 ps, 50.7 ps | 417.3 ps, 50.6 ps | `make check-clock-insertion` |
-| static IR drop | 1% partition, 2% top per rail; macros at 5 and 2 mW (1 GHz: 5.56 and 2.23 mW) | partition 0.72%, top 1.11% (worst rail) | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.24% | sign-off, both levels |
-| power, sustained workload | none | partition 63.2 mW, block 259.6 mW | partition 70.1 mW, block 287.6 mW | partition 70.3 mW, block 288.5 mW | partition 70.3 mW, block 288.6 mW | partition 70.3 mW, block 288.5 mW | partition 70.3 mW, block 288.8 mW | sign-off, both levels |
+| core clock | 900 MHz (1.111 ns); 1 GHz (1.000 ns) | partition +20.0 ps setup, top +38.2 ps (SS, extracted) | partition +52.4 ps, top +58.6 ps | partition +96.7 ps, top +89.0 ps | partition +74.2 ps, top +81.8 ps | partition +68.0 ps, top +43.6 ps | partition +49.9 ps, top +86.2 ps | sign-off, both levels |
+| hold | no negative slack at SS and FF | partition +10.3 ps, top +12.2 ps (FF) | partition +11.5 ps, top +13.3 ps | partition +10.2 ps, top +4.1 ps | partition +10.1 ps, top +10.2 ps | partition +9.3 ps, top +13.3 ps | partition +9.8 ps, top +2.5 ps | sign-off, both levels |
+| ring clock, scan shift | 250 MHz, 100 MHz | met in the `func` and `shift` modes at both levels | the same | the same; `scan_en` timed at the shift rate, shift setup +381.6 ps and +405.2 ps | the same; shift setup +333.7 ps and +372.2 ps | the same; shift setup +248.2 ps and +403.4 ps | the same; shift setup +368.6 ps and +446.4 ps | sign-off, both levels |
+| flat timing across both levels | no negative slack | setup +26.7 ps (func SS), hold +10.3 ps (FF) | setup +45.1 ps, hold +11.5 ps | setup +80.8 ps, hold +6.8 ps (SS) | setup +68.6 ps, hold +28.5 ps (SS), +10.1 ps (FF) | setup +33.4 ps (func SS), hold +23.1 ps (SS), +10.4 ps (FF) | setup +42.5 ps (func SS), hold +23.0 ps (SS), +9.4 ps (FF) | `make check-flat-timing` |
+| clock insertion, skew (flat) | 595 ps, 100 ps | 415.9 ps, 48.1 ps | 437.0 ps, 65.4 ps | 421.2 ps, 57.6 ps | 423.3 ps, 54.1 ps | 423.1 ps, 50.7 ps | 413.5 ps, 55.5 ps | `make check-clock-insertion` |
+| static IR drop | 1% partition, 2% top per rail; macros at 5 and 2 mW (1 GHz: 5.56 and 2.23 mW) | partition 0.72%, top 1.11% (worst rail) | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | partition 0.80%, top 1.23% | sign-off, both levels |
+| power, sustained workload | none | partition 63.2 mW, block 259.6 mW | partition 70.1 mW, block 287.6 mW | partition 70.3 mW, block 288.5 mW | partition 70.3 mW, block 288.6 mW | partition 70.3 mW, block 288.5 mW | partition 70.2 mW, block 288.5 mW | sign-off, both levels |
 | sustained throughput | 1,990 operations per 1,000 cycles | 2,000 | 2,000 | 2,000 | 2,000 | 2,000 | 2,000 | bench `+test=workload` |
 | lookup latency | 12 cycles | 10 worst uncontended, both read phases | the same cycles | the same cycles | 10 worst uncontended, both read phases | 10 worst uncontended, both read phases | 10 worst uncontended, both read phases | bench `+test=directed` and others |
 | expiry latency | 128 cycles after the deadline tick | bound asserted on every uncontended expiry | the same | the same | the same | the same | the same | bench `+test=expiry` |
 | partition outline | 19,500 to 20,100 um2; 1 GHz: utilization at most 55% | 129.384 x 154.71 um, 20,017 um2, utilization 51.9% | the same outline, utilization 51.5% | the same outline, utilization 51.76% with the spares | the same outline, utilization 52.06% with the spares | the same outline, utilization 52.16% with the spares | the same outline, utilization 51.63% with the spares | sign-off, `make check-utilization` |
 | top outline | at most 98,000 um2 | 293.328 x 330.48 um, 96,939 um2, pair channel 5.39 um | the same | the same | the same | the same | the same | sign-off, `make check-utilization` |
-| partition cells | 22,000 planned, as placed | 20,182 synthesized, 24,183 routed | 19,569 synthesized, 22,227 routed (1,002 hold and 1,218 repair buffers) | 19,569 synthesized, 22,580 routed with 420 spares | 20,438 synthesized, 23,560 routed with 420 spares | 19,521 synthesized, 22,587 routed with 420 spares | 19,466 synthesized, 22,475 routed with 420 spares | synthesis, `scripts/cell_counts.py` |
-| top cells | 13,000 planned | 9,687 synthesized with the 4 partitions, 15,559 routed | 9,307 synthesized, 14,598 routed (1,519 hold and 3,133 repair buffers) | 9,307 synthesized, 15,232 routed with 360 spares | 9,402 synthesized, 15,510 routed with 360 spares | 9,428 synthesized, 15,343 routed with 360 spares | 9,388 synthesized, 15,420 routed with 360 spares | synthesis, `scripts/cell_counts.py` |
-| SLVT share | at most 28% | partition 10.6%, top 10.6% | partition 1.1%, top 11.2% | partition 2.8%, top 2.4% | partition 1.8%, top 7.0% | partition 4.1%, top 4.2% | partition 3.9%, top 6.3% | `make check-vt-share` |
+| partition cells | 22,000 planned, as placed | 20,182 synthesized, 24,183 routed | 19,569 synthesized, 22,227 routed (1,002 hold and 1,218 repair buffers) | 19,569 synthesized, 22,580 routed with 420 spares | 20,438 synthesized, 23,560 routed with 420 spares | 19,521 synthesized, 22,587 routed with 420 spares | 19,447 synthesized, 22,429 routed with 420 spares | synthesis, `scripts/cell_counts.py` |
+| top cells | 13,000 planned | 9,687 synthesized with the 4 partitions, 15,559 routed | 9,307 synthesized, 14,598 routed (1,519 hold and 3,133 repair buffers) | 9,307 synthesized, 15,232 routed with 360 spares | 9,402 synthesized, 15,510 routed with 360 spares | 9,428 synthesized, 15,343 routed with 360 spares | 9,437 synthesized, 15,756 routed with 360 spares | synthesis, `scripts/cell_counts.py` |
+| SLVT share | at most 28% | partition 10.6%, top 10.6% | partition 1.1%, top 11.2% | partition 2.8%, top 2.4% | partition 1.8%, top 7.0% | partition 4.1%, top 4.2% | partition 2.7%, top 4.5% | `make check-vt-share` |
 | DRC, LVS | clean | no marker in a judged rule at either level | the same | the same | the same | the same | the same | sign-off, both levels |
-| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | the same | 29 chains, longest 894, all shift | 29 chains, longest 896, all shift; the crossings' toggles are not scanned | 29 chains, longest 897, all shift; the crossings' flops are on the chains | 29 chains, longest 898, all shift | `make check-scan` |
+| scan chains | under 1,200 flops, shift through every chain | 29 chains, longest 887, all shift | the same | 29 chains, longest 894, all shift | 29 chains, longest 896, all shift; the crossings' toggles are not scanned | 29 chains, longest 897, all shift; the crossings' flops are on the chains | 29 chains, longest 897, all shift | `make check-scan` |
 | ECO size | at most 3% of a level's cells | partition 250 cells (1.036%), top 292 (1.881%) | not an ECO | metal state: 69 spares wired, no cell added, removed, moved or resized | not an ECO | not an ECO | not an ECO | `make ring-compare` and the top's |
 | first TABLE_FULL after the late change | stated | 315 live contexts in a shard with four keys per pair | 335 with the bench at 1.0 ns | 335, the grade's bench | 267 with release 2.2's bench (shards 330, 331, 366 and 267) | 267, the same bench and draw as release 2.2 | 267, the same bench and draw as release 2.2 | bench `+test=fill` |
 
@@ -165,8 +168,8 @@ counts are closing-5's. The release 2.1 column is that of closing-6 and of the b
 sign-off runs on its layouts, and the metal state's figures are in the release 2.1 table above. The
 release 2.2 column is that of run r22-1 (the layouts of commit 82ab780), which closing-7 rebuilt with
 the same figures. The release 2.3 column is that of run r23-1 (runs/r23-1.rst) and of the own checks
-on its layouts, and the release 2.4 column that of runs r24-1 and r24-2, which gave the same figures
-(runs/r24-1.rst, runs/r24-2.rst).
+on its layouts, and the release 2.4 column that of run r24-3 (runs/r24-3.rst) and of the own checks on
+its layouts.
 
 ## Building and testing
 
@@ -232,21 +235,22 @@ may be a link to a cache folder.
 ## Open items
 
 Releases 1.0 to 2.0 and 2.2 to 2.4 are signed off by the command, and their targets are closed. The
-sign-off of releases 2.3 and 2.4 rests on their own runs (r23-1, r24-1 and r24-2), not yet on a `make signoff`
+sign-off of releases 2.3 and 2.4 rests on their own runs (r23-1 and r24-3), not yet on a `make signoff`
 from a clean checkout. `signoff run --release` passed on release 2.4 and was not run on release 2.3.
 Release 2.1's base is signed off by the command and passes every own check. Its metal state was left open with a slew
 miss on one partition net (runs/metal-4.rst) and is outside the build, since release 2.2 carries its
 function. signoff/pending lists the misses of the job's own: global routing leaves overflow in the
 partition's table channel (1 track in release 2.1's base after four attempts, runs/spare-route.rst,
-3 in release 2.2 and 1 in releases 2.3 and 2.4, not worked on) and at the top's south pin strip (65
-tracks on 46 gcell edges in the base, 107 on 100 in release 2.2, 191 on 129 in release 2.3 and 114 on
-109 in release 2.4, none worked on).
+3 in release 2.2, 1 in release 2.3 and 4 in release 2.4, not worked on) and at the top's south pin
+strip (65 tracks on 46 gcell edges in the base, 107 on 100 in release 2.2, 191 on 129 in release 2.3
+and 316 on 284 in release 2.4, none worked on).
 Detailed routing of every one of them ended with no violation. Points noted and not changed:
 
 - After a ring reset that cuts an outstanding access, the ring does not show whether the access was
-  done (in release 2.4 it was if a core clock edge came before the reset's third `ring_clk` edge, in
-  release 2.3 before its first, in release 2.2 if three had followed its access edge). The host reads the register back once the core
-  clock runs, as the interface specification says.
+  done (in release 2.4 it was if a core clock edge came between its access edge and the reset's third
+  `ring_clk` edge, in release 2.3 before its first, in release 2.2 if three had followed its access
+  edge). The host reads the register back once the core clock runs, as the interface specification
+  says.
 - Release 2.2's crossings, kept in the build as they were, still let a reset of the other clock
   domain reach a half's loads at different times (design review R22-4, fixed in release 2.3 only).
 - From release 2.3 a crossing is free after an answer only once the core clock has run three edges, so
@@ -265,9 +269,11 @@ Detailed routing of every one of them ended with no violation. Points noted and 
   review R23-5, fixed in release 2.4 only).
 - The crossing check models metastability as a synchronizer taking its input one edge early or late,
   one synchronizer at a time, and treats the core registers and the station each as one load. The
-  netlist check covers the structure. The top-level bench drives `ring_in` to 0 from a ring reset's
-  fall, so a write cut at its data bytes by a ring reset would be done with zero data while the bench
-  expects the bytes it sent; no case cuts a write there.
+  netlist check covers the structure. The top-level bench of release 2.4 cuts writes at every byte
+  with a ring reset, with `ring_rst_n` and the idle bytes set together at the fall, so a fall inside
+  an edge's setup window, where the two may be taken at different edges, is not simulated. Its ring
+  clock is 4.0 ns, and a `ring_rst_n` pulse shorter than two `ring_clk` cycles, which the
+  specification rules out, is not simulated at the top level.
 - Only release 2.4's bench computes both hashes from its own copy of the masks. The benches of the
   earlier states take them from the RTL's package, so a wrong mask there can pass them, and those of
   release 1.0, the late change and release 1.1 are locked. Release 2.4's bench still takes the table's
